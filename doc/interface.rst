@@ -1,0 +1,250 @@
+Sultana-HTS interface
+=====================
+
+This note gives everything that can be seen at the ports and registers of the screening unit ``sultana_hts`` and of its partition ``hts_ink``. It is written to verify from. The sizing parameter ``LANES`` (pixels per ink per beat) is 4 in this release, and the widths below are given for that value with the general form in brackets.
+
+Top-level ports
+---------------
+
+============================ ==== ========== ============================================
+Port                         Dir  Clock      Function
+============================ ==== ========== ============================================
+``clk``                      in              core clock, 127.5 MHz
+``ring_clk``                 in              ring clock, 25 MHz, asynchronous to ``clk``
+``rst_n``                    in   async      core reset, active low
+``ring_rst_n``               in   async      ring reset, active low
+``in_data[167:0]``           in   ``clk``    ingress beat (42 x LANES bits)
+``in_valid``                 in   ``clk``    ingress beat valid
+``in_ready``                 out  ``clk``    ingress ready, from a register
+``out_data[47:0]``           out  ``clk``    egress beat (12 x LANES bits)
+``out_valid``                out  ``clk``    egress beat valid
+``out_ready``                in   ``clk``    egress ready
+``ring_in_data[7:0]``        in   ``ring_clk`` ring byte from the host
+``ring_in_frame``            in   ``ring_clk`` ring frame from the host
+``ring_out_data[7:0]``       out  ``ring_clk`` ring byte back to the host
+``ring_out_frame``           out  ``ring_clk`` ring frame back to the host
+``scan_en``                  in              scan shift enable
+``test_mode``                in              test mode, bypasses the reset synchronizers
+``scan_in[4:0]``             in              scan chain inputs
+``scan_out[4:0]``            out             scan chain outputs
+============================ ==== ========== ============================================
+
+In functional operation ``scan_en`` and ``test_mode`` are held at 0. Scan chains 0 to 3 are clocked by ``clk`` and chain 4 by ``ring_clk``. The scan outputs are tied low in the RTL and are connected when the chains are stitched in the layout.
+
+Ingress beat
+~~~~~~~~~~~~
+
+============== ===================================================
+Bits           Content
+============== ===================================================
+39:0           cyan contone, pixel 0 in bits 9:0, pixel 3 in 39:30
+79:40          magenta contone, same order
+119:80         yellow contone, same order
+159:120        black contone, same order
+167:160        object tag of each pixel, pixel 0 in bits 161:160
+============== ===================================================
+
+One tag serves the four inks of a pixel. Tags 0, 1 and 2 select curve and brick 0, 1 and 2. Tag 3 is reserved and is screened exactly as tag 2.
+
+A beat is accepted at a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are both high. ``in_valid`` may rise and fall freely, and ``in_data`` needs to be valid only in a cycle where ``in_valid`` is high.
+
+``in_ready`` is low while the core is in reset and for 8 cycles after the top's synchronized release, and low while the ``RUN`` bit is 0. It is also low when the egress FIFO could otherwise overflow. With ``RUN`` set and ``out_ready`` held high, ``in_ready`` stays high and one beat is accepted in every cycle that offers one.
+
+Egress beat
+~~~~~~~~~~~
+
+============== ===================================================
+Bits           Content
+============== ===================================================
+11:0           cyan drop sizes, pixel 0 in bits 2:0
+23:12          magenta drop sizes
+35:24          yellow drop sizes
+47:36          black drop sizes
+============== ===================================================
+
+A beat is delivered at a rising edge of ``clk`` where ``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and ``out_ready`` low, ``out_valid`` stays high and ``out_data`` is held. Beats leave in the order they were accepted, one egress beat for each ingress beat.
+
+The latency, counted from the edge that accepts a beat to the edge that delivers it with ``out_ready`` high, is 9 cycles. The specification's bound is 14.
+
+Screening
+---------
+
+Each ingress pixel ``c`` (10 bits) with tag ``t`` at device position (``x + i``, ``y``) gets one drop size ``d`` from 0 to 6. The device position comes from the top's counters, described under *Device counters*.
+
+Tone curve. Curve ``b`` (``b`` = min(``t``, 2)) has 33 knots ``K[0]`` to ``K[32]`` of 11 bits. With segment ``s = c[9:5]`` and fraction ``f = c[4:0]``::
+
+    tone = K[s] + floor(((K[s+1] - K[s]) * f + 16) / 32)
+    tone = min(tone, 1023)
+
+The division rounds toward minus infinity (an arithmetic shift). After a core reset every curve is the identity, ``K[j] = 32 j``, so ``tone = c``.
+
+Brick address. Brick ``b`` has width ``W``, height ``H``, shift ``S`` and base word ``B`` from its registers::
+
+    r    = floor(y / H)
+    yy   = y mod H
+    xx   = (x + i + r * S) mod W
+    word = (B + yy * W / 4 + floor(xx / 4)) mod 512
+    bank = xx mod 4
+
+The threshold position is ``4 * word + bank``. ``W`` and ``S`` are multiples of 4, so at LANES = 4 lane ``i`` always reads bank ``i``. The brick values used are those active since the last beat at x = y = 0 (see *Shadowed registers*).
+
+Compare. The threshold word at that position holds ``T0`` to ``T5``, ``T_k`` in bits 10k+9:10k. ``d`` is the number of ``k`` for which ``tone > T_k``.
+
+Device counters
+---------------
+
+The top keeps the device position of the next beat to be accepted, x (16 bits) and y (16 bits), both 0 after a core reset. After each accepted beat::
+
+    if x + LANES >= LINE_WIDTH:  x = 0, and y = y + 1, or 0 if y + 1 >= PAGE_LENGTH
+    else:                        x = x + LANES
+
+The sums are taken without overflow. The restart command sets x and y to 0. ``LINE_WIDTH`` and ``PAGE_LENGTH`` are the active values, loaded from their registers while the position is (0, 0) and no beat is being accepted. A line width that is not a multiple of 4 is rounded down by its register.
+
+Drop counters
+-------------
+
+For each ink and each drop size from 1 to 6 the top counts the pixels delivered at egress: 24 counters of 40 bits, which wrap and are cleared only by a core reset. A snapshot command copies all 24 in one cycle into shadow registers that the ring reads. A snapshot holds exactly the beats delivered before the edge at which it is taken.
+
+Configuration ring
+------------------
+
+The ring is a byte stream on ``ring_clk``. It enters at ``ring_in_data`` and ``ring_in_frame``, passes the top's node and then the partitions ``u_ink_c``, ``u_ink_m``, ``u_ink_y`` and ``u_ink_k`` in that order, and leaves at ``ring_out_data`` and ``ring_out_frame``. Every node registers each byte and its frame bit and forwards them one ring cycle later, so a byte takes 5 ring cycles through the unit. The ring has no backpressure.
+
+Node numbers
+~~~~~~~~~~~~
+
+======== ============ =====
+Node     Instance     Hop
+======== ============ =====
+top      ``sultana_hts`` 0
+cyan     ``u_ink_c``  1
+magenta  ``u_ink_m``  2
+yellow   ``u_ink_y``  3
+black    ``u_ink_k``  4
+======== ============ =====
+
+Packets
+~~~~~~~
+
+A packet is a run of bytes with the frame bit high. Its header is the first frame-high byte after a frame-low one. Between packets the frame bit must be low for at least one ring cycle.
+
+========= ===========================================
+Header    Field
+========= ===========================================
+7:5       operation
+4         taken, set by the node that served the packet
+3         refused, set by a busy target node
+2:0       hop count
+========= ===========================================
+
+The host sends the hop count equal to the target's hop number, with bits 4 and 3 at 0. A node that receives a header with hop count 0 is the target. It forwards the header with the hop count set to 7 and with either the taken or the refused bit set. A node that receives a hop count from 1 to 6 forwards it decremented, and 7 unchanged. A packet whose hop count is 5 or 6 comes back untaken and unrefused.
+
+============== ====== =============================================================== =======
+Operation      Code   Bytes after the header                                          Length
+============== ====== =============================================================== =======
+register write 1      address, data[7:0], data[15:8]                                  4
+register read  2      address, 8 gap bytes, status, data[7:0], data[15:8]             13
+threshold write 3     position[7:0], position[10:8], 8 data bytes, bits 7:0 first     11
+threshold read 4      position[7:0], position[10:8], 8 gap bytes, status, 8 data bytes 20
+============== ====== =============================================================== =======
+
+Codes 0, 5, 6 and 7 are no operation: such a header is forwarded like any other, and a target never marks it. Bits 7:3 of ``position[10:8]`` are ignored. The host sends gap, status and read data bytes as any value. The target of a read replaces the status byte and the data bytes with its own.
+
+Bytes beyond a packet's length are forwarded unchanged. A packet that ends before its length is dropped by its target, which raises no request, though the header already shows it taken.
+
+Read status byte
+~~~~~~~~~~~~~~~~
+
+==== =================================================================
+Bit  Meaning
+==== =================================================================
+0    served: the data bytes hold the value read
+1    refused: a threshold read while running, data bytes passed unchanged
+2    late: the core side had not answered when the status byte passed
+7:3  0
+==== =================================================================
+
+A late read is never expected while the core clock runs and the core is out of reset. The node stays busy until its handshake completes.
+
+Busy nodes and spacing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A node serves one request at a time. It raises its request in the ring cycle after the last byte that the request needs (the last data byte of a write, the last position or address byte of a read). It is busy from then until the core has acknowledged and the acknowledge has fallen again, which takes at most 12 ring cycles with ``clk`` running at 127.5 MHz. A header that reaches a busy target is forwarded with the refused bit set, and nothing in the packet is taken. The host sends a refused packet again.
+
+The host must leave at least 12 ring cycles from the last byte of one packet to the header of the next packet for the same node. Packets to other nodes may follow with one frame-low cycle between them. With that spacing no packet is refused.
+
+A read's 8 gap bytes cover its handshake. The read data is in the node from its acknowledge on, at most 8 ring cycles after the request, and the status byte passes the node 9 ring cycles after the last address byte.
+
+Access while running
+~~~~~~~~~~~~~~~~~~~~
+
+Register writes to knots and brick registers, and threshold writes, are served only while the partition's ``run`` input is low and the partition holds no beat. Otherwise the write is dropped and sets bit 0 of the partition's ``STATUS``. A threshold read in that case is refused: its status byte shows bit 1, and bit 1 of ``STATUS`` is set. Register reads are served at any time. The top lowers the ``run`` it sends to the partitions only after the last accepted beat has passed its gather register, so no pixel is ever screened against a word or knot that the ring changed.
+
+Writes to the top's own registers are served at any time, with the exception of the restart command below.
+
+Partition registers
+-------------------
+
+Register addresses are 8 bits and data 16 bits. Bits not listed read 0 and ignore writes. Unlisted addresses read 0 and ignore writes.
+
+============ ============ ==== ======= =============================================
+Address      Name         Bits Reset   Function
+============ ============ ==== ======= =============================================
+0x00 + j     KNOT0[j]     10:0 32 j    curve 0 knot j, j = 0 to 32
+0x40 + j     KNOT1[j]     10:0 32 j    curve 1 knot j
+0x80 + j     KNOT2[j]     10:0 32 j    curve 2 knot j
+0xC0 + 4 b   WIDTH[b]     11:2 16      brick b width in pixels, 4 to 4092
+0xC1 + 4 b   HEIGHT[b]    10:0 16      brick b height in lines, 1 to 2047
+0xC2 + 4 b   SHIFT[b]     11:2 0       brick b shift in pixels, below the width
+0xC3 + 4 b   BASE[b]      8:0  64 b    brick b base word
+0xF0         STATUS       1:0  0       sticky errors, write 1 to clear
+============ ============ ==== ======= =============================================
+
+``STATUS`` bit 0 is set by a dropped write and bit 1 by a refused threshold read. Brick values outside the stated ranges give an unspecified threshold position, but never touch any other resource.
+
+Threshold positions 0 to 2047 are bank ``position[1:0]`` and word ``position[10:2]``. A threshold write stores all 64 bits. Bits 63:60 are kept and read back, and are not used by the screening.
+
+Top registers
+-------------
+
+============ ============= ==== ======= ============================================
+Address      Name          Bits Reset   Function
+============ ============= ==== ======= ============================================
+0x00         CONTROL       0    0       RUN
+0x00         CONTROL       1    0       RESTART, write 1, reads 0
+0x00         CONTROL       2    0       SNAPSHOT, write 1, reads 0
+0x01         LINE_WIDTH    15:2 1024    pixels per line
+0x02         PAGE_LENGTH   15:0 1024    lines per page
+0x03         STATUS        0    0       sticky: a restart ignored while running, write 1 to clear
+0x40 + n     COUNT         15:0 0       drop counter shadow, part of counter n
+============ ============= ==== ======= ============================================
+
+A write to ``CONTROL`` sets ``RUN`` from bit 0. A restart is taken only when ``RUN`` was 0 before the write and bit 0 of the write is 0; otherwise it is ignored and sets ``STATUS`` bit 0. The snapshot is taken by any write with bit 2 set.
+
+Counter shadow ``COUNT`` at address 0x40 + 3 (6 ink + size - 1) + part holds bits 15:0 (part 0), 31:16 (part 1) and 39:32 (part 2, in bits 7:0) of the counter of ink (0 cyan, 1 magenta, 2 yellow, 3 black) and drop size 1 to 6. The addresses run from 0x40 to 0x87.
+
+Shadowed registers
+~~~~~~~~~~~~~~~~~~
+
+Brick registers, ``LINE_WIDTH`` and ``PAGE_LENGTH`` are written into shadow registers, which are what a read returns. A partition loads its bricks from the shadows at each beat with x = y = 0, and that beat already uses the new values. The top loads its line width and page length while its position is (0, 0). A brick rewritten in mid-page therefore takes effect at the next page, or at once after a restart. Knots and thresholds have no shadow. They can only change while no beat is in the partition, and take effect with the next beat.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-stage synchronizers in every level and domain. With ``test_mode`` high the synchronizers are bypassed.
+
+==================== ============ ========================================================
+Reset                Minimum low  What it clears
+==================== ============ ========================================================
+``rst_n``            4 ``clk``    pipeline, egress FIFO, x and y, drop counters and shadows,
+                     cycles       ``RUN``, knots to identity, bricks, line width and page
+                                  length to their reset values, both ``STATUS`` registers
+``ring_rst_n``       4 ``ring_clk`` every ring node to idle, with no request pending
+                     cycles
+==================== ============ ========================================================
+
+A core reset alone keeps the threshold SRAM contents and leaves the ring running. A ring transfer whose request is pending when the core reset falls, or is raised while the core is in reset, is acknowledged without being executed once the core leaves reset: the transfer is discarded and the host must send it again. A read so discarded returns a status byte of 0 or the late bit.
+
+A ring reset alone leaves every core register as it is. A transfer cut by a ring reset is either completed by the core as a whole (the request had reached the core) or not at all. After a ring reset each node forwards its frame as low and takes no packet until it has seen its own ``ring_in_frame`` low, so the tail of a cut packet is never decoded as a header, at any node. The host must wait 4 ring cycles after releasing ``ring_rst_n`` before it sends the next header. A packet that starts earlier may be lost, and is never served in part.
+
+After ``rst_n`` is released, ``in_ready`` stays low for at least 10 ``clk`` cycles (2 of synchronization and 8 of hold), so no partition is still in reset when the first beat arrives. ``out_valid`` is low during the core reset and until the first beat comes through.
