@@ -1,0 +1,139 @@
+Sultana-HTS specification
+=========================
+
+Sultana-HTS is the screening unit of the press imaging controller. It takes contone for cyan, magenta, yellow and black from the band decompressor, maps each pixel through a tone curve, compares it with six thresholds from a Holladay brick, and hands a 3-bit drop size for each pixel to the head-data formatter of a 1200 dpi print bar. It takes one beat of four pixels per ink in every cycle of a 127.5 MHz core clock, with no stalls.
+
+The unit is built in IHP SG13G2 as one top level, ``sultana_hts``, around four placements of one hardened partition, ``hts_ink``, one for each ink. What is seen at the ports and registers is given in the interface specification (*Sultana-HTS interface*), which this document does not repeat.
+
+Levels and sizes
+----------------
+
+========= ============== ============================== ============ ==============================
+Level     Module         Instances                      Macros       Cells (first synthesis)
+========= ============== ============================== ============ ==============================
+top       ``sultana_hts`` one                           four ``hts_ink`` see *Cell counts*
+partition ``hts_ink``    ``u_ink_c``, ``u_ink_m``,      four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` see *Cell counts*
+                         ``u_ink_y``, ``u_ink_k``
+========= ============== ============================== ============ ==============================
+
+The sizing parameter ``LANES`` is the number of pixels per ink in a beat. It is set in the package ``hts_pkg`` and may be 2, 3 or 4. Every partition keeps four banks at every value. The top never overrides the partition's parameter, so one partition netlist serves all four places.
+
+Clocks and modes
+----------------
+
+=========== =========== ============ ===========================================
+Clock port  Mode func   Mode shift   Notes
+=========== =========== ============ ===========================================
+``clk``     7.84 ns     40 ns        core clock, every pixel register and SRAM
+``ring_clk`` 40 ns      40 ns        configuration ring, asynchronous to ``clk``
+=========== =========== ============ ===========================================
+
+The uncertainty is 235 ps for setup and 50 ps for hold on both clocks, and timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner. Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, mode ``shift`` holds both at 1. There is no capture mode in this release.
+
+The two clocks meet only in the ring nodes' four-phase handshakes. Each direction crosses through a two-stage synchronizer, and the address, data and read response are held stable on the sending side until the other side has acknowledged, so they are qualified by the synchronized request or acknowledge.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, in every level, each through a two-stage synchronizer of its own that asserts asynchronously and releases on the domain's clock. Each partition has its own synchronizers fed by the raw resets, and the top holds ``in_ready`` low for 8 cycles after its own release, which covers the spread between the levels' synchronizers. With ``test_mode`` high the synchronizers are bypassed, so scan controls every reset.
+
+Flip-flops that hold address or data across the crossing, and those that drive a bank's address, data and mask pins, have no reset, so an asynchronous reset can never tear a held request or a bank access. Bank enables are cleared by the synchronized reset. What each reset clears and its minimum length are given in the interface specification (*Resets*).
+
+Pipeline
+--------
+
+=================== ============= ==================================================================
+Edge after accept   Where         Register
+=================== ============= ==================================================================
+0                   top           ingress register, taken at ``in_valid && in_ready``
+1                   top           beat register, stamped with x and y
+2                   partition     input register at the pins
+3                   partition     knot pair and fraction per lane, and the bank address in the SRAM
+4                   partition     interpolated tone per lane, and read data at the bank pins
+5                   partition     drop size per lane
+6                   partition     output register at the pins
+7                   top           gather register
+8                   top           egress FIFO head, driving ``out_data``
+=================== ============= ==================================================================
+
+A beat is delivered at the earliest at edge 9, so the latency from ingress handshake to egress handshake is 9 cycles against the specification's bound of 14. The five spare cycles are for repeater stages that flat timing may call for, which would be added to all four inks alike so that the inks stay aligned.
+
+Tone curve
+~~~~~~~~~~
+
+Each partition holds 3 curves of 33 knots of 11 bits in flip-flops, 1,089 bits behind clock gates that open only for a ring write. Each lane selects its curve by its tag, reads the knot pair at its segment and registers it with the fraction (edge 3). The interpolation is one subtract, one 12 by 5 bit multiply and one add, with the clamp, in the next cycle (edge 4). The eleventh knot bit is needed because the identity curve has K[32] = 1024.
+
+Brick addressing
+~~~~~~~~~~~~~~~~
+
+The partition tracks the brick position incrementally from the broadcast x and y. For each brick it keeps the line within the brick (yy), the row offset (r S mod W), the column of lane 0 (xx) and the line's base word (B + yy W/4, mod 512). At a beat with x = y = 0 the trackers restart and the active bricks are loaded from their shadows. At a beat with x = 0 a new line starts: yy steps, and at the brick's height it returns to 0 and the row offset steps by S. Otherwise xx steps by LANES modulo W. Each tracker computes both candidates for the next beat from its registers, so that the input register's x = 0 and x = y = 0 flags only select between them.
+
+At LANES = 4 the column of lane 0 is a multiple of 4, so lane i reads bank i and all lanes that use one brick read the same word. Each bank's address is the word of the brick that its lane's tag selects. At fewer lanes lane i reads bank (x + i) mod 4, and each bank gets its own word, because the pixels of one beat can straddle two words of a brick row.
+
+Threshold banks
+~~~~~~~~~~~~~~~
+
+Each bank is a 512 x 64 single-port SRAM behind the wrapper ``hts_bank``. Its address, data and mask pins are driven by registers without reset, and its memory enable by a register cleared by the synchronized reset and forced low while ``scan_en`` is high, so that shifting never writes a bank. The read data is caught at edge 4 by 64 registers placed in two interleaved rows right under the bank's pins. The bank's clock-to-data time at the slow corner is 6.5 ns, 6.8 ns with OCV, which leaves about 0.6 ns for the wire, the capture register's setup and skew. The SRAM clock pins may be clocked up to 0.3 ns ahead of the capture registers, because the address side has over 5 ns to spare.
+
+The ring reaches a bank only while the partition's ``run`` is low and no beat is in the partition, so a ring access never meets a pixel read.
+
+Compare and encode
+~~~~~~~~~~~~~~~~~~
+
+Six 10-bit compares of the tone against T0 to T5 and a count of the true results give the drop size (edge 5). Bits 63:60 of a word are stored and not used.
+
+Egress and credit
+~~~~~~~~~~~~~~~~~
+
+The partitions never stall. ``in_ready`` is a register that falls before the egress FIFO could overflow. To keep one beat a clock with ``out_ready`` high, the FIFO must hold the beats in flight in the whole credit loop plus one at its head: 10 at the 9-cycle latency. It has 16 entries, so that the spare repeater stages fit without a change.
+
+While ``RUN`` is 0 the top holds ``in_ready`` low. The ``run`` that the top sends to the partitions is ``RUN`` or any beat accepted and not yet in the gather register, so a partition sees ``run`` low only after the last beat has left it.
+
+Configuration ring
+------------------
+
+The ring is byte wide on ``ring_clk`` and passes five nodes, one in the top and one in each partition. All nodes are the module ``hts_ring_node``. A node registers every byte and forwards it one ring cycle later, and a header's hop count tells each node whether it is the target, so one partition netlist serves all four places without strapping pins. The packet format, the status bits and the spacing rules are in the interface specification (*Configuration ring*).
+
+A node's ring side decodes the packet, collects the address and data into held registers, and raises a request. Its core side synchronizes the request, hands one command to the level's register client, holds the response and raises the acknowledge. The ring side drops the request once the acknowledge is seen, and is busy until the acknowledge has fallen. The handshake is bounded as follows, in ring cycles of 40 ns with the core clock at 7.84 ns:
+
+================================ ============
+Step                             Ring cycles
+================================ ============
+request register                 1
+synchronizer and command to core at most 1 (about 4 core cycles)
+command served, acknowledge      at most 1 (a bank read takes 3 core cycles)
+acknowledge synchronizer         at most 3
+request falls, seen by the core  at most 1
+acknowledge falls, synchronized  at most 3
+total busy                       at most 10
+================================ ============
+
+The interface specification asks for 12 ring cycles between the last byte of a packet and the next header to the same node, which leaves 2 cycles of margin. A read has its data in the node after at most 6 ring cycles, and the status byte passes 9 cycles after the last address byte.
+
+After a core reset the core side takes no command until it has seen the request low once. A request that was pending across the reset is acknowledged without being executed, so the configuration that the reset restored is never changed by a replayed write.
+
+After a ring reset a node forwards frame low and decodes nothing until it has seen its own ``ring_in_frame`` low, so the tail of a cut packet is dropped at the first node that it reaches while frame is high, and no later node can take it for a header.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. Each partition has four chains on ``clk`` and one on ``ring_clk``, so no chain changes clock, and no chain ends on a synchronizer's first stage. The top's chains pass its own flip-flops and then the partitions' chains of the same number in ring order. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``hts_clock_gate``, with the test enable on ``scan_en``. They gate the knot and brick registers, the pipeline stages, and the FIFO and counter shadows.
+
+Floorplan
+---------
+
+The partition is a rectangle with its four SRAMs in two rows. The north row is in R0 and the south row is mirrored in MX, so that all address, data and read pins face a central band. Banks 0 and 1 are on the west side and banks 2 and 3 on the east side, and lane i sits beside bank i. The knot registers and interpolators are in the middle of the band. All signal pins are on the band's west edge in R0, on Metal3 and Metal5, because nothing but Metal5 crosses an SRAM.
+
+The unit is an L around the head-data formatter, which sits in the notch at the northeast. The die is a rectilinear polygon with six corners, with rows and grids clipped to it.
+
+- West arm, from south to north: ``u_ink_m``, the ingress band, then ``u_ink_c``. Both are mirrored in MY, so their pins face east.
+- A vertical spine of top logic runs along the east side of the west arm from the south edge to its top. It holds the beat and gather registers, the x and y counters, the ring node, the reset synchronizers and the clock root.
+- South arm, east of the spine: ``u_ink_y`` in R0 with its pins on the spine, a channel of at most 40 um, and ``u_ink_k`` in R0 with its pins on that channel.
+- The ingress band carries the contone from the west edge to the spine and holds the ingress register at its west end.
+- The egress strip runs along the north edge of the south arm, under the notch. It holds the egress FIFO and the drop counters, carries ``u_ink_k``'s buses, and has the egress pins on its north edge next to the spine.
+- Clocks, resets, ring and scan enter at the foot of the spine on the south edge.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. Each SRAM's ``VDD!`` and ``VDDARRAY!`` join ``VDD``. The partition has Metal1 rails, Metal5 straps across the band and across the SRAMs' Metal4 stripes, and TopMetal1 straps that are its supply pins. The top carries the chip's TopMetal2 straps, drops to the partitions' TopMetal1 pins by vias only, and grids its own regions on TopMetal1, Metal5 and Metal1. The specification's 3% static drop is shared as 2.0% for the partition and 1.0% for the top, because the drops of the two levels add. TopMetal2 lines keep 5 um apart wherever one is wider than 5 um and they run side by side for over 50 um.
