@@ -476,13 +476,13 @@ def format_record(word):
 
 
 def read_records(path):
-    words = []
+    lines = []
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, start=1):
             text = line.split("//")[0].strip()
             if text:
-                words.append(int(text, 16))
-    return words
+                lines.append((number, int(text, 16)))
+    return lines
 
 
 # REPLAY
@@ -507,8 +507,8 @@ def access(target, kind, hop, address, data):
 
 
 def replay(path, lanes=4):
-    words = read_records(path)
-    alone = any(split_record(word)["kind"] in (KIND_INK_BEAT, KIND_INK_EGRESS, KIND_INK_RUN) for word in words)
+    lines = read_records(path)
+    alone = any(split_record(word)["kind"] in (KIND_INK_BEAT, KIND_INK_EGRESS, KIND_INK_RUN) for _, word in lines)
     target = InkPartition(lanes) if alone else ScreeningUnit(lanes)
     produced = deque()
     expected = deque()
@@ -522,13 +522,13 @@ def replay(path, lanes=4):
             got = produced.popleft()
             index, want = expected.popleft()
             if got != want:
-                errors.append(f"record {index}: egress {got:x}, expected {want:x}")
+                errors.append(f"line {index}: egress {got:x}, expected {want:x}")
         if produced or expected:
             errors.append(f"{len(produced)} beats without and {len(expected)} expected beats without a match")
             produced.clear()
             expected.clear()
 
-    for index, word in enumerate(words):
+    for index, word in lines:
         field = split_record(word)
         kind = field["kind"]
         data = field["data"]
@@ -538,7 +538,7 @@ def replay(path, lanes=4):
             expected.append((index, data))
         elif kind == KIND_BEAT and not alone:
             if not target.offer(data):
-                errors.append(f"record {index}: beat offered while RUN is 0")
+                errors.append(f"line {index}: beat offered while RUN is 0")
         elif kind == KIND_INK_BEAT and alone:
             codes = unpack_fields(data, 10, lanes)
             tags = unpack_fields(data >> 64, 2, lanes)
@@ -554,11 +554,11 @@ def replay(path, lanes=4):
             compare_outputs()
             status, value = access(target, kind, field["hop"], field["address"], data)
             if status != field["status"]:
-                errors.append(f"record {index}: read status {status:x}, expected {field['status']:x}")
+                errors.append(f"line {index}: read status {status:x}, expected {field['status']:x}")
             elif status == STATUS_SERVED and value != data:
-                errors.append(f"record {index}: read data {value:x}, expected {data:x}")
+                errors.append(f"line {index}: read data {value:x}, expected {data:x}")
         else:
-            errors.append(f"record {index}: kind {kind:x} does not belong in this file")
+            errors.append(f"line {index}: kind {kind:x} does not belong in this file")
     compare_outputs()
     return errors
 
