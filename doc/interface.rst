@@ -1,7 +1,7 @@
 Sultana-HTS interface
 =====================
 
-This note gives everything that can be seen at the ports and registers of the screening unit ``sultana_hts`` and of its partition ``hts_ink``. It is written to verify from. The sizing parameter ``LANES`` (pixels per ink per beat) is 4 in this release, and the widths below are given for that value with the general form in brackets.
+This note gives everything that can be seen at the ports and registers of the screening unit ``sultana_hts`` and of its partition ``hts_ink``. It is written to verify from. The sizing parameter ``LANES`` (pixels per ink per beat) is 4 in this release, and the widths below are given for that value with the general form in brackets. At other values ink k's contone starts at bit 10 LANES k, the tags at bit 40 LANES, and ink k's drop sizes at bit 3 LANES k.
 
 Top-level ports
 ---------------
@@ -48,7 +48,7 @@ One tag serves the four inks of a pixel. Tags 0, 1 and 2 select curve and brick 
 
 A beat is accepted at a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are both high. ``in_valid`` may rise and fall freely, and ``in_data`` needs to be valid only in a cycle where ``in_valid`` is high.
 
-``in_ready`` is low while the core is in reset and for 8 cycles after the top's synchronized release, and low while the ``RUN`` bit is 0. It is also low when the egress FIFO could otherwise overflow. With ``RUN`` set and ``out_ready`` held high, ``in_ready`` stays high and one beat is accepted in every cycle that offers one.
+``in_ready`` is a register. It is high in a cycle only when ``RUN`` is 1, at least 8 cycles have passed since the top's synchronized core reset release, and the credit count is at most 15. The credit count rises by one at each edge that accepts a beat and falls by one at the edge after each edge that delivers one, so at most 16 beats, the egress FIFO's depth, are ever inside the unit. With ``RUN`` set and ``out_ready`` held high the count stays at 10 or below, so ``in_ready`` stays high and one beat is accepted in every cycle that offers one.
 
 Egress beat
 ~~~~~~~~~~~
@@ -98,7 +98,7 @@ The top keeps the device position of the next beat to be accepted, x (16 bits) a
     if x + LANES >= LINE_WIDTH:  x = 0, and y = y + 1, or 0 if y + 1 >= PAGE_LENGTH
     else:                        x = x + LANES
 
-The sums are taken without overflow. The restart command sets x and y to 0. ``LINE_WIDTH`` and ``PAGE_LENGTH`` are the active values, loaded from their registers while the position is (0, 0) and no beat is being accepted. A line width that is not a multiple of 4 is rounded down by its register.
+The sums are taken without overflow. The restart command sets x and y to 0. ``LINE_WIDTH`` and ``PAGE_LENGTH`` are the active values, loaded from their registers in every cycle in which the position is (0, 0) and the ingress register holds no beat. A stream that passes (0, 0) without a gap therefore keeps the old values, and a new line width or page length is best written while ``RUN`` is 0. A line width that is not a multiple of 4 is rounded down by its register.
 
 Drop counters
 -------------
@@ -148,7 +148,7 @@ threshold write 3     position[7:0], position[10:8], 8 data bytes, bits 7:0 firs
 threshold read 4      position[7:0], position[10:8], 8 gap bytes, status, 8 data bytes 20
 ============== ====== =============================================================== =======
 
-Codes 0, 5, 6 and 7 are no operation: such a header is forwarded like any other, and a target never marks it. Bits 7:3 of ``position[10:8]`` are ignored. The host sends gap, status and read data bytes as any value. The target of a read replaces the status byte and the data bytes with its own.
+A threshold write or read sent to the top's node is served and ignored, and a read returns status 1 with zero data. Codes 0, 5, 6 and 7 are no operation: such a header is forwarded like any other, and a target never marks it. Bits 7:3 of ``position[10:8]`` are ignored. The host sends gap, status and read data bytes as any value. The target of a read replaces the status byte and the data bytes with its own.
 
 Bytes beyond a packet's length are forwarded unchanged. A packet that ends before its length is dropped by its target, which raises no request, though the header already shows it taken.
 
@@ -185,7 +185,7 @@ Writes to the top's own registers are served at any time, with the exception of 
 Partition registers
 -------------------
 
-Register addresses are 8 bits and data 16 bits. Bits not listed read 0 and ignore writes. Unlisted addresses read 0 and ignore writes.
+Register addresses are 8 bits and data 16 bits. Bits not listed read 0 and ignore writes. Unlisted addresses read 0 and ignore writes, also while running, without setting ``STATUS``.
 
 ============ ============ ==== ======= =============================================
 Address      Name         Bits Reset   Function
