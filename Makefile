@@ -1,0 +1,123 @@
+THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+export THREADS
+export FLOW_ROOT := $(CURDIR)
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include tools/tools.mk
+
+LEVELS := hts_ink sultana_hts
+STAGES := synth floorplan place picture views
+
+.PHONY: all flow clean FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)) clean-$(level))
+.DELETE_ON_ERROR:
+
+all: flow
+
+# MACROS OF EACH LEVEL
+# The SRAM views come from the kit itself. The flow platform's copies of its Liberty give A_DOUT a
+# load limit of 6.4e-14 pF, so that repair buffers every read data pin away from its register.
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK := RM_IHPSG13_1P_512x64_c2_bm_bist
+hts_ink_MACRO_LEFS := $(SRAM_DIR)/lef/$(BANK).lef
+hts_ink_MACRO_LIBS_SLOW := $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+hts_ink_MACRO_LIBS_TYP := $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+hts_ink_MACRO_LIBS_FAST := $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+
+INK_VIEWS := $(BUILD)/hts_ink/views
+sultana_hts_MACRO_LEFS := $(INK_VIEWS)/hts_ink.lef
+sultana_hts_MACRO_LIBS_SLOW := $(INK_VIEWS)/hts_ink_slow.lib
+sultana_hts_MACRO_LIBS_TYP := $(INK_VIEWS)/hts_ink_typ.lib
+sultana_hts_MACRO_LIBS_FAST := $(INK_VIEWS)/hts_ink_fast.lib
+
+# LEVEL RULES
+# RTL and SDC come from designs/LEVEL.json (files, flow.sdc) unless RTL_LEVEL or SDC_LEVEL is given.
+design_field = $(shell $(PYTHON) scripts/design_field.py designs/$(1).json $(2))
+flow_lib := $(wildcard flow/lib/*.tcl)
+
+# $(1) level, $(2) log and report name, $(3) command
+define run_step
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@start=$$$$(date +%s); \
+	$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/runtimes.txt
+endef
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RTL := $(or $(RTL_$(1)),$(call design_field,$(1),files))
+$(1)_SDC := $(or $(SDC_$(1)),$(firstword $(call design_field,$(1),flow.sdc)))
+$(1)_MACROS := $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_TYP) $$($(1)_MACRO_LIBS_FAST)
+$(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" \
+  FLOW_MACRO_LEFS="$$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" \
+  FLOW_MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" \
+  FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)"
+$(1)_LAYOUT := $(flow_lib) $(wildcard flow/$(1)/*.tcl) $(TOOL_FILES) $$($(1)_SDC)
+
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+$(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1)-place: $$($(1)_DIR)/3_place.odb
+$(1)-picture: $$($(1)_DIR)/reports/3_place.png
+$(1)-views: $$($(1)_DIR)/views/$(1).lef
+
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+
+# SYNTHESIS
+$$($(1)_DIR)/stamps/synth: $$($(1)_MACROS) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACROS) $(TOOL_FILES) \
+	  --set platform=$(PLATFORM_DIR) --set blackboxes="$$($(1)_BLACKBOXES)"
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
+	$(call run_step,$(1),1_synth,$$($(1)_ENV) FLOW_RTL="$$($(1)_RTL)" FLOW_SYNTH_OUT=$$@ $(SYNTH_RUN))
+	cp $$($(1)_SDC) $$($(1)_DIR)/1_synth.sdc
+
+# FLOORPLAN
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/floorplan.tcl $$($(1)_LAYOUT) $$($(1)_MACROS) \
+	  --set platform=$(PLATFORM_DIR)
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
+	$(call run_step,$(1),2_floorplan,$$($(1)_ENV) $(PNR_RUN) flow/stages/floorplan.tcl)
+
+# PLACEMENT
+$$($(1)_DIR)/stamps/place: $$($(1)_DIR)/2_floorplan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/place.tcl $$($(1)_LAYOUT)
+
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place
+	$(call run_step,$(1),3_place,$$($(1)_ENV) $(PNR_RUN) flow/stages/place.tcl)
+
+# PICTURE
+$$($(1)_DIR)/reports/3_place.png: $$($(1)_DIR)/3_place.odb flow/stages/picture.tcl
+	$(call run_step,$(1),3_place_picture,QT_QPA_PLATFORM=offscreen $$($(1)_ENV) FLOW_PICTURE_FROM=3_place $(OPENROAD) -no_init -exit flow/stages/picture.tcl)
+
+# VIEWS
+# Each corner is written in a session of its own, from constraints without the driving cell,
+# which would count into every arc of the timing model.
+$(1)_VIEWS_FROM ?= 3_place
+
+$$($(1)_DIR)/stamps/views: $$($(1)_DIR)/$$($(1)_VIEWS_FROM).odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/views.tcl $$($(1)_LAYOUT)
+
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/stamps/views
+	@mkdir -p $$($(1)_DIR)/views
+	grep -v '^ *set_driving_cell' $$($(1)_SDC) > $$($(1)_DIR)/views/views.sdc
+	$(call run_step,$(1),4_views_fast,$$($(1)_ENV) FLOW_VIEWS_FROM=$$($(1)_VIEWS_FROM) FLOW_CORNER=fast $(PNR_RUN) flow/stages/views.tcl)
+	$(call run_step,$(1),4_views_typ,$$($(1)_ENV) FLOW_VIEWS_FROM=$$($(1)_VIEWS_FROM) FLOW_CORNER=typ $(PNR_RUN) flow/stages/views.tcl)
+	$(call run_step,$(1),4_views_slow,$$($(1)_ENV) FLOW_VIEWS_FROM=$$($(1)_VIEWS_FROM) FLOW_CORNER=slow $(PNR_RUN) flow/stages/views.tcl)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The partition's timing models are written together with its abstract.
+$(sultana_hts_MACRO_LIBS_SLOW) $(sultana_hts_MACRO_LIBS_TYP) $(sultana_hts_MACRO_LIBS_FAST): $(sultana_hts_MACRO_LEFS) ;
+
+# WHOLE FLOW
+# Each level goes as far as its scripts reach.
+flow_goal = $(if $(wildcard flow/$(1)/floorplan.tcl),$(1)-place,$(1)-synth)
+flow: hts_ink-views hts_ink-picture $(call flow_goal,sultana_hts)
+
+clean: $(foreach level,$(LEVELS),clean-$(level))

@@ -1,0 +1,62 @@
+# KIT FILES
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_libs [dict create \
+  slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typ $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set rc_script $platform_dir/setRC.tcl
+set site_name CoreSite
+
+# CELL CHOICES
+# Clock gates are placed only by the RTL, and the probe and hold cells are not for logic.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set plain_flop_pattern {^sg13g2_df}
+set scan_flop_pattern {^sg13g2_sdf}
+set scan_buffer_cell sg13g2_buf_2
+set tie_low_cell sg13g2_tielo
+
+proc scan_twin {master_name} {
+  regsub {^sg13g2_df} $master_name sg13g2_sdf twin
+  return $twin
+}
+
+proc read_kit_lefs {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# One corner is read plainly, several each under its own name.
+proc read_kit_liberty {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set variable FLOW_MACRO_LIBS_[string toupper $corner]
+    set files [list [dict get $::cell_libs $corner]]
+    if {[info exists ::env($variable)]} {
+      lappend files {*}$::env($variable)
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+  set_dont_use $::dont_use_cells
+}
+
+# Tracks on the cells' own grid: 0.48 um across vertical layers, 0.42 um across horizontal ones.
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
