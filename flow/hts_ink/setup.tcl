@@ -4,7 +4,7 @@ set stage_corners slow
 # FLOORPLAN
 # The banks set the width. The band between the two rows of banks holds the logic at 62% of the
 # area that it may use, as measured on the first synthesis with its flip-flops swapped for scan cells.
-set band_height 282.0
+set band_height 297.0
 set middle_gap 41.76                ;# between the west and east banks
 set core_margin_x 4.80              ;# ten sites
 set core_margin_y 3.78              ;# one row
