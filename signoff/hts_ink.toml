@@ -1,0 +1,90 @@
+include = "signoff/hts_ink.limits.toml"
+design = "designs/hts_ink.json"
+
+[files]
+synth = "build/hts_ink/1_synth.v"
+def = "build/hts_ink/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hts_ink.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hts_ink.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["ring_in_*", "scan_in[4]"]
+modes = ["func"]
+input_ns = [-0.35, 30.0]
+
+[[timing.port]]
+name = ["ring_out_*", "scan_out[4]"]
+modes = ["func"]
+output_ns = [-0.1, 30.0]
+
+[[timing.port]]
+name = ["in_valid", "in_data", "in_tag", "in_x", "in_y", "run", "scan_in"]
+modes = ["func"]
+input_ns = [-0.35, 5.5]
+
+[[timing.port]]
+name = ["out_valid", "out_drop", "scan_out"]
+modes = ["func"]
+output_ns = [-0.1, 5.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.35, 30.0]
+output_ns = [-0.1, 30.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "raw core reset, asserted at once and released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "raw ring reset, asserted at once and released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_q"]
+reason = "four-phase request from the ring clock into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack_q"]
+reason = "four-phase acknowledge from the core clock back into the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_op_q", "u_ring_node.hold_addr_q", "u_ring_node.hold_wdata_q"]
+reason = "operation, address and data stay still from the request until the acknowledge falls, and the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.resp_rdata_q", "u_ring_node.resp_refused_q", "u_ring_node.resp_served_q"]
+reason = "the response stays still from the acknowledge until the next request, and the ring reads it only after the synchronized acknowledge"
