@@ -10,7 +10,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 include tools/tools.mk
 
 LEVELS := hts_ink sultana_hts
-STAGES := synth floorplan place picture views
+STAGES := synth floorplan place cts picture views
 
 .PHONY: all flow clean FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)) clean-$(level))
 .DELETE_ON_ERROR:
@@ -60,6 +60,7 @@ $(1)_LAYOUT := $(flow_lib) $(wildcard flow/$(1)/*.tcl) $(TOOL_FILES) $$($(1)_SDC
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
+$(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-picture: $$($(1)_DIR)/reports/3_place.png
 $(1)-views: $$($(1)_DIR)/views/$(1).lef
 
@@ -90,6 +91,13 @@ $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/2_floorplan.odb FORCE
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place
 	$(call run_step,$(1),3_place,$$($(1)_ENV) $(PNR_RUN) flow/stages/place.tcl)
 
+# CLOCK TREE
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/cts.tcl $$($(1)_LAYOUT)
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
+	$(call run_step,$(1),4_cts,$$($(1)_ENV) $(PNR_RUN) flow/stages/cts.tcl)
+
 # PICTURE
 $$($(1)_DIR)/reports/3_place.png: $$($(1)_DIR)/3_place.odb flow/stages/picture.tcl
 	$(call run_step,$(1),3_place_picture,QT_QPA_PLATFORM=offscreen $$($(1)_ENV) FLOW_PICTURE_FROM=3_place $(OPENROAD) -no_init -exit flow/stages/picture.tcl)
@@ -118,6 +126,6 @@ $(sultana_hts_MACRO_LIBS_SLOW) $(sultana_hts_MACRO_LIBS_TYP) $(sultana_hts_MACRO
 # WHOLE FLOW
 # Each level goes as far as its scripts reach.
 flow_goal = $(if $(wildcard flow/$(1)/floorplan.tcl),$(1)-place,$(1)-synth)
-flow: hts_ink-views hts_ink-picture $(call flow_goal,sultana_hts)
+flow: hts_ink-cts hts_ink-views hts_ink-picture $(call flow_goal,sultana_hts)
 
 clean: $(foreach level,$(LEVELS),clean-$(level))

@@ -43,3 +43,10 @@ set scan_stripe_um 30.0
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+set clock_corners {slow fast}
+set clock_leaf_sinks 8
+set clock_leaf_diameter 100
+set clock_max_skew 0.15
+set hold_margin 0.05
