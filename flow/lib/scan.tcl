@@ -187,11 +187,18 @@ proc stitch_chain {index clock insts} {
     set previous [output_net $inst Q]
   }
 
-  set out_net [port_net "$::scan_out_port\[$index\]"]
-  remove_idle_ties $out_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_cell] "scan_out_buffer_$index"]
-  connect_pin $buffer A $previous
-  connect_pin $buffer X $out_net
+  # A level whose chains run on through a macro's own chains names that macro and its scan-in bus
+  # in scan_chain_exit, and its scan-out ports keep the drivers that the netlist gave them.
+  if {[info exists ::scan_chain_exit]} {
+    lassign $::scan_chain_exit exit_name exit_bus
+    connect_pin [$block findInst $exit_name] "$exit_bus\[$index\]" $previous
+  } else {
+    set out_net [port_net "$::scan_out_port\[$index\]"]
+    remove_idle_ties $out_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_cell] "scan_out_buffer_$index"]
+    connect_pin $buffer A $previous
+    connect_pin $buffer X $out_net
+  }
 
   set report [open $::reports_dir/scan_chains.txt a]
   puts $report "chain $index clock $clock length [llength $insts] first [[lindex $insts 0] getName] last [[lindex $insts end] getName]"
