@@ -1,0 +1,126 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARTITIONS BY QUERY
+set partitions [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    dict set partitions [$inst getName] $inst
+  }
+}
+if {[lsort [dict keys $partitions]] ne [lsort [dict keys $partition_slots]]} {
+  error "floorplan: found partitions [dict keys $partitions], expected [dict keys $partition_slots]"
+}
+set master [[lindex [dict values $partitions] 0] getMaster]
+set partition_width [expr {double([$master getWidth]) / $dbu}]
+set partition_height [expr {double([$master getHeight]) / $dbu}]
+
+# OUTLINE
+# The core is the L of the partitions and the top's regions. The die adds a margin all round, so
+# that the rails and straps stay clear of the pins on its edge.
+set west_x $core_margin_x
+set south_y $core_margin_y
+set spine_x [expr {$west_x + $partition_width}]
+set arm_x [expr {$spine_x + $spine_width}]
+set channel_x [expr {$arm_x + $partition_width}]
+set core_right [expr {$channel_x + $channel_width + $partition_width}]
+set band_y [expr {$south_y + $partition_height}]
+set strip_top [expr {$band_y + $strip_height}]
+set core_top [expr {$band_y + $band_height + $partition_height}]
+
+set die_right [expr {$core_right + $core_margin_x}]
+set notch_x [expr {$arm_x + $core_margin_x}]
+set notch_y [expr {$strip_top + $core_margin_y}]
+set die_top [expr {$core_top + $core_margin_y}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_right 0 $die_right $notch_y $notch_x $notch_y $notch_x $die_top 0 $die_top] \
+  -core_area [list $west_x $south_y $core_right $south_y $core_right $strip_top \
+                $arm_x $strip_top $arm_x $core_top $west_x $core_top]
+make_kit_tracks
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# PARTITION PLACEMENT
+dict for {name inst} $partitions {
+  lassign [dict get $partition_slots $name] arm place orient
+  if {$arm eq "west"} {
+    set x $west_x
+    set y [expr {$south_y + $place * ($partition_height + $band_height)}]
+  } else {
+    set x [expr {$arm_x + $place * ($partition_width + $channel_width)}]
+    set y $south_y
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+cut_rows -halo_width_x 0 -halo_width_y 0
+
+# KEEP-OUTS
+# Hard blockages over the partitions leave the top's cells only the band, the spine, the channel
+# and the strip.
+dict for {name inst} $partitions {
+  set box [$inst getBBox]
+  create_blockage -inst $name -region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr {double($value) / $dbu}
+  }]
+}
+
+# PINS
+# Bus bits go in ascending order after the single-bit ports, group by group.
+proc ordered_ports {bases} {
+  set groups [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    regexp {^([^\[]+)(\[(\d+)\])?$} [$bterm getName] -> base - bit
+    dict lappend groups $base [list [expr {$bit eq "" ? -1 : $bit}] [$bterm getName]]
+  }
+  set ordered {}
+  foreach base $bases {
+    if {![dict exists $groups $base]} {
+      error "floorplan: no port $base"
+    }
+    foreach item [lsort -integer -index 0 [dict get $groups $base]] {
+      lappend ordered [lindex $item 1]
+    }
+  }
+  return $ordered
+}
+
+# Each pin is 0.72 um long, touches the die edge at coordinate edge and runs along it from start
+# (southwards on the west edge, eastwards on the others), on the layers in turn.
+proc place_pin_row {names side edge start step layers} {
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    if {$side eq "west"} {
+      set location [list [expr {$edge + 0.36}] [expr {$start - $index * $step}]]
+      set size {0.72 0.2}
+    } elseif {$side eq "south"} {
+      set location [list [expr {$start + $index * $step}] [expr {$edge + 0.36}]]
+      set size {0.2 0.72}
+    } else {
+      set location [list [expr {$start + $index * $step}] [expr {$edge - 0.36}]]
+      set size {0.2 0.72}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Contone on the west edge, centred on the band.
+set names [ordered_ports $contone_pins]
+set span [expr {([llength $names] - 1) * $contone_pin_pitch}]
+set first [snap [expr {$band_y + ($band_height + $span) / 2}] 0.42]
+place_pin_row $names west 0 $first $contone_pin_pitch $side_pin_layers
+
+# Clocks, resets, ring and scan on the south edge, centred on the spine.
+set names [ordered_ports $foot_pins]
+set span [expr {([llength $names] - 1) * $edge_pin_pitch}]
+set first [snap [expr {($spine_x + $arm_x - $span) / 2}] 0.48]
+place_pin_row $names south 0 $first $edge_pin_pitch $edge_pin_layers
+
+# Drop codes on the notch edge, next to the spine.
+set first [snap [expr {$notch_x + $egress_pin_offset}] 0.48]
+place_pin_row [ordered_ports $egress_pins] north $notch_y $first $edge_pin_pitch $edge_pin_layers
