@@ -14,6 +14,7 @@ scan_stitch $scan_chains $scan_stripe_um
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
