@@ -15,6 +15,12 @@ UTILIZATION_TARGET = {"sultana_hts": 68.0, "hts_ink": 62.0}
 UTILIZATION_TOLERANCE = 2.0
 REGION_TOLERANCE = 10.0
 SIGNAL_TOP_LAYER = {"sultana_hts": "TopMetal1", "hts_ink": "Metal5"}
+
+# The kit's TM2.bR: TopMetal2 lines 5 um apart where one is wider than 5 um and they run side by side
+# for over 50 um.
+WIDE_TOPMETAL2_UM = 5.0
+WIDE_TOPMETAL2_SPACE_UM = 5.0
+WIDE_TOPMETAL2_RUN_UM = 50.0
 LAYER_RANK = {layer: rank for rank, layer in enumerate(
     ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"])}
 
@@ -149,6 +155,19 @@ def read_def(path, masters, sites):
         hard = "+ SOFT" not in statement and "+ PARTIAL" not in statement
         design["blockages"].append((Box(*(int(value) / units for value in rect.groups())), hard))
 
+    design["supply_wires"] = []
+    for layer, width, points in re.findall(
+            r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+((?:\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)\s*\)\s*){2})",
+            section(text, "SPECIALNETS")):
+        (x1, y1), (x2, y2) = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", points)
+        x2, y2 = x1 if x2 == "*" else x2, y1 if y2 == "*" else y2
+        half = int(width) / units / 2
+        x1, y1, x2, y2 = (int(value) / units for value in (x1, y1, x2, y2))
+        if y1 == y2:
+            design["supply_wires"].append((layer, Box(x1, y1 - half, x2, y1 + half)))
+        else:
+            design["supply_wires"].append((layer, Box(x1 - half, y1, x1 + half, y2)))
+
     design["nets"] = {}
     design["wire_layers"] = {}
     for statement in statements(section(text, "NETS")):
@@ -263,6 +282,30 @@ def signal_layer_line(report, design, settings, level):
     report.line(not problems, "routing layers",
                 "; ".join(problems[:5]) if problems else
                 f"signals up to {limit} in the flow and on {len(design['pins'])} pins and {routed} routed nets")
+
+
+def topmetal2_line(report, design):
+    lines = [box for layer, box in design["supply_wires"] if layer == "TopMetal2"]
+    close = []
+    for index, first in enumerate(lines):
+        for second in lines[index + 1:]:
+            if max(min(first.x2 - first.x1, first.y2 - first.y1),
+                   min(second.x2 - second.x1, second.y2 - second.y1)) <= WIDE_TOPMETAL2_UM:
+                continue
+            across_x = max(first.x1, second.x1) - min(first.x2, second.x2)
+            across_y = max(first.y1, second.y1) - min(first.y2, second.y2)
+            if across_x > 0 and across_y < 0 and -across_y > WIDE_TOPMETAL2_RUN_UM:
+                space, run = across_x, -across_y
+            elif across_y > 0 and across_x < 0 and -across_x > WIDE_TOPMETAL2_RUN_UM:
+                space, run = across_y, -across_x
+            else:
+                continue
+            if space < WIDE_TOPMETAL2_SPACE_UM:
+                close.append(f"{space:.2f} um over {run:.0f} um between {first} and {second}")
+    report.line(bool(lines) and not close, "topmetal2 spacing",
+                f"{len(close)} pairs too close, such as {close[0]}" if close else
+                f"{len(lines)} lines, none wider than {WIDE_TOPMETAL2_UM:.0f} um within "
+                f"{WIDE_TOPMETAL2_SPACE_UM:.0f} um of another over {WIDE_TOPMETAL2_RUN_UM:.0f} um")
 
 
 # SCAN CHAINS
@@ -415,6 +458,7 @@ def check_top(report, design, settings):
     others = [name for name, pin in design["pins"].items() if pin["use"] == "SIGNAL" and port_base(name) not in known]
     report.line(not others, "pins other", f"not in the plan: {' '.join(others[:5])}" if others else "none")
 
+    topmetal2_line(report, design)
     signal_layer_line(report, design, settings, level)
     chain_lines(report, design, settings)
 

@@ -28,6 +28,13 @@ PINS 4 ;
       + PORT + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + FIXED ( 1070000 360 ) N ;
 END PINS
 
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 0 1500000 ) ( 3600000 1500000 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED TopMetal2 5000 + SHAPE STRIPE ( 0 1488500 ) ( 3600000 1488500 ) ;
+END SPECIALNETS
+
 NETS 4 ;
     - in_data[0] ( PIN in_data[0] ) ( ingress_q D ) + USE SIGNAL ;
     - clk ( PIN clk ) ( ingress_q CLK ) + USE SIGNAL ;
