@@ -58,3 +58,11 @@ set scan_stripe_um 30.0
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# Leaves take eight sinks at most, because the cells' fanout limit of 8 binds the tree as well.
+set clock_corners {slow fast}
+set clock_leaf_sinks 8
+set clock_leaf_diameter 100
+set clock_max_skew 0.15
+set hold_margin 0.05
