@@ -129,3 +129,5 @@ flow_goal = $(if $(wildcard flow/$(1)/floorplan.tcl),$(1)-place,$(1)-synth)
 flow: hts_ink-cts hts_ink-views hts_ink-picture $(call flow_goal,sultana_hts)
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
+
+include tools/checks.mk
