@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_ink_c",
     "plusargs": [
       "+test=workload",

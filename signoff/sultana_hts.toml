@@ -44,8 +44,9 @@ modes = ["func"]
 output_pct = [0.0, 40.0]
 
 # SCAN
+# The partitions read scan_in only while scan_en is high, and placement puts the top's own flip-flops ahead of them.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_ink_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flip-flops are stitched ahead of the partitions' chains after placement"
