@@ -118,7 +118,7 @@ The top's budgets are the specification's targets and are locked in the top's li
      - bound of 7.84 ns
      - 20 ns
 
-In ``func`` the scan ports carry nothing that is sampled, but ``scan_out`` is driven by a functional flip-flop once the chains are stitched. We give them the budget of the egress pins on the same south edge so that no port is left unconstrained. The limits have no budget for them, so the top's own configuration states it.
+In ``func`` the scan ports carry nothing that is sampled, but ``scan_out`` is driven by a functional flip-flop once the chains are stitched. We give chains 0 to 3 the egress budget of 40% and chain 4 the ring's 20 ns, so that no port is left unconstrained. The limits have no budget for them, so the top's own configuration states it.
 
 Partition budgets
 -----------------
@@ -237,7 +237,7 @@ That is about 2.7 ns. We give the top 5.5 ns (70% of the period), which leaves i
 Core inputs, minimum
 ~~~~~~~~~~~~~~~~~~~~
 
-The hold budget must cover the shortest route together with the partition's own clock insertion. The shortest route runs from the spine into ``u_ink_y``, whose pins face it, and takes about 0.15 ns at the fast corner, almost all of it the beat register's clock to Q. The partition's tree reaches about 2,000 flip-flops across 1.6 mm with a fanout of 8 at most, in about seven buffer levels, which we estimate at 0.5 ns at the fast corner. If the top clocks the partition's clock pin at the same time as its own registers, the input data can therefore change 0.15 - 0.5 = -0.35 ns after the partition's mean clock arrival.
+The hold budget must cover the shortest route together with the partition's own clock insertion. The shortest route runs from the spine into ``u_ink_y``, whose pins face it, and takes about 0.15 ns at the fast corner, almost all of it the beat register's clock to Q. The partition's tree reaches about 2,600 flip-flops across 1.6 mm with a fanout of 8 at most, in about seven buffer levels, which we estimate at 0.5 ns at the fast corner. If the top clocks the partition's clock pin at the same time as its own registers, the input data can therefore change 0.15 - 0.5 = -0.35 ns after the partition's mean clock arrival.
 
 With -0.35 ns the partition must hold each input for 0.30 ns at the fast corner, which one delay cell and the input buffer provide. The same cells take about 0.8 ns at the slow corner, which covers the slow corner's larger insertion (about 1.0 ns against 0.38 ns of route). If the top balances its tree against the insertion that the partition's timing views give, the real margin is larger.
 
@@ -304,4 +304,4 @@ There is no multicycle path, no false path inside one clock and no disabled arc.
 Sign-off settings
 -----------------
 
-Each level's sign-off configuration names its two modes with their SDC files. The partition's configuration holds the budget set above as its port limits, since the partition's limits are not locked. Both levels list their reset synchronizers, the request and acknowledge synchronizers and the held words of the ring node as crossings. At the top the raw resets also enter the partitions, which synchronize them themselves. The scan chains are stitched after placement, so the scan ports are listed as inserted and ``scan_en`` is held at 0 for the equivalence checks.
+Each level's sign-off configuration names its two modes with their SDC files. The partition's configuration holds the budget set above as its port limits, since the partition's limits are not locked. Both levels list their reset synchronizers, the request and acknowledge synchronizers and the held words of the ring node as crossings. At the top the raw resets also enter the partitions, which synchronize them themselves. The scan chains are stitched after placement, so the scan ports are listed as inserted and ``scan_en`` is held at 0 for the equivalence checks. At the top the partitions' ``scan_in`` pins are held as well, because placement puts the top's own flip-flops ahead of them and the partitions read them only while ``scan_en`` is high.
