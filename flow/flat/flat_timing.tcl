@@ -1,0 +1,230 @@
+# INPUTS
+# Every file is looked for before anything is read, so that a missing view stops the run at once.
+proc input_files {variable} {
+  if {![info exists ::env($variable)] || [llength $::env($variable)] == 0} {
+    error "flat timing: $variable names no file"
+  }
+  foreach file $::env($variable) {
+    if {![file isfile $file] || ![file readable $file]} {
+      error "flat timing: $variable names $file, which cannot be read"
+    }
+  }
+  return $::env($variable)
+}
+
+set lefs [input_files FLAT_LEFS]
+set libs [input_files FLAT_LIBS]
+set top_netlist [input_files FLAT_TOP_NETLIST]
+set partition_netlist [input_files FLAT_PARTITION_NETLIST]
+set top_spef [input_files FLAT_TOP_SPEF]
+set partition_spef [input_files FLAT_PARTITION_SPEF]
+set sdc [input_files FLAT_SDC]
+set instances $::env(FLAT_INSTANCES)
+set out_dir $::env(FLAT_OUT)
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+set record [open $out_dir/inputs.txt w]
+foreach {name files} [list lef $lefs liberty $libs top_netlist $top_netlist partition_netlist $partition_netlist \
+                        top_spef $top_spef partition_spef $partition_spef sdc $sdc] {
+  foreach file $files {
+    puts $record "$name [file normalize $file]"
+  }
+}
+close $record
+
+# DESIGN
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_verilog $top_netlist
+read_verilog $partition_netlist
+link_design -hier $::env(FLAT_TOP)
+
+# PARASITICS
+# Every placement of the partition takes the same view under its own instance. The reader joins
+# it to the top's nets at the partition pins.
+read_spef $top_spef
+foreach instance $instances {
+  read_spef -path $instance $partition_spef
+}
+report_parasitic_annotation > $out_dir/annotation.rpt
+
+# CONSTRAINTS
+# The top's port delays count from the mean clock arrival over every register of the flat design,
+# the partitions' included, so the top's own port paths read a little apart from its sign-off.
+# Paths across the partition pins are register to register and do not depend on it.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# WHOLE DESIGN
+set overall [open $out_dir/overall.txt w]
+puts $overall "setup_wns [worst_slack -max]"
+puts $overall "setup_tns [total_negative_slack -max]"
+puts $overall "hold_wns [worst_slack -min]"
+puts $overall "hold_tns [total_negative_slack -min]"
+close $overall
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout input} -digits 3 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout input} -digits 3 > $out_dir/hold.rpt
+
+# PATHS AT EACH PLACEMENT
+# Every endpoint once, with its worst path through the partition's inputs, through its outputs,
+# or from its own cells to its own cells.
+set paths_per_group 1000000
+foreach instance $instances {
+  set inputs [get_pins -filter "direction == input" $instance/*]
+  set outputs [get_pins -filter "direction == output" $instance/*]
+  set cells [get_cells $instance/*]
+  set worst $out_dir/$instance.paths.rpt
+  file delete $worst
+  foreach {check side} {setup max hold min} {
+    report_checks -path_delay $side -through $inputs -format end -group_path_count $paths_per_group \
+      -endpoint_path_count 1 -digits 3 > $out_dir/$instance.in.$check.rpt
+    report_checks -path_delay $side -through $outputs -format end -group_path_count $paths_per_group \
+      -endpoint_path_count 1 -digits 3 > $out_dir/$instance.out.$check.rpt
+    report_checks -path_delay $side -from $cells -to $cells -format end -group_path_count $paths_per_group \
+      -endpoint_path_count 1 -digits 3 > $out_dir/$instance.inside.$check.rpt
+
+    report_checks -path_delay $side -through $inputs -fields {slew cap input} -digits 3 >> $worst
+    report_checks -path_delay $side -through $outputs -fields {slew cap input} -digits 3 >> $worst
+    report_checks -path_delay $side -from $cells -to $cells -fields {slew cap input} -digits 3 >> $worst
+  }
+}
+
+# PORT DELAYS AS MEASURED
+# Each figure is what the partition's own set_input_delay or set_output_delay would have to say to
+# cover this placement, counted from the mean clock arrival at the partition's registers, so the
+# partition's clock insertion is in it. Every figure is read at the leaf pin beside the partition
+# pin that makes it the larger for a maximum and the smaller for a minimum.
+proc time_or_none {value} {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return none
+  }
+  return $value
+}
+
+# Latest arrival, or earliest with side min, over rise and fall and over the pins.
+proc arrival {pins side} {
+  set found {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set time [time_or_none [get_property $pin arrival_${side}_$edge]]
+      if {$time ne "none"} {
+        lappend found $time
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    return none
+  }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+# Earliest required time for setup, or latest for hold with side min, over rise and fall and over
+# the pins: arrival plus slack for setup, arrival less slack for hold.
+proc required {pins side} {
+  set found {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set time [time_or_none [get_property $pin arrival_${side}_$edge]]
+      set slack [time_or_none [get_property $pin slack_${side}_$edge]]
+      if {$time eq "none" || $slack eq "none"} {
+        continue
+      }
+      lappend found [expr {$side eq "max" ? $time + $slack : $time - $slack}]
+    }
+  }
+  if {[llength $found] == 0} {
+    return none
+  }
+  if {$side eq "max"} {
+    return [tcl::mathfunc::min {*}$found]
+  }
+  return [tcl::mathfunc::max {*}$found]
+}
+
+proc leaf_pins {net direction} {
+  return [get_pins -quiet -of_objects $net -filter "direction == $direction && is_hierarchical == 0"]
+}
+
+# Midway between early and late arrival, averaged over the instance's flip-flops. Macros are no
+# sinks of the tree and are left out.
+proc mean_clock_arrival {instance clock} {
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![string match $instance/* [get_full_name $pin]]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock]} {
+      continue
+    }
+    lappend times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  if {[llength $times] == 0} {
+    error "flat timing: no flip-flop of $instance on $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc offset {time reference} {
+  if {$time eq "none" || $reference eq "none"} {
+    return none
+  }
+  return [format %.3f [expr {$time - $reference}]]
+}
+
+# The partition's own check adds the clock uncertainty to its budget again, so required times are
+# read without it, once every slack above is written.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
+set port_groups {
+  core_in  clk      input  {in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run}
+  core_out clk      output {out_valid out_drop[*]}
+  scan_in  clk      input  {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+  scan_out clk      output {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+  ring_in  ring_clk input  {ring_in_data[*] ring_in_frame scan_in[4]}
+  ring_out ring_clk output {ring_out_data[*] ring_out_frame scan_out[4]}
+}
+
+set ports [open $out_dir/ports.txt w]
+foreach instance $instances {
+  foreach clock {clk ring_clk} {
+    set mean($clock) [mean_clock_arrival $instance $clock]
+    puts $ports [format "%s %s mean %.3f" $instance $clock $mean($clock)]
+  }
+  foreach {group clock direction names} $port_groups {
+    set inside {}
+    set outside {}
+    foreach name $names {
+      foreach pin [get_pins $instance/$name] {
+        set outer [get_nets -of_objects $pin]
+        set inner [get_nets [get_full_name $pin]]
+        if {$direction eq "input"} {
+          lappend inside {*}[leaf_pins $inner input]
+          lappend outside {*}[leaf_pins $outer output]
+        } else {
+          lappend inside {*}[leaf_pins $inner output]
+          lappend outside {*}[leaf_pins $outer input]
+        }
+      }
+    }
+    if {$direction eq "input"} {
+      set longest [offset [arrival $inside max] $mean($clock)]
+      set shortest [offset [arrival $outside min] $mean($clock)]
+    } else {
+      set period [get_property [get_clocks $clock] period]
+      set longest [offset [expr {$period + $mean($clock)}] [required $inside max]]
+      set shortest [offset $mean($clock) [required $outside min]]
+    }
+    puts $ports "$instance $group max $longest min $shortest"
+  }
+}
+close $ports
