@@ -131,3 +131,4 @@ flow: hts_ink-cts hts_ink-views hts_ink-picture $(call flow_goal,sultana_hts)
 clean: $(foreach level,$(LEVELS),clean-$(level))
 
 include tools/checks.mk
+include flow/flat/flat.mk
