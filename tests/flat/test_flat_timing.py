@@ -1,0 +1,159 @@
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "flow" / "flat" / "flat_timing.tcl"
+SUMMARY = ROOT / "flow" / "flat" / "summary.py"
+INSTANCES = ["u_ink_c", "u_ink_m", "u_ink_y", "u_ink_k"]
+FILES = {
+    "FLAT_LEFS": "tech.lef cells.lef",
+    "FLAT_LIBS": "cells.lib",
+    "FLAT_TOP_NETLIST": "top.v",
+    "FLAT_PARTITION_NETLIST": "partition.v",
+    "FLAT_TOP_SPEF": "top.spef",
+    "FLAT_PARTITION_SPEF": "partition.spef",
+    "FLAT_SDC": "top.sdc",
+}
+
+ENDS = """max_delay/setup group clk
+
+                                     Required   Actual
+Endpoint                                Delay    Delay    Slack
+---------------------------------------------------------------
+{instance}/contone_q[0]$_DFF_P_/D (sg13g2_sdfrbpq_1)    10.020    10.120    -0.100 (VIOLATED)
+{instance}/contone_q[1]$_DFF_P_/D (sg13g2_sdfrbpq_1)    10.020    10.070    -0.050 (VIOLATED)
+{instance}/contone_q[2]$_DFF_P_/D (sg13g2_sdfrbpq_2)    10.050     8.290     1.760 (MET)
+
+"""
+
+
+class MissingInput(unittest.TestCase):
+    """The script stops before it reads anything when one of its files is missing."""
+
+    def setUp(self):
+        self.runner = os.environ.get("FLAT_RUNNER", "").split()
+        if not self.runner:
+            self.fail("FLAT_RUNNER names no runner: run this test through make flat-timing-test")
+        self.folder = Path(tempfile.mkdtemp(prefix="flat_inputs_"))
+        for names in FILES.values():
+            for name in names.split():
+                (self.folder / name).write_text("")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder, ignore_errors=True)
+
+    def run_script(self, **changes):
+        env = dict(os.environ, THREADS="1", FLAT_TOP="sultana_hts", FLAT_INSTANCES=" ".join(INSTANCES),
+                   FLAT_OUT=str(self.folder / "out"))
+        for variable, names in FILES.items():
+            env[variable] = " ".join(str(self.folder / name) for name in names.split())
+        env.update(changes)
+        return subprocess.run(self.runner + [str(SCRIPT)], env=env, cwd=self.folder,
+                              capture_output=True, text=True, timeout=600)
+
+    def test_missing_spef(self):
+        missing = self.folder / "absent.spef"
+        result = self.run_script(FLAT_PARTITION_SPEF=str(missing))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn(f"FLAT_PARTITION_SPEF names {missing}, which cannot be read", result.stdout + result.stderr)
+        self.assertFalse((self.folder / "out" / "inputs.txt").exists())
+
+    def test_spef_unset(self):
+        result = self.run_script(FLAT_TOP_SPEF="")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FLAT_TOP_SPEF names no file", result.stdout + result.stderr)
+
+    def test_folder_for_spef(self):
+        result = self.run_script(FLAT_TOP_SPEF=str(self.folder))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("which cannot be read", result.stdout + result.stderr)
+
+    # With every file present the check passes and the inputs are recorded. The empty LEF then
+    # stops the run.
+    def test_all_present(self):
+        result = self.run_script()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertNotIn("cannot be read", result.stdout + result.stderr)
+        self.assertTrue((self.folder / "out" / "inputs.txt").is_file())
+
+
+class Tables(unittest.TestCase):
+    """The tables stop on a report that is missing or has a line they cannot read."""
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp(prefix="flat_run_"))
+        spef = self.folder / "partition.spef"
+        spef.write_text('*SPEF "ieee 1481-1999"\n*C_UNIT 0.88 PF\n// min RC, extracted from test.odb\n')
+        (self.folder / "inputs.txt").write_text(
+            f"top_netlist {self.folder}/top.v\npartition_netlist {self.folder}/partition.v\n"
+            f"top_spef {spef}\npartition_spef {spef}\nsdc {self.folder}/top.sdc\n")
+        (self.folder / "overall.txt").write_text("setup_wns -0.1\nsetup_tns -0.6\nhold_wns 0.02\nhold_tns 0\n")
+        (self.folder / "annotation.rpt").write_text(
+            "Found 0 unannotated drivers.\nFound 0 partially unannotated drivers.\n")
+        ports = []
+        for instance in INSTANCES:
+            ports += [f"{instance} clk mean 1.200", f"{instance} ring_clk mean 0.800"]
+            ports += [f"{instance} {group} max 2.100 min 0.300"
+                      for group in ("core_in", "core_out", "scan_in", "scan_out", "ring_in")]
+            ports.append(f"{instance} ring_out max none min 0.700")
+            for paths in ("in", "out", "inside"):
+                for check in ("setup", "hold"):
+                    (self.folder / f"{instance}.{paths}.{check}.rpt").write_text(ENDS.format(instance=instance))
+        (self.folder / "ports.txt").write_text("\n".join(ports) + "\n")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder, ignore_errors=True)
+
+    def tabulate(self):
+        return subprocess.run([sys.executable, str(SUMMARY), "run", str(self.folder), "--mode", "func",
+                               "--corner", "fast", "--instances", *INSTANCES],
+                              capture_output=True, text=True, timeout=60)
+
+    def test_complete_run(self):
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        row = next(line for line in result.stdout.splitlines() if line.startswith("u_ink_y   in "))
+        self.assertEqual(row.split()[2:6], ["-0.100", "-0.150", "3", "2"])
+        self.assertIn("extracted from test.odb", result.stdout)
+
+    def test_unread_line(self):
+        report = self.folder / "u_ink_m.out.hold.rpt"
+        report.write_text(report.read_text().replace("(MET)", "(MET) checked twice"))
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_ink_m.out.hold.rpt:8: cannot read", result.stderr)
+
+    def test_missing_report(self):
+        (self.folder / "u_ink_k.inside.setup.rpt").unlink()
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_ink_k.inside.setup.rpt: missing", result.stderr)
+
+    def test_empty_report(self):
+        (self.folder / "u_ink_c.in.hold.rpt").write_text("\n")
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("neither a path group nor 'No paths found.'", result.stderr)
+
+    def test_missing_port_group(self):
+        ports = self.folder / "ports.txt"
+        ports.write_text("".join(line + "\n" for line in ports.read_text().splitlines()
+                                 if not line.startswith("u_ink_y core_out")))
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("no core_out of u_ink_y", result.stderr)
+
+    def test_missing_run(self):
+        result = subprocess.run([sys.executable, str(SUMMARY), "combine", str(self.folder / "summary.txt"),
+                                 str(self.folder / "absent")], capture_output=True, text=True, timeout=60)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("summary.json: missing", result.stderr)
+
+
+if __name__ == "__main__":
+    unittest.main()
