@@ -18,6 +18,21 @@ partition ``hts_ink``    ``u_ink_c``, ``u_ink_m``,      four ``RM_IHPSG13_1P_512
 
 The sizing parameter ``LANES`` is the number of pixels per ink in a beat. It is set in the package ``hts_pkg`` and may be 2, 3 or 4. Every partition keeps four banks at every value. The top never overrides the partition's parameter, so one partition netlist serves all four places.
 
+Cell counts
+~~~~~~~~~~~
+
+The requirements estimate about 24,000 cells for each partition and 17,000 for the top's own logic, 113,000 in all. The first synthesis of each level, with every register kept and at the slow corner, gave far fewer:
+
+=========== ============ ============ ===========================================
+LANES       Partition    Top's own    Unit (four partitions and the top)
+=========== ============ ============ ===========================================
+4           15,317       8,667        69,935
+3           14,378       not run      below the LANES = 4 figure
+2           12,085       not run      below the LANES = 4 figure
+=========== ============ ============ ===========================================
+
+The partition figures are from its trial synthesis at each value and the flow's synthesis at 4. ``LANES`` stays at 4, the largest accepted value, which comes nearest to 113,000. The difference is in the estimate, not in the function: the knot store, the trackers and the counters are as planned, and nothing was added to reach a size. The floorplans are derived from these counts, not from the estimate.
+
 Clocks and modes
 ----------------
 
@@ -61,7 +76,7 @@ A beat is delivered at the earliest at edge 9, so the latency from ingress hands
 Tone curve
 ~~~~~~~~~~
 
-Each partition holds 3 curves of 33 knots of 11 bits in flip-flops, 1,089 bits behind clock gates that open only for a ring write. Each lane selects its curve by its tag, reads the knot pair at its segment and registers it with the fraction (edge 3). The interpolation is one subtract, one 12 by 5 bit multiply and one add, with the clamp, in the next cycle (edge 4). The eleventh knot bit is needed because the identity curve has K[32] = 1024.
+Each partition holds 3 curves of 33 knots of 11 bits in flip-flops, 1,089 bits behind clock gates that open only for a ring write. Each lane selects its curve by its tag and reads the knot pair at its segment, split by the parity of the knot index so that each half is a 17-way or 16-way select. It registers the lower knot, the slope K[s+1] - K[s] and the fraction (edge 3). One 12 by 5 bit multiply and one add give the 11-bit tone in the next cycle (edge 4), and the clamp to 1023 is folded into the compare (edge 5). The eleventh knot bit is needed because the identity curve has K[32] = 1024.
 
 Brick addressing
 ~~~~~~~~~~~~~~~~
