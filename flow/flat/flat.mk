@@ -28,9 +28,10 @@ define flat_step
 endef
 
 # NETLISTS AND PARASITICS OF EACH LEVEL
-# The flow's own netlist of the stage is taken where it wrote one, else the netlist written here
-# from the same database. FLAT_SPEF_LEVEL_max and _min may name other parasitics, such as those
-# of a sign-off run.
+# The flow's own files are read through stamps only and are never prerequisites, so that flat
+# timing cannot start a rebuild of either level. The flow's netlist of the stage is taken where
+# it wrote one, else the netlist written here from the same database. FLAT_SPEF_LEVEL_max and
+# _min may name other parasitics, such as those of a sign-off run.
 define flat_level
 FLAT_DB_$(1) ?= $(BUILD)/$(1)/$(FLAT_STAGE).odb
 FLAT_NETLIST_$(1) ?= $$(or $$(wildcard $(BUILD)/$(1)/$(FLAT_STAGE).v),$(FLAT_DIR)/$(1).v)
@@ -55,7 +56,7 @@ define flat_run
 flat_inputs_$(1)_$(2) := $(FLAT_NETLIST_sultana_hts) $(FLAT_NETLIST_hts_ink) \
   $(FLAT_SPEF_sultana_hts_$(flat_rc_$(2))) $(FLAT_SPEF_hts_ink_$(flat_rc_$(2))) constraints/sultana_hts.$(1).sdc
 
-$(FLAT_DIR)/stamps/$(1)_$(2): $$(flat_inputs_$(1)_$(2)) FORCE
+$(FLAT_DIR)/stamps/$(1)_$(2): $$(filter $(FLAT_DIR)/%,$$(flat_inputs_$(1)_$(2))) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$(flat_inputs_$(1)_$(2)) $(flat_lefs) $(flat_libs_$(2)) \
 	  flow/flat/flat_timing.tcl flow/flat/summary.py $(TOOL_FILES) --set instances="$(FLAT_INSTANCES)"
 
