@@ -24,7 +24,7 @@ Findings on the plan
      - An asynchronous reset tears held data: a bank write with cleared address and data pins, read data cleared under the ring's sample, or a ring reset that leaves the core writing zeros to word 0.
      - high
      - Held crossing registers and bank address, data and mask registers have no reset. Bank enables are cleared by the synchronized reset.
-     - ``resets``: each reset at many phases across a threshold write and a read, then every position read back.
+     - ``reset_core``, ``reset_ring`` and ``reset_both``: each reset at many phases across a threshold write and a read, then the positions read back.
    * - R3
      - The bounding-box die is 9.2 mm2, over the 7 mm2 limit, and covers the formatter's notch.
      - high
@@ -54,7 +54,7 @@ Findings on the plan
      - After a ring reset the tail of a cut packet is decoded as a header, and a packet that starts while a node is in reset does the same.
      - medium
      - A header is a frame-high byte after a frame-low one, and after a ring reset every node waits for frame low before it decodes (see case 3 below).
-     - ``resets``: ring reset at each byte of a short and a long packet, and packets starting in each of the first cycles after release.
+     - ``reset_ring``: ring reset at each byte of a short and a long packet, and headers 0 to 7 cycles after release.
    * - R9
      - A FIFO sized for the beats in flight gives 0.9 beats a clock.
      - low
@@ -87,19 +87,19 @@ Second set of cases
      - ``run`` does not stop ingress, so beats are screened on defaults before configuration. When ``run`` falls with a beat still in the top, a partition that sees ``run`` low and no beat serves a threshold write, and the late beat then reads the changed word.
      - high
      - ``in_ready`` is low while ``RUN`` is 0. The ``run`` sent to the partitions stays high until the last accepted beat has reached the gather register.
-     - ``runstop``: ``in_ready`` low with ``RUN`` at 0, and a threshold write right after ``RUN`` falls with beats in flight changes no beat's result.
+     - ``run_gate``: ``in_ready`` low with ``RUN`` at 0, and writes racing the fall of ``RUN`` with beats in flight change no beat's result. The partition's own ``run`` is not seen at the ports, and an assertion in ``hts_ink`` flags a ring access to a bank while a beat is read.
    * - 2
      - A ring write pending across a core reset is replayed after it, so ``RUN`` can be set again on default settings and every following write dropped.
      - high
      - After a core reset the core side acknowledges a pending request without executing it. The transfer is discarded and must be sent again.
-     - ``resets``: a ``RUN`` write pending across a core reset leaves ``RUN`` at 0.
+     - ``reset_core``: ``RUN`` and knot writes pending across a core reset leave ``RUN`` at 0 and the knots at the identity.
    * - 3
      - After a ring reset the downstream nodes see frame low and then the tail of the cut packet, which they take for a header.
      - medium
      - After a ring reset every node forwards frame low and takes nothing until it has sampled its own ``ring_in_frame`` low.
-     - ``resets``: ring reset at each byte of a threshold write, checked at every node.
+     - ``reset_ring``: ring reset at each byte of short and long packets, with nothing written at any node.
    * - 4
      - The spacing of 8 ring cycles between headers does not avoid refusals, because the handshake starts after the packet's last byte.
      - medium
      - The spacing runs from the last byte of a packet to the next header for the same node, and is 12 ring cycles, above the worst-case handshake of 10.
-     - ``spacing``: back-to-back threshold writes at the specified spacing are never refused.
+     - ``spacing``: back-to-back packets at the specified spacing are never refused, and every other run counts a refusal as an error.
