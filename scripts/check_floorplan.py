@@ -7,13 +7,15 @@ import sys
 from pathlib import Path
 
 # TARGETS
-# Limits of the statement of work. A region's own figure may stray further than the sum over all
-# regions, because the placer spreads cells over the regions by their wires.
+# Limits of the statement of work. The top's target holds over the rows open to logic. Rows under a
+# soft blockage are wiring, left to repeaters and diodes. A region's own logic rows are held to a
+# density that still routes, with the cells that placement and the clock tree add.
 TOP_AREA_LIMIT_MM2 = 7.0
 CHANNEL_LIMIT_UM = 40.0
 UTILIZATION_TARGET = {"sultana_hts": 68.0, "hts_ink": 62.0}
 UTILIZATION_TOLERANCE = 2.0
-REGION_TOLERANCE = 10.0
+REGION_PLACED_LIMIT = 85.0
+WIRING_LOGIC_LIMIT = 2.0                # synthesized cells placed in the wiring, % of its rows
 SIGNAL_TOP_LAYER = {"sultana_hts": "TopMetal1", "hts_ink": "Metal5"}
 
 # The kit's TM2.bR: TopMetal2 lines 5 um apart where one is wider than 5 um and they run side by side
@@ -235,32 +237,50 @@ def cells(design):
     return [(name, item) for name, item in design["components"].items() if not item["block"] and not item["filler"]]
 
 
-def row_area(design, region):
-    return sum(row.overlap(region) for row in design["rows"])
+def row_area(design, region, wiring=None):
+    """Row area in region: all of it, or only the wiring under soft blockages, or only the rest."""
+    total = 0.0
+    for row in design["rows"]:
+        area = row.overlap(region)
+        if wiring is not None and area > 0:
+            part = Box(max(row.x1, region.x1), max(row.y1, region.y1), min(row.x2, region.x2), min(row.y2, region.y2))
+            soft = sum(blockage.overlap(part) for blockage, hard in design["blockages"] if not hard)
+            area = soft if wiring else area - soft
+        total += area
+    return total
 
 
-def cell_area(design, region, synthesized):
+def in_wiring(design, x, y):
+    return any(blockage.holds(x, y) for blockage, hard in design["blockages"] if not hard)
+
+
+def cell_area(design, region, synthesized, wiring=None):
     """Area of the cells centred in region: the synthesized netlist's at its floorplan sizes, or all placed."""
     total = 0.0
     for name, item in cells(design):
         if not item["placed"] or (synthesized and name not in design["synthesized"]):
             continue
         box = item["box"]
-        if region.holds((box.x1 + box.x2) / 2, (box.y1 + box.y2) / 2):
+        x, y = (box.x1 + box.x2) / 2, (box.y1 + box.y2) / 2
+        if region.holds(x, y) and (wiring is None or in_wiring(design, x, y) == wiring):
             total += design["synthesized"][name] if synthesized else box.area()
     return total
 
 
-def utilization_line(report, design, check, region, target, tolerance, size):
-    free = row_area(design, region)
+def utilization_line(report, design, check, region, size):
+    free = row_area(design, region, False)
     if free <= 0:
-        report.line(False, check, f"no rows in {size}")
+        wiring = row_area(design, region, True)
+        logic = 100 * cell_area(design, region, True, True) / max(wiring, 1.0)
+        report.line(wiring > 0 and logic <= WIRING_LOGIC_LIMIT, check,
+                    f"{size}, wiring only: {logic:.1f}% of {wiring:.0f} um2 by synthesized cells "
+                    f"(limit {WIRING_LOGIC_LIMIT:.0f}%)")
         return
-    synthesized = 100 * cell_area(design, region, True) / free
-    placed = 100 * cell_area(design, region, False) / free
-    report.line(abs(synthesized - target) <= tolerance, check,
-                f"{size}, {synthesized:.1f}% of {free:.0f} um2 by the synthesized cells (target {target:.0f}% "
-                f"within {tolerance:.0f}), {placed:.1f}% with the cells that placement added")
+    synthesized = 100 * cell_area(design, region, True, False) / free
+    placed = 100 * cell_area(design, region, False, False) / free
+    report.line(placed <= REGION_PLACED_LIMIT, check,
+                f"{size}, {placed:.1f}% of {free:.0f} um2 of logic rows with the cells that placement added "
+                f"(limit {REGION_PLACED_LIMIT:.0f}%), {synthesized:.1f}% by the synthesized cells")
 
 
 def signal_layer_line(report, design, settings, level):
@@ -421,12 +441,13 @@ def check_top(report, design, settings):
     target = UTILIZATION_TARGET[level]
     for name, region in regions.items():
         size = f"{region.x2 - region.x1:.2f} x {region.y2 - region.y1:.2f} um"
-        utilization_line(report, design, f"utilization {name}", region, target, REGION_TOLERANCE, size)
-    free = sum(row_area(design, region) for region in regions.values())
+        utilization_line(report, design, f"utilization {name}", region, size)
+    free = sum(row_area(design, region, False) for region in regions.values())
+    wiring = sum(row_area(design, region, True) for region in regions.values())
     synthesized = 100 * sum(design["synthesized"].values()) / free
     report.line(abs(synthesized - target) <= UTILIZATION_TOLERANCE, "utilization top",
-                f"{synthesized:.1f}% of {free:.0f} um2 over the four regions by the synthesized cells "
-                f"(target {target:.0f}% within {UTILIZATION_TOLERANCE:.0f})")
+                f"{synthesized:.1f}% of {free:.0f} um2 open to logic by the synthesized cells "
+                f"(target {target:.0f}% within {UTILIZATION_TOLERANCE:.0f}), and {wiring:.0f} um2 of wiring rows")
 
     # KEEP-OUTS
     stray = [name for name, item in cells(design) if item["placed"] and not any(

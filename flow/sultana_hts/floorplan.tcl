@@ -54,6 +54,38 @@ dict for {name inst} $partitions {
 }
 cut_rows -halo_width_x 0 -halo_width_y 0
 
+# PARTITION PINS
+# The span of a partition's signal pins along its pin edge.
+proc pin_span {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set low 1e9
+  set high -1e9
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      set y [expr {double([lindex [$iterm getAvgXY] 2]) / $dbu}]
+      set low [expr {min($low, $y)}]
+      set high [expr {max($high, $y)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# CHANNEL ROWS
+# The channel keeps rows only beside u_ink_k's pins, for their diodes and repeaters. Above and below
+# them it holds neither rails nor straps, so that every track is left to the wires that pass.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+lassign [pin_span [dict get $partitions u_ink_k]] low high
+set channel_rows_low [expr {$south_y + floor(($low - $channel_row_margin - $south_y) / $row_height) * $row_height}]
+set channel_rows_high [expr {$south_y + ceil(($high + $channel_row_margin - $south_y) / $row_height) * $row_height}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  if {abs($x - $channel_x) < 0.01 && ($y < $channel_rows_low || $y >= $channel_rows_high)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # KEEP-OUTS
 # Hard blockages over the partitions leave the top's cells only the band, the spine, the channel
 # and the strip.
@@ -63,6 +95,42 @@ dict for {name inst} $partitions {
     expr {double($value) / $dbu}
   }]
 }
+
+# WIRING REGIONS
+# Soft blockages keep placement out of the band east of the ingress block, the strip and the channel,
+# and leave them to repeaters and diodes.
+create_blockage -soft -region [list [expr {$west_x + $ingress_length}] $band_y $spine_x [expr {$band_y + $band_height}]]
+create_blockage -soft -region [list $arm_x $band_y $core_right $strip_top]
+create_blockage -soft -region [list $channel_x $channel_rows_low [expr {$channel_x + $channel_width}] $channel_rows_high]
+
+# INGRESS REGISTER
+# The ingress register is fenced into the ingress block beside the contone pins, because the placer
+# would draw it to the beat register in the spine and leave 170 unregistered wires along the band.
+set ingress [odb::dbRegion_create $block ingress_block]
+odb::dbBox_create $ingress {*}[lmap value [list $west_x $band_y [expr {$west_x + $ingress_length}] [expr {$band_y + $band_height}]] {
+  expr {round($value * $dbu)}
+}]
+$ingress setRegionType INCLUSIVE
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp $ingress_pattern [$inst getName]]} {
+    $ingress addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "floorplan: no cells match $ingress_pattern"
+}
+
+# BUS CORRIDORS
+# Beside the pins of u_ink_m, u_ink_c and u_ink_y, the spine keeps a corridor free of logic from the
+# band to the pins, for the partition's bus.
+lassign [pin_span [dict get $partitions u_ink_m]] low high
+create_blockage -soft -region [list $spine_x $high [expr {$spine_x + $bus_corridor_width}] $band_y]
+lassign [pin_span [dict get $partitions u_ink_y]] low high
+create_blockage -soft -region [list [expr {$arm_x - $bus_corridor_width}] $high $arm_x $band_y]
+lassign [pin_span [dict get $partitions u_ink_c]] low high
+create_blockage -soft -region [list $spine_x [expr {$band_y + $band_height}] [expr {$spine_x + $bus_corridor_width}] $low]
 
 # PINS
 # Bus bits go in ascending order after the single-bit ports, group by group.
@@ -121,6 +189,7 @@ set span [expr {([llength $names] - 1) * $edge_pin_pitch}]
 set first [snap [expr {($spine_x + $arm_x - $span) / 2}] 0.48]
 place_pin_row $names south 0 $first $edge_pin_pitch $edge_pin_layers
 
-# Drop codes on the notch edge, next to the spine.
+# Drop codes on the notch edge, next to the spine. The router takes the notch for an obstruction,
+# so these pins keep the metal spacing from the edge, or each would count as a violation.
 set first [snap [expr {$notch_x + $egress_pin_offset}] 0.48]
-place_pin_row [ordered_ports $egress_pins] north $notch_y $first $edge_pin_pitch $edge_pin_layers
+place_pin_row [ordered_ports $egress_pins] north [expr {$notch_y - $notch_pin_gap}] $first $edge_pin_pitch $edge_pin_layers

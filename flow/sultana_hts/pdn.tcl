@@ -12,22 +12,37 @@ set channel_centre [expr {$channel_x + $channel_width / 2}]
 set region_strap_offset [expr {fmod($channel_centre - $region_strap_pitch / 4 - $west_x, $region_strap_pitch)}]
 set strip_centre [expr {$band_y + $strip_height / 2}]
 set chip_strap_offset [expr {fmod($strip_centre - ($chip_strap_width + $chip_strap_spacing) / 2 - $south_y, $chip_strap_pitch)}]
-set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 
 # REGION GRID
-# TopMetal1 is closed over the partitions while the grid is built, so that the top's own straps
-# stay in its regions and the partitions are reached from TopMetal2 alone. The closures stop
-# 1.5 um inside each partition, so that the rail on its edge still gets its vias, and the straps
-# stay 2 um clear of the partition's own TopMetal1, which starts 3.56 um inside.
-set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
-set inset [expr {round(1.5 * $dbu)}]
+# Every layer below TopMetal2 is closed over the partitions while the grid is built, so that the
+# top's own straps stay in its regions and the partitions are reached from TopMetal2 alone. An
+# abstract may leave a partition's Metal5 open where its wires are not drawn yet. The TopMetal1
+# closures stop 1.5 um inside each partition, so that the rail on its edge still gets its vias, and
+# the straps stay 2 um clear of the partition's own TopMetal1, which starts 3.56 um inside.
 set closures {}
+proc close_box {layers x1 y1 x2 y2} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach layer $layers {
+    lappend ::closures [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+  }
+}
+
+set inset 1.5
 dict for {name inst} $partitions {
   set box [$inst getBBox]
-  lappend closures [odb::dbObstruction_create $block $topmetal1 \
-    [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-    [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] x1 y1 x2 y2
+  close_box {Metal2 Metal3 Metal4 Metal5} $x1 $y1 $x2 $y2
+  close_box TopMetal1 [expr {$x1 + $inset}] [expr {$y1 + $inset}] [expr {$x2 - $inset}] [expr {$y2 - $inset}]
 }
+
+# The router's checker takes the notch for an obstruction, so straps stop a margin short of it.
+close_box {Metal2 Metal3 Metal4 Metal5 TopMetal1} \
+  [expr {$notch_x - $notch_strap_margin}] [expr {$notch_y - $notch_strap_margin}] $die_right $die_top
+
+# The channel is closed on every layer above and below its rows.
+close_box {Metal2 Metal3 Metal4 Metal5 TopMetal1} $channel_x $south_y [expr {$channel_x + $channel_width}] $channel_rows_low
+close_box {Metal2 Metal3 Metal4 Metal5 TopMetal1} $channel_x $channel_rows_high [expr {$channel_x + $channel_width}] $band_y
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins

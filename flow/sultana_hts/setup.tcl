@@ -12,13 +12,20 @@ set partition_slots {
   u_ink_k {south 1 R0}
 }
 
-# The regions of the top's own logic are sized by the wires that cross them, and the egress strip
-# takes the rest of the first synthesis's cell area at 68%.
-set band_height 79.38               ;# 21 rows
-set spine_width 100.32              ;# 209 sites
+# The top's logic is placed in the spine and in the ingress block at the band's west end, at 68% of
+# the synthesized cell area. The rest of the band, the strip, the channel and a corridor beside the
+# pins of each partition along the spine are sized by the wires that run along them, and take
+# repeaters only. The spine's edges lie on the global router's 7.2 um grid, so that no cell of the
+# spine stands in a gcell that is mostly partition.
+set band_height 90.72               ;# 24 rows
+set ingress_length 262.08           ;# 546 sites
+set ingress_pattern {^u_ingress\.(ingress_data|ingress_valid|u_gate_ingress)}
+set spine_width 288.00              ;# 600 sites
+set bus_corridor_width 43.20        ;# 90 sites
 set channel_width 39.84             ;# 83 sites
-set strip_height 34.02              ;# 9 rows
-set core_margin_x 4.80              ;# ten sites
+set channel_row_margin 20.0         ;# beyond u_ink_k's pins
+set strip_height 68.04              ;# 18 rows
+set core_margin_x 6.72              ;# 14 sites
 set core_margin_y 3.78              ;# one row
 
 # PINS
@@ -35,6 +42,7 @@ set edge_pin_layers {Metal2 Metal4}
 set contone_pin_pitch 0.42
 set edge_pin_pitch 0.96
 set egress_pin_offset 4.80          ;# from the notch's corner
+set notch_pin_gap 0.21              ;# Metal2 and Metal4 spacing
 
 # POWER GRID
 set rail_width 0.44
@@ -45,6 +53,7 @@ set region_bar_pitch 30.24          ;# eight rows
 set chip_strap_width 10.0           ;# TopMetal2
 set chip_strap_spacing 10.0
 set chip_strap_pitch 60.48          ;# sixteen rows
+set notch_strap_margin 2.0          ;# over the TopMetal1 spacing
 
 # SCAN
 # The top's own flip-flops head each chain, which then runs on through the partitions in ring order.
@@ -57,12 +66,30 @@ set scan_first_stage_pattern {stage1_q}
 set scan_stripe_um 30.0
 
 # PLACEMENT
-set place_density 0.70
+set place_density 0.75
 
 # CLOCK TREE
 # Leaves take eight sinks at most, because the cells' fanout limit of 8 binds the tree as well.
 set clock_corners {slow fast}
+set clock_ports {clk ring_clk}
 set clock_leaf_sinks 8
 set clock_leaf_diameter 100
 set clock_max_skew 0.15
+set clock_max_fanout 8
+set clock_max_slew 0.15
 set hold_margin 0.05
+
+# ROUTING
+# The wiring regions hold only repeaters and diodes, so the router may fill most of their tracks.
+# In the spine it keeps more of Metal2 back for pin access.
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.0 Metal3 0.1 Metal4 0.0 Metal5 0.05 TopMetal1 0.05}
+set spine_adjustments {Metal2 0.2}
+set congestion_iterations 100
+set partition_route_layers {Metal2 Metal3 Metal4 Metal5}
+set partition_pin_clearance 1.0     ;# pin length 0.72 and spacing
+set partition_route_inset 7.2       ;# one gcell
+set antenna_margin 10
+set diode_reach 20.0                ;# a diode this close is beside its pin or gate
+set decap_target 30.0               ;# pF
