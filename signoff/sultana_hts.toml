@@ -3,7 +3,8 @@ design = "designs/sultana_hts.json"
 
 [files]
 synth = "build/sultana_hts/1_synth.v"
-def = "build/sultana_hts/3_place.def"
+def = "build/sultana_hts/6_eco.def"
+gds = "build/sultana_hts/6_eco.gds"
 
 [[mode]]
 name = "func"
