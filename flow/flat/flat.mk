@@ -1,8 +1,9 @@
 # FLAT TIMING
-# Both levels' layouts of FLAT_STAGE are timed as one design, with the partition's netlist and
-# parasitics linked under each of its placements, in one session for each mode and corner.
+# Both levels' layouts are timed as one design, with the partition's netlist and parasitics linked
+# under each of its placements, in one session for each mode and corner. Each level's layout is
+# the one that its sign-off judges, unless FLAT_STAGE names a stage of both.
 FLAT_DIR ?= $(BUILD)/flat
-FLAT_STAGE ?= 6_final
+FLAT_STAGE ?=
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_INSTANCES ?= u_ink_c u_ink_m u_ink_y u_ink_k
@@ -32,9 +33,11 @@ endef
 # timing cannot start a rebuild of either level. The flow's netlist of the stage is taken where
 # it wrote one, else the netlist written here from the same database. FLAT_SPEF_LEVEL_max and
 # _min may name other parasitics, such as those of a sign-off run.
+flat_layout = $(if $(FLAT_STAGE),$(BUILD)/$(1)/$(FLAT_STAGE),$(basename $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(1).toml)))
+
 define flat_level
-FLAT_DB_$(1) ?= $(BUILD)/$(1)/$(FLAT_STAGE).odb
-FLAT_NETLIST_$(1) ?= $$(or $$(wildcard $(BUILD)/$(1)/$(FLAT_STAGE).v),$(FLAT_DIR)/$(1).v)
+FLAT_DB_$(1) ?= $(call flat_layout,$(1)).odb
+FLAT_NETLIST_$(1) ?= $$(or $$(wildcard $(call flat_layout,$(1)).v),$(FLAT_DIR)/$(1).v)
 FLAT_SPEF_$(1)_max ?= $(FLAT_DIR)/parasitics/$(1).max.spef
 FLAT_SPEF_$(1)_min ?= $(FLAT_DIR)/parasitics/$(1).min.spef
 
