@@ -17,8 +17,9 @@ set partition_height [expr {double([$master getHeight]) / $dbu}]
 
 # OUTLINE
 # The core is the L of the partitions and the top's regions. The die adds a margin all round, so
-# that the rails and straps stay clear of the pins on its edge.
-set west_x $core_margin_x
+# that the rails and straps stay clear of the pins on its edge. The west margin grows until the
+# spine starts on the global router's grid.
+set west_x [expr {ceil(($core_margin_x + $partition_width) / $router_grid) * $router_grid - $partition_width}]
 set south_y $core_margin_y
 set spine_x [expr {$west_x + $partition_width}]
 set arm_x [expr {$spine_x + $spine_width}]
@@ -103,25 +104,6 @@ create_blockage -soft -region [list [expr {$west_x + $ingress_length}] $band_y $
 create_blockage -soft -region [list $arm_x $band_y $core_right $strip_top]
 create_blockage -soft -region [list $channel_x $channel_rows_low [expr {$channel_x + $channel_width}] $channel_rows_high]
 
-# INGRESS REGISTER
-# The ingress register is fenced into the ingress block beside the contone pins, because the placer
-# would draw it to the beat register in the spine and leave 170 unregistered wires along the band.
-set ingress [odb::dbRegion_create $block ingress_block]
-odb::dbBox_create $ingress {*}[lmap value [list $west_x $band_y [expr {$west_x + $ingress_length}] [expr {$band_y + $band_height}]] {
-  expr {round($value * $dbu)}
-}]
-$ingress setRegionType INCLUSIVE
-set members 0
-foreach inst [$block getInsts] {
-  if {[regexp $ingress_pattern [$inst getName]]} {
-    $ingress addInst $inst
-    incr members
-  }
-}
-if {$members == 0} {
-  error "floorplan: no cells match $ingress_pattern"
-}
-
 # BUS CORRIDORS
 # Beside the pins of u_ink_m, u_ink_c and u_ink_y, the spine keeps a corridor free of logic from the
 # band to the pins, for the partition's bus.
@@ -193,3 +175,57 @@ place_pin_row $names south 0 $first $edge_pin_pitch $edge_pin_layers
 # so these pins keep the metal spacing from the edge, or each would count as a violation.
 set first [snap [expr {$notch_x + $egress_pin_offset}] 0.48]
 place_pin_row [ordered_ports $egress_pins] north [expr {$notch_y - $notch_pin_gap}] $first $edge_pin_pitch $edge_pin_layers
+
+# INGRESS REGISTER
+# The ingress register stands in the ingress block, each flip-flop in the row of the pin that feeds
+# it and in columns from the west edge. The placer would draw it to the beat register in the spine,
+# and the port buffers that come with placement would then send each input along the band twice.
+# The flip-flops are held in place until the clock tree is built.
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set column_pitch [expr {round($ingress_column_pitch / $site_width) * $site_width}]
+set filled [dict create]
+set held 0
+foreach inst [$block getInsts] {
+  if {![regexp $ingress_pattern [$inst getName]]} {
+    continue
+  }
+  set y [expr {$band_y + $band_height / 2}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "D" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set y [expr {double([lindex [$bterm getFirstPinLocation] 2]) / $dbu}]
+    }
+  }
+  set rows [expr {int(round($band_height / $row_height))}]
+  set columns [expr {int(floor($ingress_length / $column_pitch))}]
+  set wanted [expr {min(max(int(floor(($y - $band_y) / $row_height)), 0), $rows - 1)}]
+  set row -1
+  for {set step 0} {$step < 2 * $rows && $row < 0} {incr step} {
+    set candidate [expr {$wanted + ($step % 2 ? -1 : 1) * (($step + 1) / 2)}]
+    if {$candidate >= 0 && $candidate < $rows
+        && (![dict exists $filled $candidate] || [dict get $filled $candidate] < $columns)} {
+      set row $candidate
+    }
+  }
+  if {$row < 0} {
+    error "floorplan: the ingress block has no room for [$inst getName]"
+  }
+  set column [expr {[dict exists $filled $row] ? [dict get $filled $row] : 0}]
+  dict set filled $row [expr {$column + 1}]
+  set x [expr {$west_x + $column * $column_pitch}]
+  set row_y [expr {$band_y + $row * $row_height}]
+  foreach candidate [$block getRows] {
+    if {abs([lindex [$candidate getOrigin] 1] - round($row_y * $dbu)) < 2} {
+      $inst setOrient [$candidate getOrient]
+    }
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  incr held
+}
+if {$held == 0} {
+  error "floorplan: no cells match $ingress_pattern"
+}
+

@@ -37,8 +37,8 @@ set die [box_um [$block getDieArea]]
 foreach inst $partitions {
   lassign $slot([$inst getName]) x0 y0 x1 y1
   set area [list $x0 $y0 $x1 $y1]
-  foreach side {0 1 2 3} margin [list $core_margin_x $core_margin_y $core_margin_x $core_margin_y] {
-    if {abs([lindex $area $side] - [lindex $die $side]) < 2 * $margin} {
+  foreach side {0 1 2 3} {
+    if {abs([lindex $area $side] - [lindex $die $side]) < 2 * $router_grid} {
       lset area $side [lindex $die $side]
     }
   }

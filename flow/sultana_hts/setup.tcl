@@ -15,18 +15,20 @@ set partition_slots {
 # The top's logic is placed in the spine and in the ingress block at the band's west end, at 68% of
 # the synthesized cell area. The rest of the band, the strip, the channel and a corridor beside the
 # pins of each partition along the spine are sized by the wires that run along them, and take
-# repeaters only. The spine's edges lie on the global router's 7.2 um grid, so that no cell of the
-# spine stands in a gcell that is mostly partition.
+# repeaters only. The spine's edges lie on the global router's grid, so that no cell of the spine
+# stands in a gcell that is mostly partition.
 set band_height 90.72               ;# 24 rows
-set ingress_length 262.08           ;# 546 sites
-set ingress_pattern {^u_ingress\.(ingress_data|ingress_valid|u_gate_ingress)}
+set ingress_length 299.52           ;# 624 sites
+set ingress_pattern {^u_ingress\.(ingress_data|ingress_valid)}
+set ingress_column_pitch 28.8       ;# a flip-flop and room for its buffers
 set spine_width 288.00              ;# 600 sites
 set bus_corridor_width 43.20        ;# 90 sites
 set channel_width 39.84             ;# 83 sites
 set channel_row_margin 20.0         ;# beyond u_ink_k's pins
 set strip_height 68.04              ;# 18 rows
-set core_margin_x 6.72              ;# 14 sites
+set core_margin_x 4.80              ;# ten sites, at least
 set core_margin_y 3.78              ;# one row
+set router_grid 7.2                 ;# gcell of the global router
 
 # PINS
 # Groups run from the north end of the band and from the spine's west edge eastwards.
@@ -77,7 +79,10 @@ set clock_leaf_diameter 100
 set clock_max_skew 0.15
 set clock_max_fanout 8
 set clock_max_slew 0.15
+set setup_margin 0.05
 set hold_margin 0.05
+set ingress_clock_gate u_ingress.u_gate_ingress.u_cell
+set ingress_clock_lift 1
 
 # ROUTING
 # The wiring regions hold only repeaters and diodes, so the router may fill most of their tracks.
