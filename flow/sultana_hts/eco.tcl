@@ -2,16 +2,14 @@ source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $flow_root/flow/sultana_hts/diodes.tcl
 
 load_stage 6_final $clock_corners
-set ::clock_tree_built 1
-read_modes
-set_propagated_clock [all_clocks]
-
-# The timer reads the extracted parasitics back from SPEF, since it keeps no other copy of them.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_eco_before.spef
-read_spef $build_dir/6_eco_before.spef
+extract_stage 6_eco_before
 report_stage 6_eco_before
 set block [ord::get_db_block]
+
+# The failing sides are judged on the extracted parasitics of each mode and corner, which the
+# incremental route below sets aside for its own estimates.
+set setup_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] < 0}]
+set hold_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -scene $scene}]] < 0}]
 
 # FILL OUT
 # Plain fill comes out for the new cells and goes back at the end. Decap stays where it is.
@@ -42,14 +40,14 @@ foreach net [$block getNets] {
 }
 
 # REPAIRS
-# Timing is repaired on the extracted parasitics of the routed top, and only where it fails, because
-# a repair run on a met corner also resizes for area and moves every path it touches. A new gate on
-# a partition's net gets its diode as in the global route.
+# Timing is repaired only where it fails, because a repair run on a met corner also resizes for area
+# and moves every path it touches. A new gate on a partition's net gets its diode as in the global
+# route.
 global_route -start_incremental
-if {[worst_slack -max] < 0} {
-  repair_timing -setup
+if {$setup_fails} {
+  repair_timing -setup -setup_margin $setup_margin
 }
-if {[worst_slack -min] < 0} {
+if {$hold_fails} {
   repair_timing -hold -hold_margin $hold_margin
 }
 set partitions {}
@@ -105,26 +103,7 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 puts "eco: [dict size $touched] nets routed again, $diodes diodes added"
 
-# ROUTE AND FILL
-detailed_route -output_drc $reports_dir/6_eco.route.drc.rpt -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-save_stage 6_eco
-write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $build_dir/6_eco.v
-
-# CHECKS
-drt::check_drc -output_file $reports_dir/6_eco.drc.rpt
-set router_violations [count_markers $reports_dir/6_eco.drc.rpt]
-set antenna_violations [check_antennas -report_file $reports_dir/6_eco.antenna.rpt]
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $reports_dir/6_eco.$net.grid.rpt
-}
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_eco.spef
-read_spef $build_dir/6_eco.spef
-report_stage 6_eco [dict create router_violations $router_violations antenna_violations $antenna_violations \
-  nets_routed_again [dict size $touched]]
-report_clock_network 6_eco $clock_ports $clock_max_fanout $clock_max_slew
+# ROUTE
+# The final stage fills, checks and extracts the routed round as 6_eco.
+detailed_route -output_drc $reports_dir/6_eco_route.drc.rpt -verbose 1
+save_stage 6_eco_route
