@@ -6,25 +6,16 @@ proc snap_up {value step} {
 }
 
 # BANKS BY QUERY
-# Bank i is the i-th SRAM in order of instance name.
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend banks [list [$inst getName] $inst]
-  }
-}
-set banks [lmap item [lsort -dictionary -index 0 $banks] {lindex $item 1}]
-if {[llength $banks] != 4} {
-  error "floorplan: expected four banks, found [llength $banks]"
-}
+source $flow_root/flow/hts_ink/banks.tcl
+set banks [find_banks]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 
 # DIE
-set die_width [snap_up [expr {2 * $core_margin_x + 2 * $bank_width + $middle_gap}] 0.48]
+set die_width [snap_up [expr {$core_margin_west + $core_margin_x + 2 * $bank_width + $middle_gap}] 0.48]
 set die_height [snap_up [expr {2 * $core_margin_y + 2 * $bank_height + $band_height}] 3.78]
-set core_left $core_margin_x
+set core_left $core_margin_west
 set core_bottom $core_margin_y
 set core_right [expr {$die_width - $core_margin_x}]
 set core_top [expr {$die_height - $core_margin_y}]
@@ -50,26 +41,20 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set band_bottom [expr {$core_bottom + $bank_height + $macro_halo}]
 set band_top [expr {$core_top - $bank_height - $macro_halo}]
 
+# MIDDLE GAP
+# The gap between the banks keeps no rows, so that it stays a channel for the straps and wires. Logic
+# placed there reached the band through the gap's mouth only, and crowded it on Metal2.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $band_bottom * $dbu || [$box yMin] >= $band_top * $dbu} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # READ DATA CAPTURE
 # Each flip-flop on a bank's A_DOUT nets is fixed right beside its pin, in the nearest two rows with
 # alternate bits in alternate rows. The access leaves about 0.6 ns of the period for the wire, the
 # capture register and the skew, and one row is too short for 64 scan cells.
-proc capture_registers {bank} {
-  set found {}
-  foreach iterm [$bank getITerms] {
-    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && [regexp $::scan_flop_pattern [[$inst getMaster] getName]]} {
-        lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
-      }
-    }
-  }
-  return [lsort -integer -index 0 $found]
-}
 
 # Rows beside the bank's pin edge, nearest first.
 proc rows_beside {bank count} {
@@ -147,3 +132,4 @@ foreach name $ordered {
   set y [expr {$y - $pin_pitch}]
   incr index
 }
+

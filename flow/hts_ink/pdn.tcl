@@ -11,11 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Metal5 runs parallel to the rails, so upright Metal4 stripes under the TopMetal1 straps join the
 # rails to the band's Metal5 straps. The TopMetal1 straps are the partition's supply pins.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+# The straps go in VSS and VDD pairs, set out from the centre of the middle gap between the banks so
+# that one pair runs through it unbroken. With the pairs half a pitch apart, the gap held VSS alone
+# and the grid patched in a VDD strap that stopped short of the band.
+set middle [expr {$bank_width + $middle_gap / 2}]
+set strap_offset [expr {fmod($middle - $strap_pair_spacing / 2, $top_strap_pitch)}]
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal4 -width $band_stripe_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer Metal4 -width $band_stripe_width -pitch $top_strap_pitch \
+  -offset $strap_offset -spacing [expr {$strap_pair_spacing - $band_stripe_width}]
 add_pdn_stripe -grid core -layer Metal5 -width $band_strap_width -pitch $band_strap_pitch -offset [expr {$band_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
+  -offset $strap_offset -spacing [expr {$strap_pair_spacing - $top_strap_width}]
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

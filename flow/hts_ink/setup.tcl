@@ -7,6 +7,7 @@ set stage_corners slow
 set band_height 297.0
 set middle_gap 41.76                ;# between the west and east banks
 set core_margin_x 4.80              ;# ten sites
+set core_margin_west 9.60           ;# pin side, a channel of 20 tracks a layer beside the banks
 set core_margin_y 3.78              ;# one row
 set macro_halo 5.0
 set capture_rows 2
@@ -24,14 +25,17 @@ set pin_layers {Metal3 Metal5}
 set pin_pitch 1.68
 
 # POWER GRID
+# The band's Metal5 straps only join the Metal4 stripes to the TopMetal1 pins, so each net has one
+# in two TopMetal1 pitches, and the rest of Metal5 is left to the band's east-west wires.
 set rail_width 0.44
 set band_stripe_width 1.6
 set band_strap_width 2.0
-set band_strap_pitch 37.8
+set band_strap_pitch 151.2
 set bank_strap_width 2.0
 set bank_strap_pitch 30.0
 set top_strap_width 2.2
 set top_strap_pitch 75.6
+set strap_pair_spacing 18.9         ;# VSS to VDD, centre to centre
 
 # SCAN
 set scan_enable_port scan_en
@@ -45,8 +49,35 @@ set scan_stripe_um 30.0
 set place_density 0.70
 
 # CLOCK TREE
+# Leaves take eight sinks at most, because the cells' fanout limit of 8 binds the tree as well. The
+# tree keeps about 80 ps of its skew limit back for legalizing and routing, so 0.05 ns leaves about
+# 0.1 ns between registers, where 0.15 ns left 0.13 ns among them and the banks 0.2 ns apart.
 set clock_corners {slow fast}
+set clock_ports {clk ring_clk}
 set clock_leaf_sinks 8
 set clock_leaf_diameter 100
-set clock_max_skew 0.15
+set clock_max_skew 0.05
+set clock_max_fanout 8
+set clock_max_slew 0.15
+set bank_clock_lead 0.30
+set bank_clock_buffer sg13g2_buf_1
+
+# REPAIR MARGINS
+# Setup is repaired 50 ps past the limit, since the final sign-off read 37 ps less than the flow's
+# own extraction on the same layout.
+set setup_margin 0.05
 set hold_margin 0.05
+
+# ROUTING
+# Every east-west wire of the knot and read-data crossbar crosses the band's middle, and the global
+# router found it over capacity on Metal3 and Metal5 with any share of their tracks held back. Each
+# layer is therefore given whole, and the detailed router is left the pin access. A trial route
+# from such a global route came out clean.
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
+set congestion_iterations 100
+set antenna_margin 10
+
+# DECAP
+set decap_target 50.0               ;# pF, some 1,600 cells
