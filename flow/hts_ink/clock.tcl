@@ -1,9 +1,120 @@
 # TREE
-# Leaves take eight sinks at most, because the cells' fanout limit of 8 binds the tree as well.
+# Leaves take eight sinks at most, because the cells' fanout limit of 8 binds the tree as well. The
+# tree's nets keep the normal width and spacing, since the band has no tracks to spare for wider ones.
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable \
   -sink_clustering_size $clock_leaf_sinks \
   -sink_clustering_max_diameter $clock_leaf_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# EARLY BANK CLOCK
+# A bank's clock pin may lead the mean of its read-data registers by up to bank_clock_lead, because
+# the read needs the time more than the address side does. The tree builder takes no latency on a
+# pin, so the lead is set here. Each clock pin keeps a buffer of its own beside it, whose input
+# moves up the tree a level at a time while the lead stays within the limit. Where the tree made the
+# pin earlier still, a buffer goes in front of it.
+source $flow_root/flow/hts_ink/banks.tcl
+
+proc capture_mean_arrival {bank} {
+  set registers [capture_registers $bank]
+  if {[llength $registers] == 0} {
+    error "clock: no read-data registers found at [$bank getName]"
+  }
+  set total 0.0
+  foreach item $registers {
+    set total [expr {$total + [pin_property [[lindex $item 1] findITerm CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+proc bank_clock_lead {bank} {
+  return [expr {[capture_mean_arrival $bank] - [pin_property [$bank findITerm A_CLK] arrival_max_rise]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set lead_report [open $reports_dir/bank_clock.txt w]
+foreach bank [find_banks] {
+  set pin [$bank findITerm A_CLK]
+  set lead_before [bank_clock_lead $bank]
+
+  set driver [net_driver [$pin getNet]]
+  if {[llength [net_loads [$pin getNet]]] > 1 || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    set box [$pin getBBox]
+    insert_buffer -buffer_cell $bank_clock_buffer -load_pins [get_pins [$pin getName]] \
+      -buffer_name bank_clock -net_name bank_clock \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    estimate_parasitics -placement
+  }
+  set own [[net_driver [$pin getNet]] getInst]
+
+  set levels 0
+  while {1} {
+    set input [$own findITerm A]
+    set net [$input getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set own_delay [expr {[pin_property $pin arrival_max_rise] - [pin_property $input arrival_max_rise]}]
+    set arrival [expr {[pin_property [[$driver getInst] findITerm A] arrival_max_rise] + $own_delay}]
+    if {[capture_mean_arrival $bank] - $arrival > $bank_clock_lead} {
+      break
+    }
+    if {[llength [net_loads $net]] == 1} {
+      set loads [llength [net_loads $upstream]]
+    } else {
+      set loads [expr {[llength [net_loads $upstream]] + 1}]
+    }
+    if {$loads > $clock_max_fanout} {
+      break
+    }
+    $input disconnect
+    $input connect $upstream
+    if {[llength [net_loads $net]] == 0} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    incr levels
+  }
+
+  set added 0
+  while {[bank_clock_lead $bank] > $bank_clock_lead && $added < 4} {
+    insert_buffer -buffer_cell $bank_clock_buffer -load_pins [get_pins [$pin getName]] \
+      -buffer_name bank_clock -net_name bank_clock
+    estimate_parasitics -placement
+    incr added
+  }
+
+  puts $lead_report [format "%s lead %.3f ns from the tree, %.3f ns after %d levels up and %d buffers added" \
+    [$bank getName] $lead_before [bank_clock_lead $bank] $levels $added]
+}
+close $lead_report

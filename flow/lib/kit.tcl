@@ -7,6 +7,14 @@ set cell_libs [dict create \
   typ $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set rc_script $platform_dir/setRC.tcl
+
+# EXTRACTION
+# The layout is extracted as sign-off extracts it: the kit's rules, the cut resistances of the
+# technology LEF in ohms (the platform's RC script lowers them for its estimates), and capacitance
+# scaled for the slow and fast corners.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 set site_name CoreSite
 
 # CELL CHOICES
@@ -15,7 +23,15 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set plain_flop_pattern {^sg13g2_df}
 set scan_flop_pattern {^sg13g2_sdf}
 set scan_buffer_cell sg13g2_buf_2
+set port_buffer_cell sg13g2_buf_1
 set tie_low_cell sg13g2_tielo
+set diode_cell sg13g2_antennanp
+
+# Decap cells go in before detailed routing only. Placed after it, their Metal1 breaks the kit's M1.b
+# spacing to the wires beside them, so the final gaps take plain fill. Each is given with its
+# capacitance in pF, from an AC simulation of its transistors at 1.2 V in the kit's typical models.
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 proc scan_twin {master_name} {
   regsub {^sg13g2_df} $master_name sg13g2_sdf twin
@@ -30,17 +46,20 @@ proc read_kit_lefs {} {
   }
 }
 
-# One corner is read plainly, several each under its own name.
+# One corner is read plainly, several each under its own name. The files of each corner are kept
+# in corner_libs for the timing scenes.
 proc read_kit_liberty {corners} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
+  set ::corner_libs [dict create]
   foreach corner $corners {
     set variable FLOW_MACRO_LIBS_[string toupper $corner]
     set files [list [dict get $::cell_libs $corner]]
     if {[info exists ::env($variable)]} {
       lappend files {*}$::env($variable)
     }
+    dict set ::corner_libs $corner $files
     foreach file $files {
       if {[llength $corners] > 1} {
         read_liberty -corner $corner $file

@@ -55,10 +55,38 @@ proc cell_figures {} {
   return [dict create cells $cells flops $flops cell_area_um2 $area macro_area_um2 $macro_area]
 }
 
+# Markers in a report of the router's checker or the global router's congestion, one a violation.
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set report [open $file]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# Worst and total negative slack over the flow's scenes, or over all without them. A session also
+# keeps the scenes of its corners, which carry no constraints of their own and stay out.
+proc worst_slack_over {scenes side} {
+  if {$scenes eq {}} {
+    return [worst_slack $side]
+  }
+  return [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack $side -scene $scene}]]
+}
+
+proc total_slack_over {scenes side} {
+  if {$scenes eq {}} {
+    return [total_negative_slack $side]
+  }
+  return [tcl::mathop::+ {*}[lmap scene $scenes {total_negative_slack $side -scene $scene}]]
+}
+
 # Figures go to NAME.summary as one "key value" a line, and paths to NAME.setup.rpt and NAME.hold.rpt.
-proc report_stage {name} {
+# A stage may add figures of its own, such as its router violations, as a dict.
+proc report_stage {name {extra {}}} {
   set prefix $::reports_dir/$name
-  set figures [cell_figures]
+  set figures [dict merge [cell_figures] $extra]
   set free [free_area_um2]
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -67,9 +95,24 @@ proc report_stage {name} {
   dict set figures utilization_pct [format %.1f [expr {100.0 * [dict get $figures cell_area_um2] / $free}]]
   dict set figures cell_area_um2 [format %.0f [dict get $figures cell_area_um2]]
   dict set figures macro_area_um2 [format %.0f [dict get $figures macro_area_um2]]
-  dict set figures setup_wns_ns [format %.3f [worst_slack -max]]
-  dict set figures setup_tns_ns [format %.3f [total_negative_slack -max]]
-  dict set figures hold_wns_ns [format %.3f [worst_slack -min]]
+  set flow_scenes {}
+  set scenes {}
+  if {[info exists ::scenes]} {
+    set flow_scenes $::scenes
+    set scenes [list -scenes $::scenes]
+  }
+  dict set figures setup_wns_ns [format %.3f [worst_slack_over $flow_scenes -max]]
+  dict set figures setup_tns_ns [format %.3f [total_slack_over $flow_scenes -max]]
+  dict set figures hold_wns_ns [format %.3f [worst_slack_over $flow_scenes -min]]
+  dict set figures hold_tns_ns [format %.3f [total_slack_over $flow_scenes -min]]
+  if {[info exists ::scenes]} {
+    foreach scene $::scenes {
+      dict set figures setup_wns_${scene}_ns [format %.3f [worst_slack -max -scene $scene]]
+      dict set figures setup_tns_${scene}_ns [format %.3f [total_negative_slack -max -scene $scene]]
+      dict set figures hold_wns_${scene}_ns [format %.3f [worst_slack -min -scene $scene]]
+      dict set figures hold_tns_${scene}_ns [format %.3f [total_negative_slack -min -scene $scene]]
+    }
+  }
 
   set summary [open $prefix.summary w]
   dict for {key value} $figures {
@@ -78,9 +121,110 @@ proc report_stage {name} {
   }
   close $summary
 
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  report_checks {*}$scenes -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout input} -digits 3 > $prefix.setup.rpt
-  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  report_checks {*}$scenes -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout input} -digits 3 > $prefix.hold.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+  report_check_types {*}$scenes -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+}
+
+# CLOCK NETWORK
+# The nets reached from a clock port through buffers, inverters and clock gates, and the register
+# and macro clock pins at their ends.
+proc clock_network {port} {
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set nets {}
+  set sinks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp $::scan_flop_pattern [$master getName]]} {
+        lappend sinks $iterm
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+proc pin_property {iterm property} {
+  return [get_property [get_pins [$iterm getName]] $property]
+}
+
+proc pin_slew {iterm} {
+  return [expr {max([pin_property $iterm slew_max_rise], [pin_property $iterm slew_max_fall])}]
+}
+
+# One line per clock in NAME.clock.rpt: tree cells, the largest fanout of a tree net, the slowest
+# edge at any pin of the tree, and the spread of the register arrivals, all at the slow corner. Every net over max_fanout and every pin over max_slew is listed. A net over max_fanout
+# fails the stage, since the kit's limit holds at every corner. Sign-off holds the clock slew at the
+# typical corner, so a pin over max_slew at the slow corner is only listed.
+proc report_clock_network {name ports max_fanout max_slew} {
+  set report [open $::reports_dir/$name.clock.rpt w]
+  set fanout_faults 0
+  set slew_faults 0
+  foreach port $ports {
+    lassign [clock_network $port] nets sinks
+    set worst_fanout 0
+    set worst_slew 0.0
+    foreach net $nets {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] > $worst_fanout} {
+        set worst_fanout [llength $loads]
+        set fanout_net [$net getName]
+      }
+      if {[llength $loads] > $max_fanout} {
+        puts $report "$port net [$net getName] drives [llength $loads] pins, over $max_fanout"
+        incr fanout_faults
+      }
+      foreach iterm $loads {
+        set slew [pin_slew $iterm]
+        if {$slew > $worst_slew} {
+          set worst_slew $slew
+          set slew_pin [$iterm getName]
+        }
+        if {$slew > $max_slew} {
+          puts $report "$port pin [$iterm getName] slew [format %.3f $slew] ns, over $max_slew"
+          incr slew_faults
+        }
+      }
+    }
+    set late {}
+    foreach iterm $sinks {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        puts $report [format "%s macro %s arrival %.3f" $port [$iterm getName] [pin_property $iterm arrival_max_rise]]
+        continue
+      }
+      lappend late [pin_property $iterm arrival_max_rise]
+    }
+    set late [lsort -real $late]
+    set line [format "%s sinks %d nets %d fanout %d (%s) slew %.3f (%s)" $port [llength $sinks] \
+      [llength $nets] $worst_fanout $fanout_net $worst_slew $slew_pin]
+    append line [format " registers %.3f to %.3f spread %.3f" \
+      [lindex $late 0] [lindex $late end] [expr {[lindex $late end] - [lindex $late 0]}]]
+    puts $report $line
+    puts "$name clock $line"
+  }
+  puts $report "nets over $max_fanout loads $fanout_faults, pins over $max_slew ns $slew_faults"
+  puts "$name clock nets over $max_fanout loads $fanout_faults, pins over $max_slew ns $slew_faults"
+  close $report
+  if {$fanout_faults > 0} {
+    error "$name: $fanout_faults clock nets over $max_fanout loads, see $name.clock.rpt"
+  }
 }

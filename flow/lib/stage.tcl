@@ -7,6 +7,7 @@ file mkdir $reports_dir
 source $flow_root/flow/lib/kit.tcl
 source $flow_root/flow/lib/report.tcl
 source $flow_root/flow/lib/scan.tcl
+source $flow_root/flow/lib/clock.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -29,6 +30,43 @@ proc read_constraints {} {
   foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
   }
+  if {[file exists $::flow_root/flow/$::level/margins.sdc]} {
+    read_sdc $::flow_root/flow/$::level/margins.sdc
+  }
+  source $::rc_script
+  flow_hook constraints
+}
+
+# MODES
+# From the clock tree on, every constraint file of FLOW_MODES is a mode of its own, named by the
+# word before .sdc, and each mode is timed at every corner read. A level may add flow-only margins
+# in flow/LEVEL/margins.sdc, which is read into every mode, and before the tree into the main one.
+proc mode_name {sdc} {
+  return [lindex [split [file tail $sdc] .] end-1]
+}
+
+proc read_modes {{parasitics {}}} {
+  set margins $::flow_root/flow/$::level/margins.sdc
+  foreach sdc $::env(FLOW_MODES) {
+    read_sdc -mode [mode_name $sdc] $sdc
+    if {[file exists $margins]} {
+      read_sdc -mode [mode_name $sdc] $margins
+    }
+  }
+  if {![info exists ::scenes]} {
+    set ::scenes {}
+    foreach sdc $::env(FLOW_MODES) {
+      dict for {corner files} $::corner_libs {
+        set scene [mode_name $sdc]_$corner
+        if {[dict exists $parasitics $corner]} {
+          define_scene $scene -mode [mode_name $sdc] -liberty $files -spef [dict get $parasitics $corner]
+        } else {
+          define_scene $scene -mode [mode_name $sdc] -liberty $files
+        }
+        lappend ::scenes $scene
+      }
+    }
+  }
   source $::rc_script
   flow_hook constraints
 }
@@ -38,7 +76,46 @@ proc load_stage {name corners} {
   read_db $::build_dir/$name.odb
 }
 
+# EXTRACTION
+# Extracts the routed layout into NAME.spef at nominal capacitance and NAME_CORNER.spef for each
+# corner read. In a session that has no scenes yet, each mode is then timed at each corner on that
+# corner's file. Scenes cannot take parasitics once they are made, so a session that timed the
+# estimates before goes on at nominal capacitance.
+proc extract_stage {name} {
+  foreach {layer ohms} $::cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build_dir/$name.spef
+  set parasitics [dict create]
+  dict for {corner files} $::corner_libs {
+    set nominal [open $::build_dir/$name.spef]
+    set scaled [open $::build_dir/${name}_$corner.spef w]
+    while {[gets $nominal line] >= 0} {
+      if {[regexp {^\*C_UNIT} $line]} {
+        puts $scaled "*C_UNIT [dict get $::corner_capacitance $corner] PF"
+        break
+      }
+      puts $scaled $line
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    read_spef -name ${name}_$corner $::build_dir/${name}_$corner.spef
+    dict set parasitics $corner ${name}_$corner
+  }
+  if {[info exists ::scenes]} {
+    read_spef $::build_dir/$name.spef
+  } else {
+    set ::clock_tree_built 1
+    read_modes $parasitics
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Every supply pin joins its net before a stage is saved, since repairs and the tree add cells.
 proc save_stage {name} {
+  global_connect
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
 }

@@ -1,7 +1,7 @@
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 
 load_stage 3_place $clock_corners
-read_constraints
+read_modes
 flow_hook cts
 
 # CLOCK TREE
@@ -10,16 +10,19 @@ source $flow_root/flow/$level/clock.tcl
 # PORT BUDGETS BEHIND THE TREE
 # The constraints count port delays from the registers' mean clock arrival, which the tree has only now.
 set ::clock_tree_built 1
-read_constraints
+read_modes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup
+# Every mode is repaired at both corners, so scan shift gets its own hold buffers.
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set swapped [sharpen_clock_edges $clock_ports $clock_max_slew]
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage 4_cts
+report_stage 4_cts [dict create clock_buffers_sized_up $swapped]
+report_clock_network 4_cts $clock_ports $clock_max_fanout $clock_max_slew
 save_stage 4_cts

@@ -9,9 +9,31 @@ flow_hook place
 file delete $reports_dir/scan_chains.txt
 global_placement -density $place_density
 scan_stitch $scan_chains $scan_stripe_um
+global_connect
 
 # PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# PORT BUFFERS
+# Every input but the clocks enters through a buffer of its own, beside its pin. They go in after
+# the timing-driven placement, which takes such buffers out again. The buffering of ports passes
+# over a few inputs, which get theirs one by one.
+buffer_ports -inputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"
+      || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [$net getITerms]
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [$first getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+    -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
