@@ -10,7 +10,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 include tools/tools.mk
 
 LEVELS := hts_ink sultana_hts
-STAGES := synth floorplan place cts picture views
+STAGES := synth floorplan place cts grt route final gds picture views eco
 
 .PHONY: all flow clean FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)) clean-$(level))
 .DELETE_ON_ERROR:
@@ -27,11 +27,22 @@ hts_ink_MACRO_LIBS_SLOW := $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
 hts_ink_MACRO_LIBS_TYP := $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
 hts_ink_MACRO_LIBS_FAST := $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
 
+hts_ink_MACRO_GDS := $(SRAM_DIR)/gds/$(BANK).gds
+hts_ink_VIEWS_FROM := 6_final
+hts_ink_PICTURE_FROM := 6_final
+
 INK_VIEWS := $(BUILD)/hts_ink/views
 sultana_hts_MACRO_LEFS := $(INK_VIEWS)/hts_ink.lef
 sultana_hts_MACRO_LIBS_SLOW := $(INK_VIEWS)/hts_ink_slow.lib
 sultana_hts_MACRO_LIBS_TYP := $(INK_VIEWS)/hts_ink_typ.lib
 sultana_hts_MACRO_LIBS_FAST := $(INK_VIEWS)/hts_ink_fast.lib
+sultana_hts_MACRO_GDS := $(BUILD)/hts_ink/6_final.gds
+
+# KIT FILES FOR THE GDS
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
+KIT_LAYER_MAP := $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+KIT_GDS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # LEVEL RULES
 # RTL and SDC come from designs/LEVEL.json (files, flow.sdc) unless RTL_LEVEL or SDC_LEVEL is given.
@@ -49,19 +60,27 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RTL := $(or $(RTL_$(1)),$(call design_field,$(1),files))
+$(1)_MODES := $(call design_field,$(1),flow.sdc)
 $(1)_SDC := $(or $(SDC_$(1)),$(firstword $(call design_field,$(1),flow.sdc)))
 $(1)_MACROS := $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_TYP) $$($(1)_MACRO_LIBS_FAST)
-$(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" \
+$(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" FLOW_MODES="$$($(1)_MODES)" \
   FLOW_MACRO_LEFS="$$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" \
   FLOW_MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" \
   FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)"
-$(1)_LAYOUT := $(flow_lib) $(wildcard flow/$(1)/*.tcl) $(TOOL_FILES) $$($(1)_SDC)
+$(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) $(TOOL_FILES) $$($(1)_MODES)
+$(1)_VIEWS_FROM ?= 3_place
+$(1)_PICTURE_FROM ?= 3_place
 
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
-$(1)-picture: $$($(1)_DIR)/reports/3_place.png
+$(1)-grt: $$($(1)_DIR)/5_1_grt.odb
+$(1)-route: $$($(1)_DIR)/5_2_route.odb
+$(1)-final: $$($(1)_DIR)/6_final.odb
+$(1)-gds: $$($(1)_DIR)/6_final.gds
+$(1)-eco: $$($(1)_DIR)/6_eco.odb
+$(1)-picture: $$($(1)_DIR)/reports/$$($(1)_PICTURE_FROM).png
 $(1)-views: $$($(1)_DIR)/views/$(1).lef
 
 clean-$(1):
@@ -98,15 +117,51 @@ $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/3_place.odb FORCE
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	$(call run_step,$(1),4_cts,$$($(1)_ENV) $(PNR_RUN) flow/stages/cts.tcl)
 
+# GLOBAL ROUTE
+$$($(1)_DIR)/stamps/grt: $$($(1)_DIR)/4_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/grt.tcl $$($(1)_LAYOUT)
+
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
+	$(call run_step,$(1),5_1_grt,$$($(1)_ENV) $(PNR_RUN) flow/stages/grt.tcl)
+
+# DETAILED ROUTE
+$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/5_1_grt.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/route.tcl $$($(1)_LAYOUT)
+
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route
+	$(call run_step,$(1),5_2_route,$$($(1)_ENV) $(PNR_RUN) flow/stages/route.tcl)
+
+# FINAL
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_2_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/final.tcl $$($(1)_LAYOUT)
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
+	$(call run_step,$(1),6_final,$$($(1)_ENV) $(PNR_RUN) flow/stages/final.tcl)
+
+$$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb ;
+
+# GDS
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def flow/stages/gds.py
+	$(call run_step,$(1),6_final_gds,$(PYTHON) flow/stages/gds.py $$< $$@ \
+	  --layer-map $(KIT_LAYER_MAP) $(addprefix --lef ,$(KIT_LEFS) $$($(1)_MACRO_LEFS)) \
+	  $(addprefix --gds ,$(KIT_GDS) $$($(1)_MACRO_GDS)))
+
+# ECO
+# A round of repairs on the routed database, for a layout that the sign-off run found short.
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_final.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/$(1)/eco.tcl flow/stages/final.tcl $$($(1)_LAYOUT)
+
+$$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/stamps/eco
+	$(call run_step,$(1),6_eco_route,$$($(1)_ENV) $(PNR_RUN) flow/$(1)/eco.tcl)
+	$(call run_step,$(1),6_eco,$$($(1)_ENV) FLOW_FINAL_FROM=6_eco_route FLOW_FINAL_TO=6_eco $(PNR_RUN) flow/stages/final.tcl)
+
 # PICTURE
-$$($(1)_DIR)/reports/3_place.png: $$($(1)_DIR)/3_place.odb flow/stages/picture.tcl
-	$(call run_step,$(1),3_place_picture,QT_QPA_PLATFORM=offscreen $$($(1)_ENV) FLOW_PICTURE_FROM=3_place $(OPENROAD) -no_init -exit flow/stages/picture.tcl)
+$$($(1)_DIR)/reports/$$($(1)_PICTURE_FROM).png: $$($(1)_DIR)/$$($(1)_PICTURE_FROM).odb flow/stages/picture.tcl
+	$(call run_step,$(1),$$($(1)_PICTURE_FROM)_picture,QT_QPA_PLATFORM=offscreen $$($(1)_ENV) FLOW_PICTURE_FROM=$$($(1)_PICTURE_FROM) $(OPENROAD) -no_init -exit flow/stages/picture.tcl)
 
 # VIEWS
 # Each corner is written in a session of its own, from constraints without the driving cell,
 # which would count into every arc of the timing model.
-$(1)_VIEWS_FROM ?= 3_place
-
 $$($(1)_DIR)/stamps/views: $$($(1)_DIR)/$$($(1)_VIEWS_FROM).odb FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/views.tcl $$($(1)_LAYOUT)
 
