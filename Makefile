@@ -181,7 +181,7 @@ $(sultana_hts_MACRO_LIBS_SLOW) $(sultana_hts_MACRO_LIBS_TYP) $(sultana_hts_MACRO
 # WHOLE FLOW
 # Each level goes as far as its scripts reach.
 flow_goal = $(if $(wildcard flow/$(1)/floorplan.tcl),$(1)-place,$(1)-synth)
-flow: hts_ink-cts hts_ink-views hts_ink-picture $(call flow_goal,sultana_hts)
+flow: hts_ink-gds hts_ink-views hts_ink-picture $(call flow_goal,sultana_hts)
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
 
