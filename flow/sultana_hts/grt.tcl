@@ -16,12 +16,13 @@ foreach inst [$block getInsts] {
 }
 
 # SPINE
-# The cut on the spine's tracks stops a gcell short of its edges, so that the buses that enter it
-# from the band and the strip keep every track.
+# The cut on the spine's tracks leaves out the bus corridors along its edges and stops a gcell short
+# of its ends, so that the buses that run along the corridors or enter from the band and the strip
+# keep every track.
 set core [box_um [$block getCoreArea]]
 set spine [list \
-  [expr {[lindex $slot(u_ink_m) 2] + $partition_route_inset}] [expr {[lindex $core 1] + $partition_route_inset}] \
-  [expr {[lindex $slot(u_ink_y) 0] - $partition_route_inset}] [expr {[lindex $core 3] - $partition_route_inset}]]
+  [expr {[lindex $slot(u_ink_m) 2] + $bus_corridor_width}] [expr {[lindex $core 1] + $partition_route_inset}] \
+  [expr {[lindex $slot(u_ink_y) 0] - $bus_corridor_width}] [expr {[lindex $core 3] - $partition_route_inset}]]
 foreach {layer adjustment} $spine_adjustments {
   set_global_routing_region_adjustment $spine -layer $layer -adjustment $adjustment
 }

@@ -22,9 +22,9 @@ set ingress_length 299.52           ;# 624 sites
 set ingress_pattern {^u_ingress\.(ingress_data|ingress_valid)}
 set ingress_column_pitch 28.8       ;# a flip-flop and room for its buffers
 set spine_width 288.00              ;# 600 sites
-set bus_corridor_width 43.20        ;# 90 sites
+set bus_corridor_width 57.60        ;# 120 sites, eight gcells
 set channel_width 39.84             ;# 83 sites
-set channel_row_margin 20.0         ;# beyond u_ink_k's pins
+set channel_row_margin 3.78         ;# one row beyond u_ink_k's pins
 set strip_height 68.04              ;# 18 rows
 set core_margin_x 4.80              ;# ten sites, at least
 set core_margin_y 3.78              ;# one row
@@ -86,7 +86,7 @@ set ingress_clock_lift 1
 
 # ROUTING
 # The wiring regions hold only repeaters and diodes, so the router may fill most of their tracks.
-# In the spine it keeps more of Metal2 back for pin access.
+# Between the spine's bus corridors it keeps a fifth of Metal2 back for pin access.
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.0 Metal3 0.1 Metal4 0.0 Metal5 0.05 TopMetal1 0.05}
