@@ -6,7 +6,7 @@ The top ``sultana_hts`` is an L around the head-data formatter, which sits in th
 Layout
 ------
 
-The four partitions are found by their master and placed in fixed slots. Their size comes from the partition's abstract, 1620.48 by 687.96 um in the current build.
+The four partitions are found by their master and placed in fixed slots. Their size comes from the partition's abstract, 1625.28 by 687.96 um in the current build.
 
 ================ ================================ ===========
 Instance         Slot                             Orientation
@@ -17,41 +17,54 @@ Instance         Slot                             Orientation
 ``u_ink_k``      south arm, east of the channel   R0
 ================ ================================ ===========
 
-The top's own cells may only use four regions, and hard placement blockages cover the partitions:
+The top's own logic is placed in two logic regions:
 
-- The ingress band lies between ``u_ink_m`` and ``u_ink_c``. It takes the contone from the west edge to the spine.
-- The spine runs along the east side of the west arm, from the south edge to the top of the arm.
-- The channel lies between ``u_ink_y`` and ``u_ink_k``, where ``u_ink_k`` has its pins.
-- The egress strip runs along the north edge of the south arm, under the notch.
+- The spine runs along the east side of the west arm, from the south edge to the top of the arm. It holds the beat and gather registers, the egress FIFO, the drop counters, the register client, the ring node, the reset synchronizers and the clock root.
+- The ingress block is the west end of the band, beside the contone pins. It holds the ingress register.
 
-The core is the L of the partitions and the regions. The die adds 4.80 um (ten sites) on the west and east and 3.78 um (one row) on the south and north, so that rails and straps stay clear of the pins on the die edge.
+The rest of the top is wiring, sized by the wires that run along it. Soft blockages keep placement out of it and leave it to repeaters and antenna diodes:
+
+- the band east of the ingress block, between ``u_ink_m`` and ``u_ink_c``, which carries the contone to the spine;
+- the strip along the north edge of the south arm, under the notch, which carries ``u_ink_k``'s buses;
+- the channel between ``u_ink_y`` and ``u_ink_k``, where ``u_ink_k`` has its pins;
+- a bus corridor in the spine beside the pins of ``u_ink_m``, ``u_ink_c`` and ``u_ink_y``, from the band to the pins.
+
+The channel keeps rows only beside ``u_ink_k``'s pins, one row beyond them at each end. Above and below them it has neither rails nor straps, so that every track is left to the wires that pass. Hard placement blockages cover the partitions.
+
+The core is the L of the partitions and the regions. The die adds a margin of at least 4.80 um (ten sites) on the west and east and 3.78 um (one row) on the south and north, so that rails and straps stay clear of the pins on the die edge. The west margin grows until the spine starts on the global router's 7.2 um grid, 9.12 um in the current build, and the spine's width is a whole number of gcells, so that no cell of the spine stands in a gcell that is mostly partition.
 
 Region sizes
 ------------
 
-We sized the band, the spine and the channel by the wires that cross them, and gave the strip the rest of the area that the first synthesis needs at 68%. The top's own logic came to 8,667 cells and 3,555 registers. With every flip-flop swapped for its scan twin, it covers 280,080 um2.
+The first floorplan gave the egress strip the area that the first synthesis needed at 68%, and put its 9 rows beside a 100 um spine. The placer then drew the drop counters into the band and the spine and spread the egress FIFO along the strip and into the channel. Once the partitions' bands were closed to the router, the first global route overflowed by over 11,000 tracks, most of them along the strip. The top's logic is a hub around the egress and the register client, with a 1,008-bit counter select, so we gave it a wide spine and sized the other regions by their wires alone.
 
-- Band. Its west edge holds 170 pins (``in_data``, ``in_valid``, ``in_ready``), one per 0.42 um track, alternating between Metal3 and Metal5. They span 71.4 um, so we took 21 rows (79.38 um). The band then has 189 tracks a layer for the 170 contone signals that run along it.
-- Spine. By the plan's count, its busiest cut carries about 330 upright signals. At 0.48 um on Metal2 and Metal4 that is 79 um of tracks, so we took 209 sites (100.32 um), which uses 79% of them.
-- Channel. About 130 of ``u_ink_k``'s signals run down it on Metal2 and Metal4. We took 83 sites (39.84 um), under the 40 um limit, which uses 78% of the 166 tracks.
-- Strip. At 68% the cells need 411,900 um2. The band (128,634 um2), the spine (145,996 um2) and the channel (27,408 um2) leave 109,850 um2 over the strip's length of 3,280.80 um, which is 33.5 um. We took 9 rows (34.02 um). Its 162 tracks on Metal3 and Metal5 carry ``u_ink_k``'s buses at 80%.
+The top's own logic came to 8,748 cells and 3,555 registers. With every flip-flop swapped for its scan twin, it covers 280,833 um2.
 
-================ ==================== ============ ====================
-Region           Size (um)            Free (um2)   Basis
-================ ==================== ============ ====================
-band             1620.48 x 79.38      128,634      contone pins
-spine            100.32 x 1455.30     145,996      upright signals
-channel          39.84 x 687.96       27,408       ``u_ink_k`` signals
-strip            3280.80 x 34.02      111,613      cell area at 68%
-all regions                           413,651      67.7% utilization
-================ ==================== ============ ====================
+- Spine. At 68% the logic needs 413,000 um2, of which the ingress block holds 27,172 um2. A spine of 600 sites (288.00 um, 40 gcells) has 381,532 um2 of logic rows beside its bus corridors (40,860 um2), which is the nearest whole number of gcells.
+- Bus corridors. Each partition's 129 signals run along the spine on Metal2 and Metal4 to its pins. At 70% of the tracks of both layers they need 44 um, so each corridor is 120 sites (57.60 um, eight gcells) wide.
+- Band. Its west edge holds 170 pins (``in_data``, ``in_valid``, ``in_ready``), one per 0.42 um track, alternating between Metal3 and Metal5, over 71.4 um. Inside the ingress block the contone wires run beside the register's outputs, so we took 24 rows (90.72 um), which gives 216 tracks a layer.
+- Ingress block. The register's 169 flip-flops stand in columns 28.8 um apart, each in the row of the pin that feeds it, with the port buffers and hold cells between them. They need 624 sites (299.52 um).
+- Strip. It carries ``u_ink_k``'s 129 signals and the clock trunks to the south arm on Metal3 and Metal5. We took 18 rows (68.04 um), 162 tracks a layer, which leaves room for the turns into the channel and the spine.
+- Channel. The 129 signals run down it on Metal2, Metal4 and TopMetal1. We took 83 sites (39.84 um), under the 40 um limit, which uses 71% of their 183 tracks.
 
-The L is then 5011.20 by 1462.86 um, with its inner corner at (1730.40, 729.54). It covers 4.925 mm2, against the limit of 7.0 mm2. Its bounding box would cover 7.33 mm2.
+================ ==================== ================= ==================
+Region           Size (um)            Logic rows (um2)  Basis
+================ ==================== ================= ==================
+spine            288.00 x 1466.64     381,532           cell area at 68%
+bus corridors    57.60 wide, three    wiring            129 signals each
+band             1625.28 x 90.72      27,172            contone pins
+ingress block    299.52 x 90.72       (in the band)     register columns
+strip            3290.40 x 68.04      wiring            ``u_ink_k`` signals
+channel          39.84 x 687.96       wiring            ``u_ink_k`` signals
+logic rows                            408,704           68.7% utilization
+================ ==================== ================= ==================
+
+The L is then 5217.60 by 1474.20 um, with its inner corner at (1927.20, 763.56). It covers 5.353 mm2, against the limit of 7.0 mm2. Its bounding box would cover 7.69 mm2.
 
 Pins
 ----
 
-Every pin is 0.72 um long and touches the die edge. Bus bits go in ascending order after the single-bit ports.
+Every pin is 0.72 um long. Bus bits go in ascending order after the single-bit ports.
 
 ============ =============================================== ============================== ============== =======
 Group        Ports                                           Edge                           Layers         Pitch
@@ -63,12 +76,30 @@ foot         clocks, resets, ring, ``scan_en``,              south, centred on t
              ``test_mode``, ``scan_in``, ``scan_out``
 ============ =============================================== ============================== ============== =======
 
+The pins on the west and south edges touch the die edge. The router takes the notch for an obstruction, so the drop code pins stop 0.21 um, the Metal2 and Metal4 spacing, short of the notch edge. Each would otherwise count as a violation.
+
 Power grid
 ----------
 
 TopMetal2 carries the chip's straps across the whole L. They are 10 um wide, with 10 um between the VDD and VSS strap of a pair and a pair every 60.48 um (sixteen rows). One pair lies inside the strip, because a region that one net cannot reach from above gets narrow repair straps, which would break the 5 um spacing that wide TopMetal2 lines need over 50 um (the kit's TM2.bR). The partitions are reached from these straps by vias onto their TopMetal1 pins, and by nothing else.
 
-The top's own regions have Metal1 rails, TopMetal1 straps of 2.2 um every 40 um (one pair centred in the channel) and Metal5 straps of 1.6 um every 30.24 um, placed midway between rails so that the stacked vias from the rails are not blocked. TopMetal1 is closed over the partitions while the grid is built, so that the top's straps stay in its regions. The closures stop 1.5 um inside each partition, so the rail on a partition's edge still gets its vias, and the top's straps stay 2 um clear of the partition's own TopMetal1.
+The top's own regions have Metal1 rails, TopMetal1 straps of 2.2 um every 40 um (one pair centred in the channel) and Metal5 straps of 1.6 um every 30.24 um, placed midway between rails so that the stacked vias from the rails are not blocked. While the grid is built, every layer from Metal2 to Metal5 is closed over the partitions, since an abstract written before the partition is routed leaves its Metal5 open. TopMetal1 is closed 1.5 um inside each partition, so the rail on a partition's edge still gets its vias and the top's straps stay 2 um clear of the partition's own TopMetal1. The grid is also closed 2 um short of the notch, where the router's check would count a strap's end, and over the channel above and below its rows.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to TopMetal1. Before the global route:
+
+- Obstructions on Metal2 to Metal5 keep the top's wires out of every partition, whatever its abstract leaves open. They reach out to the die edge where a partition lies along it, so that no route runs round a partition in the die margin, and leave a strip 1.0 um wide beside the pins. TopMetal1 over the partitions is closed to the global router alone, since it carries their supply pins.
+- The wiring regions hold only repeaters and diodes, so the router keeps back little of their tracks (nothing on Metal2 and Metal4, 10% of Metal3, 5% of Metal5 and TopMetal1). Between the spine's bus corridors it keeps a further fifth of Metal2 for pin access.
+- The partitions' abstracts carry no antenna areas, so a diode (``sg13g2_antennanp``) is placed beside every partition input and beside every top gate that a partition output drives. The ECO stage adds one for any such gate that a repair added later.
+
+Clock tree
+----------
+
+The partitions' timing views give each partition clock pin its tree's insertion delay, about 2.05 ns at the slow corner, and the tree builder balances the pins against it. The partitions' ``clk`` pins are reached at 1.24 to 1.37 ns and the top's registers at 3.47 to 3.75 ns, at the slow corner once routed. Leaves drive eight sinks at most, and a flow-only limit builds the tree to 120 ps edges.
+
+The contone inputs count from the mean clock arrival with no hold time to give, so the ingress register's clock gate is moved one buffer up the tree, about 0.12 ns early at the slow corner. That saves a delay cell on most of the 170 inputs, which the ingress block would have no room for.
 
 Scan
 ----
@@ -83,7 +114,8 @@ Floorplan check
 - The top's die has six corners, is rectilinear, leaves the northeast notch open and covers at most 7.0 mm2.
 - The west arm's partitions are in MY and the south arm's in R0. The partition's north banks are in R0 and its south banks in MX.
 - The channel is at most 40 um wide.
-- The synthesized cells fill 68% of the top's regions and 62% of the partition's free area, each within 2 points. Each region of the top is within 10 points of 68%, counting the synthesized cells where placement put them.
+- The synthesized cells fill 68% of the top's rows open to logic and 62% of the partition's free area, each within 2 points. Rows under a soft blockage are wiring, and at most 2% of their area may hold synthesized cells.
+- With the cells that placement adds, each logic region of the top fills at most 92% of its rows. The ingress block, with its register fixed in columns and the port buffers beside it, routed clean at 91%.
 - Every top cell lies in a region, and every partition is under a hard blockage.
 - Pins are on the edges above. The partition's signal pins are on the band's west edge, on Metal3 and Metal5.
 - No signal pin, wire or flow setting goes above TopMetal1 at the top or Metal5 in the partition.
@@ -92,35 +124,37 @@ Floorplan check
 
 A hand-made top in ``tests/cases/floorplan_bad_top.def`` breaks most of these rules, and ``tests/test_check_floorplan.py`` expects the check to reject it.
 
-First results
--------------
+Results
+-------
 
-These figures come from the top's flow at four threads, on the partition's abstract and timing model written from its placement, so the timing is an estimate. Setup is at the slow corner with ideal clocks at placement and a propagated clock after the tree.
+These figures come from the top's flow at four threads, on the partition's views written from its routed layout. Setup is at the slow corner and hold at the fast one, in the functional and shift modes. From the clock tree on, the clocks are propagated, and from the detailed route on, parasitics are extracted.
 
-============================== ============= ============
-Figure                         Placement     Clock tree
-============================== ============= ============
-cells                          12,524        13,106
-cell area (um2)                318,364       327,875
-utilization of the regions     77.0%         79.3%
-setup WNS (ns)                 +1.333        +1.352
-setup TNS (ns)                 0.000         0.000
-hold WNS (ns)                  +0.196        +0.051
-============================== ============= ============
+=================== ========= ========= ========= ========= ========= =========
+Figure              Placement Clock     Global    Detailed  Final     ECO
+                              tree      route     route
+=================== ========= ========= ========= ========= ========= =========
+cells               13,601    12,737    13,799    13,799    13,799    13,808
+setup WNS (ns)      +1.988    +1.772    +1.274    +1.207    +0.775    +0.774
+setup TNS (ns)      0.000     0.000     0.000     0.000     0.000     0.000
+hold WNS (ns)       +0.285    +0.057    +0.104    +0.057    +0.066    +0.066
+overflow (edges)                        0
+router violations                                 0         0         0
+antenna violations                                          0         0
+=================== ========= ========= ========= ========= ========= =========
 
-The worst setup paths run from ``u_egress.delivered_q`` to the drop counters (+1.33 ns), because that one register enables all 24 counters across the L. The ring-to-core crossing into ``u_regs.selected_q`` follows at +1.50 ns. Before the placement stage repaired setup, the same crossing missed by 1.35 ns and the counter paths by 0.80 ns.
+With the same netlist the first floorplan and the present one compare as follows.
 
-================ ============ =============== ===========
-Region           Synthesized  With placement  Check
-================ ============ =============== ===========
-band             68.5%        77.5%           pass
-spine            73.4%        81.7%           pass
-channel          66.3%        80.0%           pass
-strip            57.4%        69.4%           miss
-================ ============ =============== ===========
+============================== ============== ==============
+Figure                         First          Present
+============================== ============== ==============
+L (mm2)                        4.925          5.353
+logic rows (um2)               413,651        408,704
+synthesized utilization        67.7%          68.7%
+strip, synthesized cells       57.4%          wiring, 0.0%
+global route overflow (tracks) over 11,000    0
+============================== ============== ==============
 
 Open items:
 
-- The strip holds 57.4% of its area in synthesized cells, more than 10 points under the target. The placer draws the top's logic towards the spine and the band, and the strip's height is set by the tracks that ``u_ink_k``'s buses need, so it cannot shrink without crowding them.
-- The partition's clock pin reads 1.39 pF in a timing model written before the partition's clock tree, so each ``clk`` pin of a partition sees 1.1 ns of slew against its 0.6 ns limit. A model written after the partition's tree will replace this load with one buffer's.
-- The top is not routed yet, so the pins on the notch edge, the channel's tracks and the TopMetal1 signal layer are untested by the router.
+- The figures above use the partition's views from one of its routed runs. The partition is still being closed, and the top must be built again on its final views.
+- The global route is near its limit in the channel and at the ends of the bus corridors. A change to the partition's pins or to the top's logic can bring back an overflow of a track or two there.
