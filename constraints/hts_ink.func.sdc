@@ -24,26 +24,26 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE INPUTS FROM THE BEAT REGISTER
-set_input_delay {*}$core -max 5.50 [get_ports {in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run}]
-set_input_delay {*}$core -min -0.35 [get_ports {in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run}]
+set_input_delay {*}$core -max 5.00 [get_ports {in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run}]
+set_input_delay {*}$core -min -0.20 [get_ports {in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run}]
 
 # CORE OUTPUTS TO THE GATHER REGISTER
-set_output_delay {*}$core -max 5.50 [get_ports {out_valid out_drop[*]}]
+set_output_delay {*}$core -max 6.00 [get_ports {out_valid out_drop[*]}]
 set_output_delay {*}$core -min -0.10 [get_ports {out_valid out_drop[*]}]
 
 # RING
 set_input_delay {*}$ring -max 30.0 [get_ports {ring_in_data[*] ring_in_frame}]
-set_input_delay {*}$ring -min -0.35 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring -min -0.20 [get_ports {ring_in_data[*] ring_in_frame}]
 set_output_delay {*}$ring -max 30.0 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring -min -0.10 [get_ports {ring_out_data[*] ring_out_frame}]
 
 # SCAN PORTS
-set_input_delay {*}$core -max 5.50 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core -min -0.35 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 5.50 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max 5.00 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -min -0.20 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core -max 6.00 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min -0.10 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$ring -max 30.0 [get_ports scan_in[4]]
-set_input_delay {*}$ring -min -0.35 [get_ports scan_in[4]]
+set_input_delay {*}$ring -min -0.20 [get_ports scan_in[4]]
 set_output_delay {*}$ring -max 30.0 [get_ports scan_out[4]]
 set_output_delay {*}$ring -min -0.10 [get_ports scan_out[4]]
 

@@ -25,13 +25,13 @@ set ring [at_mean_arrival ring_clk]
 
 # CORE CLOCK PORTS
 set_input_delay {*}$core -max 30.0 [get_ports {rst_n in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core -min -0.35 [get_ports {rst_n in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -min -0.20 [get_ports {rst_n in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core -max 30.0 [get_ports {out_valid out_drop[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min -0.10 [get_ports {out_valid out_drop[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # RING CLOCK PORTS
 set_input_delay {*}$ring -max 30.0 [get_ports {ring_rst_n ring_in_data[*] ring_in_frame scan_in[4]}]
-set_input_delay {*}$ring -min -0.35 [get_ports {ring_rst_n ring_in_data[*] ring_in_frame scan_in[4]}]
+set_input_delay {*}$ring -min -0.20 [get_ports {ring_rst_n ring_in_data[*] ring_in_frame scan_in[4]}]
 set_output_delay {*}$ring -max 30.0 [get_ports {ring_out_data[*] ring_out_frame scan_out[4]}]
 set_output_delay {*}$ring -min -0.10 [get_ports {ring_out_data[*] ring_out_frame scan_out[4]}]
 

@@ -258,7 +258,7 @@ In ``shift`` every partition port takes 30 ns and the same minimum delays, again
 What rests on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock insertion, the skew between levels and the route delays above are estimates from the floorplan, not from a layout. After the first flat timing with extracted parasitics in all four contexts we rebudget once, and the second set replaces this one in the partition's SDC and configuration.
+The clock insertion, the skew between levels and the route delays above were estimates from the floorplan, not from a layout. This first set is kept here as it was derived. After the first flat timing with extracted parasitics in all four contexts we rebudgeted once, and the second set now stands in the partition's SDC and configuration: inputs from -0.2 to 5.0 ns and outputs from -0.1 to 6.0 ns, with -0.2 ns on the ring and chain 4 inputs. The flat figures that drove the change, and both sets side by side, are in the partition budget notes (*Partition budgets*).
 
 Resets
 ------

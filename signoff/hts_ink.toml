@@ -27,7 +27,7 @@ load_ff = 20.0
 [[timing.port]]
 name = ["ring_in_*", "scan_in[4]"]
 modes = ["func"]
-input_ns = [-0.35, 30.0]
+input_ns = [-0.2, 30.0]
 
 [[timing.port]]
 name = ["ring_out_*", "scan_out[4]"]
@@ -37,17 +37,17 @@ output_ns = [-0.1, 30.0]
 [[timing.port]]
 name = ["in_valid", "in_data", "in_tag", "in_x", "in_y", "run", "scan_in"]
 modes = ["func"]
-input_ns = [-0.35, 5.5]
+input_ns = [-0.2, 5.0]
 
 [[timing.port]]
 name = ["out_valid", "out_drop", "scan_out"]
 modes = ["func"]
-output_ns = [-0.1, 5.5]
+output_ns = [-0.1, 6.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.35, 30.0]
+input_ns = [-0.2, 30.0]
 output_ns = [-0.1, 30.0]
 
 # SCAN
