@@ -187,3 +187,4 @@ clean: $(foreach level,$(LEVELS),clean-$(level))
 
 include tools/checks.mk
 include flow/flat/flat.mk
+include mk/ci.mk

@@ -1,0 +1,47 @@
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD)/ci
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-model ci-function ci-flow ci-layout signoff signoff-hts_ink signoff-sultana_hts own-checks
+
+# CI
+ci: ci-model ci-function ci-layout
+
+ci-model:
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	tests/lanes/run.sh
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/hts_ink.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/hts_ink.function
+	$(SIGNOFF) run signoff/sultana_hts.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/sultana_hts.function
+
+# Both levels through detailed routing, then the flow's own faults, the early sign-off
+# on each placed layout, equivalence and the floorplan rules.
+ci-layout: flow
+	$(PYTHON) scripts/check_flow.py hts_ink $(BUILD)/hts_ink/reports/6_final.summary
+	$(PYTHON) scripts/check_flow.py sultana_hts $(BUILD)/sultana_hts/reports/6_final.summary
+	$(SIGNOFF) run signoff/hts_ink.toml --early $(BUILD)/hts_ink/3_place.def -j $(THREADS) --out $(CI_DIR)/hts_ink.early
+	$(SIGNOFF) run signoff/sultana_hts.toml --early $(BUILD)/sultana_hts/3_place.def -j $(THREADS) --out $(CI_DIR)/sultana_hts.early
+	$(MAKE) equiv
+	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command at each level, and the
+# project's own checks of what the command does not measure.
+signoff: signoff-hts_ink signoff-sultana_hts own-checks
+
+signoff-hts_ink: flow
+	$(SIGNOFF) run signoff/hts_ink.toml -j $(THREADS)
+
+signoff-sultana_hts: signoff-hts_ink
+	$(SIGNOFF) run signoff/sultana_hts.toml -j $(THREADS)
+
+own-checks: flow
+	$(MAKE) scan-flush xcheck flat-timing
+	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
+
+# FLOORPLAN RULES
+check-floorplan-%:
+	$(PYTHON) scripts/check_floorplan.py $* $(BUILD)/$*/2_floorplan.def $(BUILD)/$*/3_place.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$($*_MACRO_LEFS))
