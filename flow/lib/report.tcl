@@ -82,6 +82,189 @@ proc total_slack_over {scenes side} {
   return [tcl::mathop::+ {*}[lmap scene $scenes {total_negative_slack $side -scene $scene}]]
 }
 
+# CONSTRAINT AND LAYOUT FAULTS
+# Each count below lists what it found in NAME.faults.rpt.
+proc count_unconstrained {report} {
+  if {[tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints}]} {
+    return 0
+  }
+  if {![regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
+    error "check_setup gave no count of unconstrained endpoints: $text"
+  }
+  puts $report [string trimright $text]
+  return $count
+}
+
+# Endpoints without a timing check, in every mode that the stage times.
+proc unconstrained_endpoints {report} {
+  if {![info exists ::scenes]} {
+    return [count_unconstrained $report]
+  }
+  set current [sta::cmd_mode_name]
+  set count 0
+  foreach sdc $::env(FLOW_MODES) {
+    set_mode [mode_name $sdc]
+    puts $report "mode [mode_name $sdc]"
+    incr count [count_unconstrained $report]
+  }
+  set_mode $current
+  return $count
+}
+
+# Object names in the constraints that match nothing, counted from the warnings of a second read.
+# A stage with modes reads each mode's files into a mode of its own, which no scene times. A stage
+# without modes reads its files again into its only mode, which leaves the same constraints, because
+# the first read into a new mode would drop them.
+proc unmatched_constraints {report} {
+  set margins $::flow_root/flow/$::level/margins.sdc
+  set reads {}
+  if {[info exists ::scenes]} {
+    foreach sdc $::env(FLOW_MODES) {
+      set mode unmatched_[mode_name $sdc]
+      lappend reads [list read_sdc -mode $mode $sdc]
+      if {[file exists $margins]} {
+        lappend reads [list read_sdc -mode $mode $margins]
+      }
+    }
+  } else {
+    foreach sdc $::env(FLOW_SDC) {
+      lappend reads [list read_sdc $sdc]
+    }
+    if {[file exists $margins]} {
+      lappend reads [list read_sdc $margins]
+    }
+  }
+
+  set current [sta::cmd_mode_name]
+  set count 0
+  foreach command $reads {
+    tee -quiet -variable text $command
+    foreach line [regexp -all -inline -line {^\[WARNING STA-\d+\] .* not found\..*$} $text] {
+      puts $report "[lindex $command end]: $line"
+      incr count
+    }
+  }
+  set_mode $current
+  return $count
+}
+
+proc point_in_outline {x y points} {
+  set inside 0
+  foreach first $points second [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    if {($x1 == $x2 && $x == $x1 && $y >= min($y1, $y2) && $y <= max($y1, $y2))
+        || ($y1 == $y2 && $y == $y1 && $x >= min($x1, $x2) && $x <= max($x1, $x2))} {
+      return 1
+    }
+    if {($y1 > $y) != ($y2 > $y) && $x < $x1 + double($y - $y1) * ($x2 - $x1) / ($y2 - $y1)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+# A box lies in a rectilinear die when its corners do and no corner of the die lies inside it.
+proc box_in_outline {box points} {
+  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMin] [$box xMax] [$box yMax] [$box xMin] [$box yMax]] {
+    if {![point_in_outline $x $y $points]} {
+      return 0
+    }
+  }
+  foreach point $points {
+    lassign $point x y
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Macros that are unplaced, off the manufacturing grid, outside the die or over another macro.
+proc illegal_macros {report} {
+  set block [ord::get_db_block]
+  set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+  set outline [[$block getDieAreaPolygon] getPoints]
+  if {[lindex $outline 0] eq [lindex $outline end]} {
+    set outline [lrange $outline 0 end-1]
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+
+  set count 0
+  foreach inst $macros {
+    set faults {}
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lappend faults unplaced
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "origin ($x $y) off the grid of $grid units"
+    }
+    if {![box_in_outline $box $outline]} {
+      lappend faults "outside the die"
+    }
+    foreach other $macros {
+      if {$other ne $inst && [overlap_area $box [$other getBBox]] > 0} {
+        lappend faults "over [$other getName]"
+      }
+    }
+    if {$faults ne {}} {
+      puts $report "macro [$inst getName]: [join $faults {, }]"
+      incr count
+    }
+  }
+  return $count
+}
+
+proc unconnected_supply_pins {report} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        puts $report "supply pin [$inst getName]/[[$iterm getMTerm] getName] on no supply net"
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Signal nets with two pins or more and no wire. Before detailed routing no net has a wire, so the
+# count is returned empty for a layout without any.
+proc unrouted_nets {report} {
+  set wired 0
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} {
+      incr wired
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend open [$net getName]
+    }
+  }
+  if {$wired == 0} {
+    return {}
+  }
+  foreach net $open {
+    puts $report "net $net has no wire"
+  }
+  return [llength $open]
+}
+
 # Figures go to NAME.summary as one "key value" a line, and paths to NAME.setup.rpt and NAME.hold.rpt.
 # A stage may add figures of its own, such as its router violations, as a dict.
 proc report_stage {name {extra {}}} {
@@ -114,18 +297,31 @@ proc report_stage {name {extra {}}} {
     }
   }
 
+  report_checks {*}$scenes -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout input} -digits 3 > $prefix.setup.rpt
+  report_checks {*}$scenes -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout input} -digits 3 > $prefix.hold.rpt
+  report_check_types {*}$scenes -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+
+  # FAULTS
+  # These come after the timing reports, so that the second read of the constraints cannot touch them.
+  set faults [open $prefix.faults.rpt w]
+  dict set figures unconstrained_endpoints [unconstrained_endpoints $faults]
+  dict set figures unmatched_constraints [unmatched_constraints $faults]
+  dict set figures illegal_macros [illegal_macros $faults]
+  dict set figures unconnected_supply_pins [unconnected_supply_pins $faults]
+  set unrouted [unrouted_nets $faults]
+  if {$unrouted ne {}} {
+    dict set figures unrouted_nets $unrouted
+  }
+  close $faults
+
   set summary [open $prefix.summary w]
   dict for {key value} $figures {
     puts $summary "$key $value"
     puts "$name $key $value"
   }
   close $summary
-
-  report_checks {*}$scenes -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout input} -digits 3 > $prefix.setup.rpt
-  report_checks {*}$scenes -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout input} -digits 3 > $prefix.hold.rpt
-  report_check_types {*}$scenes -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
 }
 
 # CLOCK NETWORK
