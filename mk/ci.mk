@@ -25,6 +25,7 @@ ci-layout: flow
 	$(SIGNOFF) run signoff/sultana_hts.toml --early $(BUILD)/sultana_hts/3_place.def -j $(THREADS) --out $(CI_DIR)/sultana_hts.early
 	$(MAKE) equiv
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
+	$(MAKE) check-capture-hts_ink
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the
@@ -40,8 +41,15 @@ signoff-sultana_hts: signoff-hts_ink
 own-checks: flow
 	$(MAKE) scan-flush xcheck flat-timing
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
+	$(MAKE) check-capture-hts_ink
 
 # FLOORPLAN RULES
 check-floorplan-%:
 	$(PYTHON) scripts/check_floorplan.py $* $(BUILD)/$*/2_floorplan.def $(BUILD)/$*/3_place.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$($*_MACRO_LEFS))
+
+# READ CAPTURE
+.PHONY: check-capture-hts_ink
+check-capture-hts_ink:
+	$(PYTHON) scripts/check_capture.py $(BUILD)/hts_ink/3_place.def $(BUILD)/hts_ink/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(hts_ink_MACRO_LEFS))
