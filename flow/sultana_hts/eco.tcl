@@ -11,6 +11,26 @@ set block [ord::get_db_block]
 set setup_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] < 0}]
 set hold_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -scene $scene}]] < 0}]
 
+# CLOCK EDGES
+# The tree is built to a tighter limit than clock_max_slew, but the routed wires of a long branch can
+# still slow an edge past it at the slow corner. The buffers that drive such an edge are found on the
+# extracted parasitics here and take the next size up below.
+set slow_clock_drivers {}
+foreach port $clock_ports {
+  foreach net [lindex [clock_network $port] 0] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [pin_slew $iterm] > $clock_max_slew} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend slow_clock_drivers [$driver getInst]
+          }
+        }
+        break
+      }
+    }
+  }
+}
+
 # FILL OUT
 # Plain fill comes out for the new cells and goes back at the end. Decap stays where it is.
 foreach inst [$block getInsts] {
@@ -40,10 +60,18 @@ foreach net [$block getNets] {
 }
 
 # REPAIRS
+# The extracted wires can push a long net past its slew or load limit, and those nets are repaired.
 # Timing is repaired only where it fails, because a repair run on a met corner also resizes for area
 # and moves every path it touches. A new gate on a partition's net gets its diode as in the global
 # route.
 global_route -start_incremental
+foreach inst [lsort -unique $slow_clock_drivers] {
+  set larger [next_buffer_size [[$inst getMaster] getName]]
+  if {$larger ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+  }
+}
+repair_design
 if {$setup_fails} {
   repair_timing -setup -setup_margin $setup_margin
 }
@@ -101,7 +129,7 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental
-puts "eco: [dict size $touched] nets routed again, $diodes diodes added"
+puts "eco: [dict size $touched] nets routed again, [llength [lsort -unique $slow_clock_drivers]] clock drivers sized up, $diodes diodes added"
 
 # ROUTE
 # The final stage fills, checks and extracts the routed round as 6_eco.
