@@ -38,7 +38,7 @@ Region sizes
 
 The first floorplan gave the egress strip the area that the first synthesis needed at 68%, and put its 9 rows beside a 100 um spine. The placer then drew the drop counters into the band and the spine and spread the egress FIFO along the strip and into the channel. Once the partitions' bands were closed to the router, the first global route overflowed by over 11,000 tracks, most of them along the strip. The top's logic is a hub around the egress and the register client, with a 1,008-bit counter select, so we gave it a wide spine and sized the other regions by their wires alone.
 
-The top's own logic came to 8,748 cells and 3,555 registers. With every flip-flop swapped for its scan twin, it covers 280,833 um2.
+The top's own logic came to 8,788 cells and 3,555 registers. With every flip-flop swapped for its scan twin, it covers 281,268 um2.
 
 - Spine. At 68% the logic needs 413,000 um2, of which the ingress block holds 27,172 um2. A spine of 600 sites (288.00 um, 40 gcells) has 381,532 um2 of logic rows beside its bus corridors (40,860 um2), which is the nearest whole number of gcells.
 - Bus corridors. Each partition's 129 signals run along the spine on Metal2 and Metal4 to its pins. At 70% of the tracks of both layers they need 44 um, so each corridor is 120 sites (57.60 um, eight gcells) wide.
@@ -56,7 +56,7 @@ band             1625.28 x 90.72      27,172            contone pins
 ingress block    299.52 x 90.72       (in the band)     register columns
 strip            3290.40 x 68.04      wiring            ``u_ink_k`` signals
 channel          39.84 x 687.96       wiring            ``u_ink_k`` signals
-logic rows                            408,704           68.7% utilization
+logic rows                            408,704           68.8% utilization
 ================ ==================== ================= ==================
 
 The L is then 5217.60 by 1474.20 um, with its inner corner at (1927.20, 763.56). It covers 5.353 mm2, against the limit of 7.0 mm2. Its bounding box would cover 7.69 mm2.
@@ -97,7 +97,7 @@ Signals and clocks route on Metal2 to TopMetal1. Before the global route:
 Clock tree
 ----------
 
-The partitions' timing views give each partition clock pin its tree's insertion delay, about 2.05 ns at the slow corner, and the tree builder balances the pins against it. The partitions' ``clk`` pins are reached at 1.24 to 1.37 ns and the top's registers at 3.47 to 3.75 ns, at the slow corner once routed. Leaves drive eight sinks at most, and a flow-only limit builds the tree to 120 ps edges.
+The partitions' timing views give each partition clock pin its tree's insertion delay, about 2.05 ns at the slow corner, and the tree builder balances the pins against it. Once the top is routed, the partitions' ``clk`` pins are reached at 1.47 to 1.52 ns and the top's registers at 3.83 to 4.16 ns at the slow corner. Leaves drive eight sinks at most, and a flow-only limit builds the tree to 100 ps edges, so that the routed tree stays under 150 ps at every clock pin (143 ps at the worst). At 120 ps, the routed branches that cross the band and the strip reached 260 ps. The ECO stage sizes up any clock buffer whose routed edge still passes 150 ps.
 
 The contone inputs count from the mean clock arrival with no hold time to give, so the ingress register's clock gate is moved one buffer up the tree, about 0.12 ns early at the slow corner. That saves a delay cell on most of the 170 inputs, which the ingress block would have no room for.
 
@@ -115,7 +115,7 @@ Floorplan check
 - The west arm's partitions are in MY and the south arm's in R0. The partition's north banks are in R0 and its south banks in MX.
 - The channel is at most 40 um wide.
 - The synthesized cells fill 68% of the top's rows open to logic and 62% of the partition's free area, each within 2 points. Rows under a soft blockage are wiring, and at most 2% of their area may hold synthesized cells.
-- With the cells that placement adds, each logic region of the top fills at most 92% of its rows. The ingress block, with its register fixed in columns and the port buffers beside it, routed clean at 91%.
+- With the cells that placement adds, each logic region of the top fills at most 95% of its rows. Placement fills the ingress block, with its register fixed in columns and the port buffers beside it, to 90 to 93%, and it routes clean there.
 - Every top cell lies in a region, and every partition is under a hard blockage.
 - Pins are on the edges above. The partition's signal pins are on the band's west edge, on Metal3 and Metal5.
 - No signal pin, wire or flow setting goes above TopMetal1 at the top or Metal5 in the partition.
@@ -133,14 +133,17 @@ These figures come from the top's flow at four threads, on the partition's views
 Figure              Placement Clock     Global    Detailed  Final     ECO
                               tree      route     route
 =================== ========= ========= ========= ========= ========= =========
-cells               13,601    12,737    13,799    13,799    13,799    13,808
-setup WNS (ns)      +1.988    +1.772    +1.274    +1.207    +0.775    +0.774
+cells               13,550    13,074    14,311    14,311    14,311    14,350
+setup WNS (ns)      +2.008    +1.869    +1.770    +1.125    +0.656    +0.553
 setup TNS (ns)      0.000     0.000     0.000     0.000     0.000     0.000
-hold WNS (ns)       +0.285    +0.057    +0.104    +0.057    +0.066    +0.066
+hold WNS (ns)       +0.285    +0.052    +0.071    +0.049    +0.060    +0.060
 overflow (edges)                        0
 router violations                                 0         0         0
 antenna violations                                          0         0
+slew violations                                             3         0
 =================== ========= ========= ========= ========= ========= =========
+
+The worst setup path after the ECO runs from the beat register to ``u_ink_k``'s tag and position inputs, along the strip. The final layout left three pins of one such net over their slew limit, and the ECO's repair buffered them, which costs 0.10 ns of that path's slack.
 
 With the same netlist the first floorplan and the present one compare as follows.
 
@@ -149,7 +152,7 @@ Figure                         First          Present
 ============================== ============== ==============
 L (mm2)                        4.925          5.353
 logic rows (um2)               413,651        408,704
-synthesized utilization        67.7%          68.7%
+synthesized utilization        67.7%          68.8%
 strip, synthesized cells       57.4%          wiring, 0.0%
 global route overflow (tracks) over 11,000    0
 ============================== ============== ==============

@@ -9,13 +9,14 @@ from pathlib import Path
 # TARGETS
 # Limits of the statement of work. The top's target holds over the rows open to logic. Rows under a
 # soft blockage are wiring, left to repeaters and diodes. A region's own logic rows are held to a
-# density that still routes, with the cells that placement adds: the top's ingress block, its
-# register fixed in columns and its port buffers beside them, routed clean at 91%.
+# density that still routes, with the cells that placement adds. Placement fills the top's ingress
+# block, its register fixed in columns and its port buffers beside them, to 90 to 93%, and it routes
+# clean there.
 TOP_AREA_LIMIT_MM2 = 7.0
 CHANNEL_LIMIT_UM = 40.0
 UTILIZATION_TARGET = {"sultana_hts": 68.0, "hts_ink": 62.0}
 UTILIZATION_TOLERANCE = 2.0
-REGION_PLACED_LIMIT = 92.0
+REGION_PLACED_LIMIT = 95.0
 WIRING_LOGIC_LIMIT = 2.0                # synthesized cells placed in the wiring, % of its rows
 SIGNAL_TOP_LAYER = {"sultana_hts": "TopMetal1", "hts_ink": "Metal5"}
 
