@@ -31,6 +31,10 @@ hts_ink_MACRO_GDS := $(SRAM_DIR)/gds/$(BANK).gds
 hts_ink_VIEWS_FROM := 6_final
 hts_ink_PICTURE_FROM := 6_final
 
+# The top's sign-off layout is the one after its ECO round.
+sultana_hts_FINAL := 6_eco
+sultana_hts_PICTURE_FROM := 6_eco
+
 INK_VIEWS := $(BUILD)/hts_ink/views
 sultana_hts_MACRO_LEFS := $(INK_VIEWS)/hts_ink.lef
 sultana_hts_MACRO_LIBS_SLOW := $(INK_VIEWS)/hts_ink_slow.lib
@@ -70,6 +74,7 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" FLOW_
 $(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) $(TOOL_FILES) $$($(1)_MODES)
 $(1)_VIEWS_FROM ?= 3_place
 $(1)_PICTURE_FROM ?= 3_place
+$(1)_FINAL ?= 6_final
 
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
@@ -78,7 +83,7 @@ $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-grt: $$($(1)_DIR)/5_1_grt.odb
 $(1)-route: $$($(1)_DIR)/5_2_route.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb
-$(1)-gds: $$($(1)_DIR)/6_final.gds
+$(1)-gds: $$($(1)_DIR)/$$($(1)_FINAL).gds
 $(1)-eco: $$($(1)_DIR)/6_eco.odb
 $(1)-picture: $$($(1)_DIR)/reports/$$($(1)_PICTURE_FROM).png
 $(1)-views: $$($(1)_DIR)/views/$(1).lef
@@ -141,8 +146,8 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb ;
 
 # GDS
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def flow/stages/gds.py
-	$(call run_step,$(1),6_final_gds,$(PYTHON) flow/stages/gds.py $$< $$@ \
+$$($(1)_DIR)/$$($(1)_FINAL).gds: $$($(1)_DIR)/$$($(1)_FINAL).def flow/stages/gds.py
+	$(call run_step,$(1),$$($(1)_FINAL)_gds,$(PYTHON) flow/stages/gds.py $$< $$@ \
 	  --layer-map $(KIT_LAYER_MAP) $(addprefix --lef ,$(KIT_LEFS) $$($(1)_MACRO_LEFS)) \
 	  $(addprefix --gds ,$(KIT_GDS) $$($(1)_MACRO_GDS)))
 
@@ -154,6 +159,8 @@ $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_final.odb FORCE
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/stamps/eco
 	$(call run_step,$(1),6_eco_route,$$($(1)_ENV) $(PNR_RUN) flow/$(1)/eco.tcl)
 	$(call run_step,$(1),6_eco,$$($(1)_ENV) FLOW_FINAL_FROM=6_eco_route FLOW_FINAL_TO=6_eco $(PNR_RUN) flow/stages/final.tcl)
+
+$$($(1)_DIR)/6_eco.def $$($(1)_DIR)/6_eco.v $$($(1)_DIR)/6_eco.spef: $$($(1)_DIR)/6_eco.odb ;
 
 # PICTURE
 $$($(1)_DIR)/reports/$$($(1)_PICTURE_FROM).png: $$($(1)_DIR)/$$($(1)_PICTURE_FROM).odb flow/stages/picture.tcl
@@ -179,9 +186,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(sultana_hts_MACRO_LIBS_SLOW) $(sultana_hts_MACRO_LIBS_TYP) $(sultana_hts_MACRO_LIBS_FAST): $(sultana_hts_MACRO_LEFS) ;
 
 # WHOLE FLOW
-# Each level goes as far as its scripts reach.
-flow_goal = $(if $(wildcard flow/$(1)/floorplan.tcl),$(1)-place,$(1)-synth)
-flow: hts_ink-gds hts_ink-views hts_ink-picture $(call flow_goal,sultana_hts)
+# Both levels to GDS, the partition's views first.
+flow: hts_ink-gds hts_ink-views hts_ink-picture sultana_hts-gds sultana_hts-picture
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
 

@@ -19,8 +19,8 @@ ci-function:
 # Both levels through detailed routing, then the flow's own faults, the early sign-off
 # on each placed layout, equivalence and the floorplan rules.
 ci-layout: flow
-	$(PYTHON) scripts/check_flow.py hts_ink $(BUILD)/hts_ink/reports/6_final.summary
-	$(PYTHON) scripts/check_flow.py sultana_hts $(BUILD)/sultana_hts/reports/6_final.summary
+	$(PYTHON) scripts/check_flow.py hts_ink $(BUILD)/hts_ink/reports/$(hts_ink_FINAL).summary
+	$(PYTHON) scripts/check_flow.py sultana_hts $(BUILD)/sultana_hts/reports/$(sultana_hts_FINAL).summary
 	$(SIGNOFF) run signoff/hts_ink.toml --early $(BUILD)/hts_ink/3_place.def -j $(THREADS) --out $(CI_DIR)/hts_ink.early
 	$(SIGNOFF) run signoff/sultana_hts.toml --early $(BUILD)/sultana_hts/3_place.def -j $(THREADS) --out $(CI_DIR)/sultana_hts.early
 	$(MAKE) equiv

@@ -1,9 +1,7 @@
 Partition routing: track reserve in the band
 ============================================
 
-With the band sized for 62% utilization and every routing layer held back 30%, global routing of ``hts_ink`` left 5 gcell edges short of tracks and 15% of the die over capacity. The router's log of that run::
-
-    [WARNING GRT-9012] 15% of the die asks for more than detailed routing can fill, up to 150% near (547.2, 446.4) um.
+With the band sized for 62% utilization and every routing layer held back 30%, global routing of ``hts_ink`` left 5 gcell edges short of tracks and 15% of the die over capacity, up to 150% near (547.2, 446.4) um. The router's own lines of this run and of the trial below are kept with the tools (*Tools*, log excerpts).
 
 The band runs east to west between the banks, and all 129 signal pins enter it from its west edge, so its horizontal layers (Metal3 and Metal5) carry the whole input bus and the lanes' buses at once.
 
