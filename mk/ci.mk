@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-flow ci-layout signoff signoff-hts_ink signoff-sultana_hts own-checks
+.PHONY: ci ci-model ci-function ci-layout signoff signoff-hts_ink signoff-sultana_hts own-checks handoff
 
 # CI
 ci: ci-model ci-function ci-layout
@@ -53,3 +53,19 @@ check-floorplan-%:
 check-capture-hts_ink:
 	$(PYTHON) scripts/check_capture.py $(BUILD)/hts_ink/3_place.def $(BUILD)/hts_ink/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(hts_ink_MACRO_LEFS))
+
+# HAND-OFF
+# The views that chip integration takes: each level's GDS, netlist, parasitics at both corners
+# and constraints, the partition's abstract, timing models and pin order, and the flat timing.
+HANDOFF := $(BUILD)/handoff
+
+handoff: flow flat-timing
+	@mkdir -p $(HANDOFF)/hts_ink $(HANDOFF)/sultana_hts $(HANDOFF)/flat
+	cp $(BUILD)/hts_ink/views/hts_ink.lef $(BUILD)/hts_ink/views/hts_ink.pins $(HANDOFF)/hts_ink/
+	cp $(BUILD)/hts_ink/views/hts_ink_slow.lib $(BUILD)/hts_ink/views/hts_ink_typ.lib $(BUILD)/hts_ink/views/hts_ink_fast.lib $(HANDOFF)/hts_ink/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$($(level)_FINAL).gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(BUILD)/$(level)/$($(level)_FINAL).v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(BUILD)/$(level)/$($(level)_FINAL)_slow.spef $(HANDOFF)/$(level)/$(level)_slow.spef && \
+	  cp $(BUILD)/$(level)/$($(level)_FINAL)_fast.spef $(HANDOFF)/$(level)/$(level)_fast.spef && \
+	  cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/$(level)/ ;)
+	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/flat/
