@@ -53,13 +53,80 @@ foreach instance $instances {
 }
 report_parasitic_annotation > $out_dir/annotation.rpt
 
+# CLOCK ARRIVAL
+# Midway between early and late arrival of the rising edge at each flip-flop on the clock, by
+# clock pin. Macros are no sinks of the tree and are left out.
+proc register_arrivals {clock} {
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock]} {
+      continue
+    }
+    dict set found $pin [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  return $found
+}
+
+proc mean {times} {
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc top_arrivals {clock} {
+  set found {}
+  dict for {pin time} [register_arrivals $clock] {
+    if {[lindex [split [get_full_name $pin] /] 0] ni $::instances} {
+      dict set found $pin $time
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "flat timing: no flip-flop of the top on $clock"
+  }
+  return $found
+}
+
+# The top's flip-flop nearest the mean arrival over the top's own flip-flops.
+proc top_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set arrivals [top_arrivals $clock]
+  set mean [mean [dict values $arrivals]]
+  set ranked {}
+  dict for {pin time} $arrivals {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin
+  dict set ::reference_pins $clock [list $mean [dict size $arrivals] $name]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# The sign-off helper that the top's SDC sources takes the mean over every flip-flop of the
+# design that it is read into. Here that includes the partitions' flip-flops, which are clocked
+# earlier than the top's, and every top port budget would move with them. Its two procs are
+# therefore replaced after each file that read_sdc sources, so that the top's ports count from
+# the top's own flip-flops as in the top's own sign-off.
+proc replace_arrival_helper {args} {
+  proc ::at_mean_arrival {clock} {
+    return [top_reference $clock]
+  }
+  proc ::mean_clock_arrival {clock {corner ""}} {
+    set_propagated_clock [get_clocks $clock]
+    return [mean [dict values [top_arrivals $clock]]]
+  }
+}
+
 # CONSTRAINTS
-# The top's port delays count from the mean clock arrival over every register of the flat design,
-# the partitions' included, so the top's own port paths read a little apart from its sign-off.
-# Paths across the partition pins are register to register and do not depend on it.
-set ::clock_tree_built 1
+set reference_pins {}
+trace add execution source leave replace_arrival_helper
 read_sdc $sdc
+trace remove execution source leave replace_arrival_helper
 set_propagated_clock [all_clocks]
+
+set record [open $out_dir/reference.txt w]
+dict for {clock figures} $reference_pins {
+  lassign $figures top_mean registers pin
+  puts $record [format "%s mean %.3f registers %d reference %s" $clock $top_mean $registers $pin]
+}
+close $record
 
 # WHOLE DESIGN
 set overall [open $out_dir/overall.txt w]
@@ -73,10 +140,28 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout input} -digits 3 > $out_dir/hold.rpt
 
+# TOP-LEVEL PATHS
+# Paths from the top's own inputs and cells to its own outputs and cells, which touch no
+# partition. Every endpoint once.
+set paths_per_group 1000000
+set own_cells {}
+foreach cell [get_cells *] {
+  if {[lindex [split [get_full_name $cell] /] 0] ni $instances} {
+    lappend own_cells $cell
+  }
+}
+set starts [concat [all_inputs -no_clocks] $own_cells]
+set ends [concat [all_outputs] $own_cells]
+file delete $out_dir/top.paths.rpt
+foreach {check side} {setup max hold min} {
+  report_checks -path_delay $side -from $starts -to $ends -format end -group_path_count $paths_per_group \
+    -endpoint_path_count 1 -digits 3 > $out_dir/top.own.$check.rpt
+  report_checks -path_delay $side -from $starts -to $ends -fields {slew cap input} -digits 3 >> $out_dir/top.paths.rpt
+}
+
 # PATHS AT EACH PLACEMENT
 # Every endpoint once, with its worst path through the partition's inputs, through its outputs,
 # or from its own cells to its own cells.
-set paths_per_group 1000000
 foreach instance $instances {
   set inputs [get_pins -filter "direction == input" $instance/*]
   set outputs [get_pins -filter "direction == output" $instance/*]
@@ -153,24 +238,17 @@ proc leaf_pins {net direction} {
   return [get_pins -quiet -of_objects $net -filter "direction == $direction && is_hierarchical == 0"]
 }
 
-# Midway between early and late arrival, averaged over the instance's flip-flops. Macros are no
-# sinks of the tree and are left out.
-proc mean_clock_arrival {instance clock} {
+proc partition_mean_arrival {arrivals instance clock} {
   set times {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![string match $instance/* [get_full_name $pin]]} {
-      continue
+  dict for {pin time} $arrivals {
+    if {[string match $instance/* [get_full_name $pin]]} {
+      lappend times $time
     }
-    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
-    if {[$master isBlock]} {
-      continue
-    }
-    lappend times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
   }
   if {[llength $times] == 0} {
     error "flat timing: no flip-flop of $instance on $clock"
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [mean $times]
 }
 
 proc offset {time reference} {
@@ -194,10 +272,14 @@ set port_groups {
   ring_out ring_clk output {ring_out_data[*] ring_out_frame scan_out[4]}
 }
 
+foreach clock {clk ring_clk} {
+  set arrivals($clock) [register_arrivals $clock]
+}
+
 set ports [open $out_dir/ports.txt w]
 foreach instance $instances {
   foreach clock {clk ring_clk} {
-    set mean($clock) [mean_clock_arrival $instance $clock]
+    set mean($clock) [partition_mean_arrival $arrivals($clock) $instance $clock]
     puts $ports [format "%s %s mean %.3f" $instance $clock $mean($clock)]
   }
   foreach {group clock direction names} $port_groups {

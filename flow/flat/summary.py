@@ -25,6 +25,7 @@ OVERALL = re.compile(rf"^(setup_wns|setup_tns|hold_wns|hold_tns) ({NUMBER}|-?INF
 MEAN = re.compile(rf"^(\S+) ({'|'.join(CLOCKS)}) mean ({NUMBER})$")
 PORTS = re.compile(rf"^(\S+) ({'|'.join(GROUPS)}) max ({NUMBER}|none) min ({NUMBER}|none)$")
 INPUT = re.compile(r"^(lef|liberty|top_netlist|partition_netlist|top_spef|partition_spef|sdc) (\S+)$")
+REFERENCE = re.compile(rf"^({'|'.join(CLOCKS)}) mean ({NUMBER}) registers (\d+) reference (\S+)$")
 
 
 class Fault(Exception):
@@ -130,6 +131,19 @@ def read_ports(path, instances):
     return rows
 
 
+def read_reference(path):
+    found = {}
+    for number, line in enumerate(lines_of(path), 1):
+        match = REFERENCE.match(line)
+        if not match:
+            raise unread(path, number, line)
+        found[match[1]] = {"clock": match[1], "mean": float(match[2]), "registers": int(match[3]), "pin": match[4]}
+    for clock in CLOCKS:
+        if clock not in found:
+            raise Fault(f"{path}: the top's ports on {clock} name no reference")
+    return [found[clock] for clock in CLOCKS]
+
+
 def read_inputs(path):
     found = {}
     for number, line in enumerate(lines_of(path), 1):
@@ -166,6 +180,10 @@ def run(folder, mode, corner, instances):
             for check in CHECKS:
                 row[check] = section(endpoints(folder / f"{instance}.{paths}.{check}.rpt"))
             rows.append(row)
+    row = {"instance": "top", "paths": "own"}
+    for check in CHECKS:
+        row[check] = section(endpoints(folder / f"top.own.{check}.rpt"))
+    rows.append(row)
     return {
         "run": folder.name, "mode": mode, "corner": corner, "rc": RC[corner],
         "sources": {
@@ -174,6 +192,7 @@ def run(folder, mode, corner, instances):
             "sdc": inputs["sdc"][0],
         },
         "annotation": read_annotation(folder / "annotation.rpt"),
+        "reference": read_reference(folder / "reference.txt"),
         "paths": rows,
         "ports": read_ports(folder / "ports.txt", instances),
     }
@@ -193,6 +212,11 @@ def table(header, rows):
     lines.append("  ".join("-" * width for width in widths))
     lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     return lines
+
+
+def reference_lines(result):
+    return [f"Top ports on {item['clock']} count from {item['pin']}, nearest the mean clock arrival "
+            f"of the top's {item['registers']} flip-flops ({item['mean']:.3f} ns)" for item in result["reference"]]
 
 
 def path_rows(result, with_run):
@@ -228,6 +252,7 @@ def write_run(result, path):
         f"Constraints: {sources['sdc']}",
         f"Drivers without parasitics: {result['annotation']['unannotated']}, "
         f"partly without: {result['annotation']['partially unannotated']}",
+        *reference_lines(result),
         "",
         "Slack in ns, TNS summed over endpoints",
         *table(PATH_HEADER, path_rows(result, False)),
@@ -251,6 +276,7 @@ def combine(output, folders):
         lines.append(f"{result['run']}: mode {result['mode']}, {result['corner']} corner, {result['rc']}, "
                      f"top parasitics {sources['top'][1]}, partition parasitics {sources['partition'][1]}, "
                      f"{result['annotation']['unannotated']} drivers without parasitics")
+        lines += ["  " + line for line in reference_lines(result)]
     lines += ["", "Slack in ns, TNS summed over endpoints"]
     lines += table(["Run"] + PATH_HEADER, [row for result in results for row in path_rows(result, True)])
     lines += ["", "Port delays that would cover each placement, in ns from the partition's mean clock arrival"]

@@ -25,11 +25,50 @@ ENDS = """max_delay/setup group clk
                                      Required   Actual
 Endpoint                                Delay    Delay    Slack
 ---------------------------------------------------------------
-{instance}/contone_q[0]$_DFF_P_/D (sg13g2_sdfrbpq_1)    10.020    10.120    -0.100 (VIOLATED)
-{instance}/contone_q[1]$_DFF_P_/D (sg13g2_sdfrbpq_1)    10.020    10.070    -0.050 (VIOLATED)
-{instance}/contone_q[2]$_DFF_P_/D (sg13g2_sdfrbpq_2)    10.050     8.290     1.760 (MET)
-
+{lines}
 """
+FAILING = (-0.100, -0.050, 1.760)
+MEETING = (0.100, 0.150, 1.760)
+
+
+def write_reports(folder, slacks=FAILING):
+    """One run's reports as the timing script leaves them, with the given endpoint slacks."""
+    spef = folder / "partition.spef"
+    spef.write_text('*SPEF "ieee 1481-1999"\n*C_UNIT 0.88 PF\n// min RC, extracted from test.odb\n')
+    (folder / "inputs.txt").write_text(
+        f"top_netlist {folder}/top.v\npartition_netlist {folder}/partition.v\n"
+        f"top_spef {spef}\npartition_spef {spef}\nsdc {folder}/top.sdc\n")
+    worst = min(slacks)
+    total = sum(min(0, slack) for slack in slacks)
+    (folder / "overall.txt").write_text(f"setup_wns {worst}\nsetup_tns {total}\nhold_wns {worst}\nhold_tns {total}\n")
+    (folder / "annotation.rpt").write_text(
+        "Found 0 unannotated drivers.\nFound 0 partially unannotated drivers.\n")
+    (folder / "reference.txt").write_text(
+        "clk mean 1.555 registers 3501 reference u_egress.data_q[16]$_DFF_P_/CLK\n"
+        "ring_clk mean 0.992 registers 54 reference u_ring_node.hold_op_q[0]$_DFFE_PP_/CLK\n")
+    ports = []
+    for instance in INSTANCES + ["top"]:
+        lines = [f"{instance}/contone_q[{index}]$_DFF_P_/D (sg13g2_sdfrbpq_1)    10.020    10.120    "
+                 f"{slack:.3f} ({'MET' if slack >= 0 else 'VIOLATED'})" for index, slack in enumerate(slacks)]
+        report = ENDS.format(lines="\n".join(lines))
+        for check in ("setup", "hold"):
+            if instance == "top":
+                (folder / f"top.own.{check}.rpt").write_text(report)
+                continue
+            for paths in ("in", "out", "inside"):
+                (folder / f"{instance}.{paths}.{check}.rpt").write_text(report)
+        if instance != "top":
+            ports += [f"{instance} clk mean 1.200", f"{instance} ring_clk mean 0.800"]
+            ports += [f"{instance} {group} max 2.100 min 0.300"
+                      for group in ("core_in", "core_out", "scan_in", "scan_out", "ring_in")]
+            ports.append(f"{instance} ring_out max none min 0.700")
+    (folder / "ports.txt").write_text("\n".join(ports) + "\n")
+
+
+def tabulate(folder, mode="func", corner="fast"):
+    return subprocess.run([sys.executable, str(SUMMARY), "run", str(folder), "--mode", mode,
+                           "--corner", corner, "--instances", *INSTANCES],
+                          capture_output=True, text=True, timeout=60)
 
 
 class MissingInput(unittest.TestCase):
@@ -87,32 +126,13 @@ class Tables(unittest.TestCase):
 
     def setUp(self):
         self.folder = Path(tempfile.mkdtemp(prefix="flat_run_"))
-        spef = self.folder / "partition.spef"
-        spef.write_text('*SPEF "ieee 1481-1999"\n*C_UNIT 0.88 PF\n// min RC, extracted from test.odb\n')
-        (self.folder / "inputs.txt").write_text(
-            f"top_netlist {self.folder}/top.v\npartition_netlist {self.folder}/partition.v\n"
-            f"top_spef {spef}\npartition_spef {spef}\nsdc {self.folder}/top.sdc\n")
-        (self.folder / "overall.txt").write_text("setup_wns -0.1\nsetup_tns -0.6\nhold_wns 0.02\nhold_tns 0\n")
-        (self.folder / "annotation.rpt").write_text(
-            "Found 0 unannotated drivers.\nFound 0 partially unannotated drivers.\n")
-        ports = []
-        for instance in INSTANCES:
-            ports += [f"{instance} clk mean 1.200", f"{instance} ring_clk mean 0.800"]
-            ports += [f"{instance} {group} max 2.100 min 0.300"
-                      for group in ("core_in", "core_out", "scan_in", "scan_out", "ring_in")]
-            ports.append(f"{instance} ring_out max none min 0.700")
-            for paths in ("in", "out", "inside"):
-                for check in ("setup", "hold"):
-                    (self.folder / f"{instance}.{paths}.{check}.rpt").write_text(ENDS.format(instance=instance))
-        (self.folder / "ports.txt").write_text("\n".join(ports) + "\n")
+        write_reports(self.folder)
 
     def tearDown(self):
         shutil.rmtree(self.folder, ignore_errors=True)
 
     def tabulate(self):
-        return subprocess.run([sys.executable, str(SUMMARY), "run", str(self.folder), "--mode", "func",
-                               "--corner", "fast", "--instances", *INSTANCES],
-                              capture_output=True, text=True, timeout=60)
+        return tabulate(self.folder)
 
     def test_complete_run(self):
         result = self.tabulate()
@@ -120,6 +140,9 @@ class Tables(unittest.TestCase):
         row = next(line for line in result.stdout.splitlines() if line.startswith("u_ink_y   in "))
         self.assertEqual(row.split()[2:6], ["-0.100", "-0.150", "3", "2"])
         self.assertIn("extracted from test.odb", result.stdout)
+        self.assertIn("Top ports on clk count from u_egress.data_q[16]$_DFF_P_/CLK", result.stdout)
+        row = next(line for line in result.stdout.splitlines() if line.startswith("top       own "))
+        self.assertEqual(row.split()[2:6], ["-0.100", "-0.150", "3", "2"])
 
     def test_unread_line(self):
         report = self.folder / "u_ink_m.out.hold.rpt"
@@ -147,6 +170,19 @@ class Tables(unittest.TestCase):
         result = self.tabulate()
         self.assertEqual(result.returncode, 1)
         self.assertIn("no core_out of u_ink_y", result.stderr)
+
+    def test_missing_top_report(self):
+        (self.folder / "top.own.hold.rpt").unlink()
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("top.own.hold.rpt: missing", result.stderr)
+
+    def test_missing_reference(self):
+        reference = self.folder / "reference.txt"
+        reference.write_text(reference.read_text().splitlines()[0] + "\n")
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("the top's ports on ring_clk name no reference", result.stderr)
 
     def test_missing_run(self):
         result = subprocess.run([sys.executable, str(SUMMARY), "combine", str(self.folder / "summary.txt"),
