@@ -18,7 +18,11 @@ flat_rc_fast := min
 
 .PHONY: flat-timing flat-timing-test
 
+# Any negative setup or hold slack in any run fails, unless signoff/pending has a flat-timing row
+# with its reason. The verdict is taken on every call, so that a change to that list counts
+# without timing again.
 flat-timing: $(FLAT_DIR)/summary.txt
+	$(PYTHON) flow/flat/summary.py verdict --pending signoff/pending $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run))
 
 # $(1) log name under FLAT_DIR, $(2) command
 define flat_step
@@ -78,6 +82,7 @@ $(FLAT_DIR)/summary.txt: $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run)/summary.t
 	$(PYTHON) flow/flat/summary.py combine $@ $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run))
 
 # TEST
-# The script must stop on an input that is missing, and the tables on a report they cannot read.
+# The script must stop on an input that is missing, the tables on a report they cannot read, and
+# the verdict on slack that the pending list does not excuse.
 flat-timing-test:
 	FLAT_RUNNER="$(PNR_RUN)" $(PYTHON) -m unittest discover -s tests/flat -v

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tables of flat timing runs, per run and across runs."""
+"""Tables of flat timing runs, per run and across runs, and their verdict."""
 
 import argparse
 import json
@@ -26,6 +26,7 @@ MEAN = re.compile(rf"^(\S+) ({'|'.join(CLOCKS)}) mean ({NUMBER})$")
 PORTS = re.compile(rf"^(\S+) ({'|'.join(GROUPS)}) max ({NUMBER}|none) min ({NUMBER}|none)$")
 INPUT = re.compile(r"^(lef|liberty|top_netlist|partition_netlist|top_spef|partition_spef|sdc) (\S+)$")
 REFERENCE = re.compile(rf"^({'|'.join(CLOCKS)}) mean ({NUMBER}) registers (\d+) reference (\S+)$")
+PENDING_KEY = "flat-timing"
 
 
 class Fault(Exception):
@@ -284,6 +285,57 @@ def combine(output, folders):
     output.write_text("\n".join(lines) + "\n")
 
 
+def read_pending(path):
+    """The reason that the pending list gives for flat timing, or None."""
+    reason = None
+    for number, line in enumerate(lines_of(path), 1):
+        words = line.split(None, 1)
+        if not words or words[0] != PENDING_KEY:
+            continue
+        reason = words[1].strip() if len(words) > 1 else ""
+        if not reason:
+            raise Fault(f"{path}:{number}: {PENDING_KEY} gives no reason")
+    return reason
+
+
+def verdict(folders, pending):
+    results = []
+    for folder in folders:
+        source = folder / "summary.json"
+        if not source.is_file():
+            raise Fault(f"{source}: missing")
+        results.append(json.loads(source.read_text()))
+    reason = read_pending(pending)
+
+    misses = []
+    worst = {}
+    for result in results:
+        for check in CHECKS:
+            timed = [row for row in result["paths"] if row[check]["wns"] is not None]
+            if not any(row["instance"] == "all" for row in timed):
+                raise Fault(f"{result['run']}: no {check} path was timed")
+            wns = min(row[check]["wns"] for row in timed)
+            worst[check] = min(wns, worst.get(check, wns))
+            if wns < 0:
+                where = [f"{row['instance']} {row['paths']}" for row in timed
+                         if row["instance"] != "all" and row[check]["wns"] < 0] or ["all paths"]
+                tns = next(row[check]["tns"] for row in timed if row["instance"] == "all")
+                misses.append(f"{result['run']} {check} WNS {ns(wns)} ns, TNS {ns(tns)} ns ({', '.join(where)})")
+
+    lines = []
+    if misses and reason is not None:
+        lines += [f"PENDING {PENDING_KEY}  {miss}  ({reason})" for miss in misses]
+    elif misses:
+        lines += [f"FAIL    {PENDING_KEY}  {miss}" for miss in misses]
+    elif reason is not None:
+        lines.append(f"FAIL    {PENDING_KEY}  listed in {pending} but nothing fails under it")
+    else:
+        lines.append(f"PASS    {PENDING_KEY}  {len(results)} runs, worst setup {ns(worst['setup'])} ns, "
+                     f"worst hold {ns(worst['hold'])} ns")
+    failed = any(line.startswith("FAIL") for line in lines)
+    return lines, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -295,6 +347,9 @@ def main():
     every = commands.add_parser("combine", help="join the runs' summaries into one table")
     every.add_argument("output", type=Path)
     every.add_argument("folders", type=Path, nargs="+")
+    judge = commands.add_parser("verdict", help="fail on negative slack in any run unless the pending list excuses it")
+    judge.add_argument("folders", type=Path, nargs="+")
+    judge.add_argument("--pending", type=Path, required=True)
     args = parser.parse_args()
 
     try:
@@ -303,9 +358,14 @@ def main():
             (args.folder / "summary.json").write_text(json.dumps(result, indent=1) + "\n")
             write_run(result, args.folder / "summary.txt")
             print((args.folder / "summary.txt").read_text(), end="")
-        else:
+        elif args.command == "combine":
             combine(args.output, args.folders)
             print(args.output.read_text(), end="")
+        else:
+            lines, failed = verdict(args.folders, args.pending)
+            print("\n".join(lines))
+            if failed:
+                sys.exit(1)
     except Fault as fault:
         sys.exit(f"flat timing: {fault}")
 

@@ -191,5 +191,87 @@ class Tables(unittest.TestCase):
         self.assertIn("summary.json: missing", result.stderr)
 
 
+class Verdict(unittest.TestCase):
+    """Negative slack in any run fails unless the pending list gives flat-timing a reason, and a
+    flat-timing row fails where nothing fails under it."""
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp(prefix="flat_verdict_"))
+        self.pending = self.folder / "pending"
+        self.pending.write_text("hts_ink:record        no signed-off figures yet\n")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder, ignore_errors=True)
+
+    def runs(self, failing):
+        folders = []
+        for name in ("func_slow", "func_fast"):
+            folder = self.folder / name
+            folder.mkdir()
+            write_reports(folder, FAILING if name in failing else MEETING)
+            result = tabulate(folder, "func", name.split("_")[1])
+            self.assertEqual(result.returncode, 0, result.stderr)
+            folders.append(str(folder))
+        return folders
+
+    def judge(self, folders):
+        return subprocess.run([sys.executable, str(SUMMARY), "verdict", "--pending", str(self.pending), *folders],
+                              capture_output=True, text=True, timeout=60)
+
+    def test_meeting(self):
+        result = self.judge(self.runs(failing=()))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS    flat-timing  2 runs, worst setup 0.100 ns, worst hold 0.100 ns", result.stdout)
+
+    def test_negative_slack(self):
+        result = self.judge(self.runs(failing=("func_fast",)))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL    flat-timing  func_fast setup WNS -0.100 ns, TNS -0.150 ns", result.stdout)
+        self.assertIn("func_fast hold WNS -0.100 ns", result.stdout)
+        self.assertNotIn("func_slow", result.stdout)
+
+    def test_listed_miss(self):
+        with self.pending.open("a") as pending:
+            pending.write("flat-timing           the top's ingress hold is 22 ps short at the fast corner\n")
+        result = self.judge(self.runs(failing=("func_slow",)))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PENDING flat-timing  func_slow setup WNS -0.100 ns", result.stdout)
+        self.assertIn("(the top's ingress hold is 22 ps short at the fast corner)", result.stdout)
+
+    def test_row_of_another_key(self):
+        with self.pending.open("a") as pending:
+            pending.write("sultana_hts:flat-timing  not this list's key\n")
+        result = self.judge(self.runs(failing=("func_fast",)))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL    flat-timing", result.stdout)
+
+    def test_row_without_reason(self):
+        with self.pending.open("a") as pending:
+            pending.write("flat-timing\n")
+        result = self.judge(self.runs(failing=("func_fast",)))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("pending:2: flat-timing gives no reason", result.stderr)
+
+    def test_stale_row(self):
+        with self.pending.open("a") as pending:
+            pending.write("flat-timing           hold at the fast corner\n")
+        result = self.judge(self.runs(failing=()))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn(f"FAIL    flat-timing  listed in {self.pending} but nothing fails under it", result.stdout)
+
+    def test_missing_pending_list(self):
+        self.pending.unlink()
+        result = self.judge(self.runs(failing=("func_fast",)))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("pending: missing", result.stderr)
+
+    def test_missing_run(self):
+        folders = self.runs(failing=())
+        (Path(folders[1]) / "summary.json").unlink()
+        result = self.judge(folders)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("func_fast/summary.json: missing", result.stderr)
+
+
 if __name__ == "__main__":
     unittest.main()
