@@ -1,7 +1,7 @@
 Partition budgets
 =================
 
-The partition ``hts_ink`` is signed off alone against one set of port budgets and is placed four times in the top. Every budget counts from the mean clock arrival at the partition's own flip-flops. A budget must therefore cover the top's route to or from a partition pin together with the difference between the top's clock and the partition's clock insertion, in every placement. We wrote the first set from the floorplan (*Timing constraints*, *Partition budgets*), timed both levels flat in all four placements, and propose a second set from what that run measured. Until it is adopted, the partition's SDC and sign-off configuration hold the first set.
+The partition ``hts_ink`` is signed off alone against one set of port budgets and is placed four times in the top. Every budget counts from the mean clock arrival at the partition's own flip-flops. A budget must therefore cover the top's route to or from a partition pin together with the difference between the top's clock and the partition's clock insertion, in every placement. We wrote the first set from the floorplan (*Timing constraints*, *Partition budgets*), timed both levels flat in all four placements, and rebudgeted once from what that run measured. The second set now stands in the partition's SDC and sign-off configuration.
 
 Flat timing
 -----------
@@ -10,12 +10,21 @@ Flat timing
 
 - Each level's database is extracted with the kit's rules, with every via taking the technology LEF's resistance. Capacitance is scaled by 1.12 for maximum RC and 0.88 for minimum RC.
 - The partition's netlist and parasitics are linked under each of ``u_ink_c``, ``u_ink_m``, ``u_ink_y`` and ``u_ink_k``, and the top's SDC of the mode is read with propagated clocks.
-- For each placement the run reports the slack of the paths into its input pins, out of its output pins and inside it, for setup and hold.
+- For each placement the run reports the slack of the paths into its input pins, out of its output pins and inside it, for setup and hold. It also reports the top's own paths, which start and end at the top's ports and cells and touch no partition.
 - For each group of ports it also reports the input or output delay that the partition's own constraints would need to cover that placement, counted from the partition's mean clock arrival in the flat design. A maximum is read at the cell just inside the partition pin and a minimum at the cell just outside it, so the partition's short wire to its pin is counted on the safe side.
 
-Each run writes ``build/flat/MODE_CORNER/summary.txt``, and ``build/flat/summary.txt`` joins them. The run stops on a missing input, a missing report or a line of a report that it cannot read (``make flat-timing-test``).
+Each run writes ``build/flat/MODE_CORNER/summary.txt``, and ``build/flat/summary.txt`` joins them. The run stops on a missing input, a missing report or a line of a report that it cannot read.
 
-Note that the top's own port delays count from the mean arrival over every flip-flop of the flat design, the partitions' included, so the top's port paths read slightly differently than in its own sign-off. Paths across the partition pins run from register to register and do not depend on it.
+``make flat-timing`` fails when the setup or hold WNS of any run is negative, unless the pending list (``signoff/pending``) has a row with the key ``flat-timing`` and a reason. A ``flat-timing`` row under which nothing fails also fails. The verdict is taken on every call, so a change to the pending list counts without timing again. ``make flat-timing-test`` sees each of these cases fail.
+
+Top-level port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's budgets count from the mean clock arrival at the top's own flip-flops. Its own sign-off measures them that way, because the partitions are timing models there and their flip-flops are not seen. In the flat design the sign-off helper that the top's SDC sources would take the mean over every flip-flop, and about three quarters of them are the partitions'. Their trees reach them earlier than the top's tree reaches its own, so that mean comes 0.10 ns earlier at the fast corner and 0.28 ns earlier at the slow corner, and every top port budget would move with it.
+
+The flat session therefore replaces the helper's ``at_mean_arrival`` and ``mean_clock_arrival`` while the SDC is read. They take the mean over the top's own flip-flops (3,501 on ``clk`` and 54 on ``ring_clk``, macros left out), midway between early and late arrival, and give the top's flip-flop nearest that mean as the reference pin of every port delay. The constraint files are read unchanged, as the sign-off reads them. Each run's summary names the reference pin and the mean for each clock.
+
+Paths across the partition pins run from register to register and do not depend on the reference. Only the top's port paths do, including those that run from a top port through a scan or ring link into a partition or back out.
 
 First set
 ---------
@@ -199,3 +208,238 @@ We keep at least 0.8 ns (a tenth of the period) above the longest measured route
 - Scan chains 0 to 3 take the core figures as before. The ring, chain 4 and ``shift`` keep 30 ns and take the core minimums. Every scan and ring link measured above lies inside these figures.
 
 The second set changes no top budget. The partition must be closed again against it and its timing views written anew before the top is timed on them.
+
+Flat result on the second set
+-----------------------------
+
+We ran ``make flat-timing`` with 4 threads on 2026-12-25, on the routed layouts that both sign-off configurations name:
+
+- the top's ``build/sultana_hts/6_eco.odb``, written at 12:24 UTC (SHA-256 beginning ``85559cf64655b635``),
+- the partition's ``build/hts_ink/6_final.odb``, written at 12:47 UTC (SHA-256 beginning ``a67093bfc6ddf178``), laid out from a synthesis against the second set.
+
+Both were extracted as above. One driver had no parasitics, the top's clock buffer ``clkbuf_leaf_18_clk``, whose output net has no load. The verdict was PASS, and every TNS is 0. The slacks below are the worst of each group in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Mode
+     - Corner
+     - Setup in
+     - Setup out
+     - Setup inside
+     - Hold in
+     - Hold out
+     - Hold inside
+   * - ``u_ink_c``
+     - func
+     - slow
+     - 2.302
+     - 3.645
+     - 0.238
+     - 2.135
+     - 0.705
+     - 0.265
+   * - ``u_ink_c``
+     - func
+     - fast
+     - 5.540
+     - 6.018
+     - 4.651
+     - 0.744
+     - 0.317
+     - 0.031
+   * - ``u_ink_c``
+     - shift
+     - slow
+     - 10.251
+     - 32.932
+     - 5.900
+     - 1.668
+     - 0.705
+     - 0.265
+   * - ``u_ink_c``
+     - shift
+     - fast
+     - 16.054
+     - 36.999
+     - 7.087
+     - 0.650
+     - 0.317
+     - 0.031
+   * - ``u_ink_m``
+     - func
+     - slow
+     - 2.174
+     - 4.543
+     - 0.238
+     - 1.585
+     - 0.732
+     - 0.265
+   * - ``u_ink_m``
+     - func
+     - fast
+     - 5.463
+     - 6.244
+     - 4.651
+     - 0.610
+     - 0.327
+     - 0.031
+   * - ``u_ink_m``
+     - shift
+     - slow
+     - 11.141
+     - 33.542
+     - 5.900
+     - 1.585
+     - 0.732
+     - 0.265
+   * - ``u_ink_m``
+     - shift
+     - fast
+     - 16.377
+     - 37.217
+     - 7.087
+     - 0.589
+     - 0.327
+     - 0.031
+   * - ``u_ink_y``
+     - func
+     - slow
+     - 1.676
+     - 1.336
+     - 0.238
+     - 1.721
+     - 0.725
+     - 0.265
+   * - ``u_ink_y``
+     - func
+     - fast
+     - 5.329
+     - 5.193
+     - 4.651
+     - 0.671
+     - 0.327
+     - 0.031
+   * - ``u_ink_y``
+     - shift
+     - slow
+     - 10.997
+     - 32.254
+     - 5.900
+     - 1.662
+     - 0.725
+     - 0.265
+   * - ``u_ink_y``
+     - shift
+     - fast
+     - 16.335
+     - 36.545
+     - 7.087
+     - 0.608
+     - 0.327
+     - 0.031
+   * - ``u_ink_k``
+     - func
+     - slow
+     - 0.550
+     - 2.070
+     - 0.238
+     - 2.440
+     - 1.069
+     - 0.265
+   * - ``u_ink_k``
+     - func
+     - fast
+     - 4.742
+     - 3.426
+     - 4.651
+     - 1.045
+     - 0.457
+     - 0.031
+   * - ``u_ink_k``
+     - shift
+     - slow
+     - 8.329
+     - 14.433
+     - 5.900
+     - 2.440
+     - 1.069
+     - 0.265
+   * - ``u_ink_k``
+     - shift
+     - fast
+     - 15.397
+     - 17.772
+     - 7.087
+     - 1.045
+     - 0.457
+     - 0.031
+
+The top's own paths, and the whole flat design, in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Top setup
+     - Top hold
+     - Design setup
+     - Design hold
+   * - func
+     - slow
+     - 1.732
+     - 0.201
+     - 0.238
+     - 0.201
+   * - func
+     - fast
+     - 3.061
+     - 0.061
+     - 3.061
+     - 0.031
+   * - shift
+     - slow
+     - 2.216
+     - 0.201
+     - 2.216
+     - 0.201
+   * - shift
+     - fast
+     - 5.685
+     - 0.061
+     - 5.685
+     - 0.031
+
+- The worst setup slack of the design is +0.238 ns inside the partition (``u_config.addr_q`` to ``u_ring_node.resp_rdata_q``), the same in every placement. The worst hold slack is +0.031 ns inside the partition, at the fast corner, from ``contone_q[1]`` into the scan input of a bank's read register.
+- The closest boundary path for setup is +0.550 ns into ``u_ink_k``, from the top's ``u_beat.beat_data[153]`` to ``contone_q[33]``. For hold it is +0.317 ns out of ``u_ink_c``, from ``out_valid`` to the top's ``u_egress.gather_valid_q``.
+- The top's worst hold is +0.061 ns, from ``u_ingress.ingress_data[36]`` to ``u_beat.beat_data[36]``. Its worst port path for hold is +0.066 ns on ``scan_in[4]``. Its worst setup is +1.732 ns, on ``in_valid`` at the slow corner.
+
+The reference of the top's port budgets was the only change between this run and the one before it, on the same databases and parasitics. Under the mean over every flip-flop, the top's ingress ports failed hold at the fast corner in both modes, although the top's own timing meets them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Mean over every flip-flop
+     - Mean over the top's own
+   * - mean clock arrival on ``clk``, fast / slow
+     - 1.457 / 3.501 ns
+     - 1.555 / 3.781 ns
+   * - hold, ``in_data[141]`` to ``u_ingress.ingress_data[141]``, fast
+     - -0.022 ns
+     - +0.071 ns
+   * - hold, ``out_ready`` to ``u_egress.delivered_q``, fast
+     - -0.010 ns
+     - +0.083 ns
+   * - design hold WNS and TNS, fast, both modes
+     - -0.022 ns, -0.090 ns
+     - +0.031 ns, 0
+   * - design hold WNS, slow, both modes
+     - +0.010 ns
+     - +0.201 ns
+
+The paths into and out of the partitions that start or end at a top port moved as well, by up to 0.29 ns, and none came near zero. The figures in the port delay table of each run moved only for the chain and ring outputs of ``u_ink_k``, which end at the top's ports.
+
+The flat run uses the flow's extraction with the scaling above, not the sign-off command's own extraction, and the typical corner is not timed flat.
