@@ -9,6 +9,7 @@ ci: ci-model ci-function ci-layout
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	$(MAKE) flat-timing-test
 	tests/lanes/run.sh
 
 ci-function:
