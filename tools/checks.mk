@@ -7,13 +7,13 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/$(BANK).v
-LAYOUT_STAGES := 6_final 5_route 4_cts 3_place
+LAYOUT_STAGES = $($(1)_FINAL) 5_2_route 4_cts 3_place
 SCAN_CHAINS := 5
 
 .PHONY: equiv xcheck scan-flush $(addprefix equiv-,$(LEVELS)) $(addprefix scan-flush-,$(LEVELS))
 
 # The newest layout the flow saved, else synthesis. Chains are stitched from placement on.
-last_stage = $(or $(firstword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))),1_synth)
+last_stage = $(or $(firstword $(foreach stage,$(call LAYOUT_STAGES,$(1)),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))),1_synth)
 stitched = $(filter-out 1_synth,$(call last_stage,$(1)))
 
 # LATEST NETLIST
