@@ -152,3 +152,10 @@ Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. Each SRAM's ``VDD!`` and ``VDDARRAY!`` join ``VDD``. The partition has Metal1 rails, Metal5 straps across the band and across the SRAMs' Metal4 stripes, and TopMetal1 straps that are its supply pins. The top carries the chip's TopMetal2 straps, drops to the partitions' TopMetal1 pins by vias only, and grids its own regions on TopMetal1, Metal5 and Metal1. The specification's 3% static drop is shared as 2.0% for the partition and 1.0% for the top, because the drops of the two levels add. TopMetal2 lines keep 5 um apart wherever one is wider than 5 um and they run side by side for over 50 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ad517c3, after the last changes that the first whole runs and the testbench called for (the ring node's byte capture, the partition's bank-ownership assertions and the drop counters' reset from any start state). From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+
+At the freeze the partition is 1625.28 by 687.96 um. The top's die is the six-corner L with its inner corner at (1927.20, 763.56) um, 5217.60 by 1474.20 um overall. The L covers 5.353 mm2, and its bounding box 7.69 mm2, which the sign-off command reports as the die area.
