@@ -33,7 +33,9 @@ foreach {layer adjustment} $spine_adjustments {
 # obstructions reach out to the die edge where the partition lies along it, so that no route runs
 # round a partition instead of along the regions, and leave a strip beside the pins for the router
 # to reach them. TopMetal1 carries the partition's supply pins, so it is closed to the router alone,
-# one gcell in from the edges.
+# one gcell in from the edges. A north or south edge inside the core carries the VSS rail of the
+# band or the strip, whose via stacks reach past that edge. There the keep-out starts a micron
+# inside, as the grid's closure did, and the router may use that strip too.
 set die [box_um [$block getDieArea]]
 foreach inst $partitions {
   lassign $slot([$inst getName]) x0 y0 x1 y1
@@ -42,6 +44,12 @@ foreach inst $partitions {
     if {abs([lindex $area $side] - [lindex $die $side]) < 2 * $router_grid} {
       lset area $side [lindex $die $side]
     }
+  }
+  if {$y0 > [lindex $core 1] + 0.01} {
+    lset area 1 [expr {$y0 + $edge_rail_clearance}]
+  }
+  if {$y1 < [lindex $core 3] - 0.01} {
+    lset area 3 [expr {$y1 - $edge_rail_clearance}]
   }
   set pin_low $y1
   set pin_high $y0

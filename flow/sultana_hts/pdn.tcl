@@ -19,6 +19,10 @@ set chip_strap_offset [expr {fmod($strip_centre - ($chip_strap_width + $chip_str
 # abstract may leave a partition's Metal5 open where its wires are not drawn yet. The TopMetal1
 # closures stop 1.5 um inside each partition, so that the rail on its edge still gets its vias, and
 # the straps stay 2 um clear of the partition's own TopMetal1, which starts 3.56 um inside.
+# Where a partition's north or south edge lies inside the core, the VSS rail of the band or the
+# strip runs along it, and its via stacks reach 0.31 um past the edge on Metal5. Metal2 to Metal5
+# are therefore left open for a micron inside such an edge, or that rail is fed from the spine
+# alone, up to 3.3 mm away. The partition keeps these layers clear for 2.78 um inside its edges.
 set closures {}
 proc close_box {layers x1 y1 x2 y2} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -32,7 +36,9 @@ set inset 1.5
 dict for {name inst} $partitions {
   set box [$inst getBBox]
   lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}] x1 y1 x2 y2
-  close_box {Metal2 Metal3 Metal4 Metal5} $x1 $y1 $x2 $y2
+  set low [expr {$y1 > $south_y + 0.01 ? $y1 + $edge_rail_clearance : $y1}]
+  set high [expr {$y2 < $core_top - 0.01 ? $y2 - $edge_rail_clearance : $y2}]
+  close_box {Metal2 Metal3 Metal4 Metal5} $x1 $low $x2 $high
   close_box TopMetal1 [expr {$x1 + $inset}] [expr {$y1 + $inset}] [expr {$x2 - $inset}] [expr {$y2 - $inset}]
 }
 

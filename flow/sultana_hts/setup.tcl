@@ -56,6 +56,7 @@ set chip_strap_width 10.0           ;# TopMetal2
 set chip_strap_spacing 10.0
 set chip_strap_pitch 60.48          ;# sixteen rows
 set notch_strap_margin 2.0          ;# over the TopMetal1 spacing
+set edge_rail_clearance 1.0         ;# Metal2 to Metal5 open inside a partition's inner edge
 
 # SCAN
 # The top's own flip-flops head each chain, which then runs on through the partitions in ring order.
