@@ -40,7 +40,7 @@ def read_pending(path, level):
             words = line.split(None, 1)
             if not words or line.startswith("#"):
                 continue
-            parts = words[0].split(":")
+            parts = words[0].split("/")
             if len(parts) == 3 and parts[0] == level and parts[1] == "flow":
                 items[parts[2]] = words[1].strip() if len(words) > 1 else ""
     return items
@@ -66,18 +66,18 @@ def main():
     def judge(item, bad, text):
         if bad and item in pending:
             used.add(item)
-            print(f"PENDING {args.level}:flow:{item}  {text}  ({pending[item]})")
+            print(f"PENDING {args.level}/flow/{item}  {text}  ({pending[item]})")
         elif bad:
             failed.append(item)
-            print(f"FAIL    {args.level}:flow:{item}  {text}")
+            print(f"FAIL    {args.level}/flow/{item}  {text}")
         else:
-            print(f"PASS    {args.level}:flow:{item}  {text}")
+            print(f"PASS    {args.level}/flow/{item}  {text}")
 
     # COUNTS
     for key, item in COUNTS.items():
         if key not in figures:
             failed.append(item)
-            print(f"FAIL    {args.level}:flow:{item}  the summary has no {key}")
+            print(f"FAIL    {args.level}/flow/{item}  the summary has no {key}")
             continue
         judge(item, figures[key] != 0, f"{key} {figures[key]:g}")
 
@@ -85,21 +85,21 @@ def main():
     corners = [key for key in figures if key.startswith("setup_wns_") and key.count("_") == 4]
     if not corners:
         failed.append("slack")
-        print(f"FAIL    {args.level}:flow:slack  the summary has no slack by mode and corner")
+        print(f"FAIL    {args.level}/flow/slack  the summary has no slack by mode and corner")
     for key in sorted(corners):
         scene = key[len("setup_wns_"):-len("_ns")]
         for kind in SLACKS:
             wns = f"{kind}_wns_{scene}_ns"
             if wns not in figures:
                 failed.append(f"{kind}_{scene}")
-                print(f"FAIL    {args.level}:flow:{kind}_{scene}  the summary has no {wns}")
+                print(f"FAIL    {args.level}/flow/{kind}_{scene}  the summary has no {wns}")
                 continue
             judge(f"{kind}_{scene}", figures[wns] < 0, f"{wns} {figures[wns]:.3f}")
 
     # STALE ROWS
     for item in sorted(set(pending) - used):
         failed.append(item)
-        print(f"FAIL    {args.level}:flow:{item}  listed in {args.pending} but nothing fails under it")
+        print(f"FAIL    {args.level}/flow/{item}  listed in {args.pending} but nothing fails under it")
 
     print(f"check_flow {args.level}: {len(failed)} failed")
     return 1 if failed else 0

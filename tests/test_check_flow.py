@@ -43,15 +43,15 @@ class CheckFlowTest(unittest.TestCase):
     def test_negative_slack_fails(self):
         code, output = run(CLEAN.replace("hold_wns_func_fast_ns 0.010", "hold_wns_func_fast_ns -0.010"))
         self.assertEqual(code, 1)
-        self.assertIn("FAIL    blk:flow:hold_func_fast", output)
+        self.assertIn("FAIL    blk/flow/hold_func_fast", output)
 
     def test_listed_slack_is_excused(self):
         bad = CLEAN.replace("setup_wns_func_slow_ns 0.100", "setup_wns_func_slow_ns -0.100")
-        code, output = run(bad, "blk:flow:setup_func_slow  the bank read path is 100 ps short\n")
+        code, output = run(bad, "blk/flow/setup_func_slow  the bank read path is 100 ps short\n")
         self.assertEqual(code, 0, output)
 
     def test_stale_row_fails(self):
-        code, output = run(CLEAN, "blk:flow:drc  three shorts at the notch\n")
+        code, output = run(CLEAN, "blk/flow/drc  three shorts at the notch\n")
         self.assertEqual(code, 1)
         self.assertIn("nothing fails under it", output)
 
