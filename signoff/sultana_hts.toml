@@ -91,3 +91,9 @@ reason = "operation, address and data stay still from the request until the ackn
 scheme = "qualified"
 from = ["u_ring_node.resp_rdata_q", "u_ring_node.resp_refused_q", "u_ring_node.resp_served_q"]
 reason = "the response stays still from the acknowledge until the next request, and the ring reads it only after the synchronized acknowledge"
+
+# DECKS
+# The top holds over 10,000 cells, so its runs leave out the kit's extra DRC rules as a release
+# run does. The partition's own runs keep them, and the partition's GDS is clean under them.
+[decks]
+extra_rules = false
