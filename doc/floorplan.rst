@@ -85,6 +85,8 @@ TopMetal2 carries the chip's straps across the whole L. They are 10 um wide, wit
 
 The top's own regions have Metal1 rails, TopMetal1 straps of 2.2 um every 40 um (one pair centred in the channel) and Metal5 straps of 1.6 um every 30.24 um, placed midway between rails so that the stacked vias from the rails are not blocked. While the grid is built, every layer from Metal2 to Metal5 is closed over the partitions, since an abstract written before the partition is routed leaves its Metal5 open. TopMetal1 is closed 1.5 um inside each partition, so the rail on a partition's edge still gets its vias and the top's straps stay 2 um clear of the partition's own TopMetal1. The grid is also closed 2 um short of the notch, where the router's check would count a strap's end, and over the channel above and below its rows.
 
+Where a partition's north or south edge lies inside the core, the VSS rail of the band or the strip runs along it. Metal2 to Metal5 are left open for 1 um inside such an edge, so that this rail gets its via stacks, which reach 0.31 um past the edge. Without them the rail was fed from the spine alone, and VSS dropped 1.75% at the east end of the strip (see the run record *Top IR drop*).
+
 Routing
 -------
 

@@ -1,0 +1,151 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at the slow corner and hold at the fast corner, with 5% OCV and the specification's uncertainty. Flow figures are the flow's own timing, sign-off figures the sign-off command's. Overflow is in global-route gcell edges, DRC is the router's count. A dash means the stage did not measure it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - trial synthesis
+     - 26bb1a8
+     - partition
+     - synthesis
+     - +0.04 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 14,752 cells
+     -
+   * - trial synthesis
+     - a52e271
+     - top
+     - synthesis
+     - +0.55 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,643 cells
+     -
+   * - first placement
+     - bb8b96e
+     - partition
+     - placement
+     - -0.611
+     - -2.696
+     - \-
+     - \-
+     - \-
+     - 1620.48 x 687.96 um
+     - ``ink_placement.rst``
+   * - placement with setup repair
+     - 126f632
+     - partition
+     - clock tree
+     - +0.144
+     - 0
+     - +0.057
+     - \-
+     - \-
+     - 60.4% at floorplan
+     - ``ink_placement.rst``
+   * - first top floorplan
+     - 921ec68
+     - top
+     - clock tree
+     - +1.352
+     - 0
+     - +0.051
+     - \-
+     - \-
+     - L 4.925 mm2
+     -
+   * - band with a 30% track reserve
+     - b4e1667
+     - partition
+     - global route
+     - \-
+     - \-
+     - \-
+     - 5 edges, 15% of the die over
+     - \-
+     - \-
+     - ``ink_routing.rst``
+   * - first routed partition
+     - 8f0cfa9
+     - partition
+     - GDS
+     - +0.005
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 61.8% at floorplan
+     - ``ink_routing.rst``
+   * - flat timing, first budget set
+     - 847a956
+     - both
+     - flat, 4 contexts
+     - +0.083
+     - 0
+     - +0.022
+     - \-
+     - \-
+     - \-
+     - ``rebudget.rst``
+   * - partition on the second budget set
+     - 8c2bbe6
+     - partition
+     - GDS
+     - +0.238
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 61.9% at floorplan
+     - ``rebudget.rst``
+   * - first whole partition sign-off
+     - 8c2bbe6
+     - partition
+     - sign-off
+     - +0.311
+     - 0
+     - +0.031
+     - \-
+     - 0 (KLayout deck)
+     - 1,118,128 um2 die
+     - ``signoff_hts_ink_first.txt``
+   * - routed top with ECO
+     - 69d1497
+     - top
+     - GDS
+     - +0.553
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - L 5.353 mm2
+     -
+   * - flat timing, second budget set
+     - a7ddff6
+     - both
+     - flat, 4 contexts
+     - +0.238
+     - 0
+     - +0.031
+     - \-
+     - \-
+     - \-
+     - ``rebudget.rst``
