@@ -159,7 +159,8 @@ strip, synthesized cells       57.4%          wiring, 0.0%
 global route overflow (tracks) over 11,000    0
 ============================== ============== ==============
 
+After the grid change that gives the edge rails their vias (see the run record *Top IR drop*), the top was rebuilt on the partition's final views: 14,685 cells, setup WNS +0.918 ns and hold WNS +0.051 ns in the flow, no overflow and no router violations. Its whole sign-off run read +0.939 ns and +0.055 ns and passed.
+
 Open items:
 
-- The figures above use the partition's views from one of its routed runs. The partition is still being closed, and the top must be built again on its final views.
 - The global route is near its limit in the channel and at the ends of the bus corridors. A change to the partition's pins or to the top's logic can bring back an overflow of a track or two there.

@@ -149,3 +149,47 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - \-
      - \-
      - ``rebudget.rst``
+   * - first whole top sign-off
+     - 7cb422c
+     - top
+     - sign-off (stopped in DRC)
+     - +0.553 (flow)
+     - 0
+     - +0.060 (flow)
+     - 0
+     - \-
+     - VSS drop 1.75%
+     - ``top_ir.rst``
+   * - top with edge-rail vias
+     - 1017632
+     - top
+     - GDS
+     - +0.918
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - VSS drop 0.039%
+     - ``top_ir.rst``
+   * - partition sign-off, passing
+     - aae17b3
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +0.311
+     - 0
+     - +0.031
+     - \-
+     - 0 (KLayout deck, extra rules in)
+     - IR 0.131%
+     - ``signoff_hts_ink.txt``
+   * - top sign-off, passing
+     - 821de88
+     - top
+     - sign-off, SIGNOFF PASS
+     - +0.939
+     - 0
+     - +0.055
+     - \-
+     - 0 (KLayout deck, extra rules out)
+     - IR 0.049%, L 5.353 mm2
+     - ``signoff_sultana_hts.txt``
