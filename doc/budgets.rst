@@ -443,3 +443,8 @@ The reference of the top's port budgets was the only change between this run and
 The paths into and out of the partitions that start or end at a top port moved as well, by up to 0.29 ns, and none came near zero. The figures in the port delay table of each run moved only for the chain and ring outputs of ``u_ink_k``, which end at the top's ports.
 
 The flat run uses the flow's extraction with the scaling above, not the sign-off command's own extraction, and the typical corner is not timed flat.
+
+Top rebuilt for its IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was laid out again after its grid change for the edge rails (run record *Top IR drop*), on the same partition. ``make flat-timing`` on the new ``build/sultana_hts/6_eco.odb`` and the same partition layout passed again, with the same worst figures: setup +0.238 ns and hold +0.031 ns, both inside the partition, and TNS 0 in every context, mode and corner. The top's own paths read setup +1.737 ns (func, slow), and hold +0.228 ns (func, slow) and +0.053 ns (shift, fast). The new database's SHA-256 begins ``da028fada8b32c1f``.
