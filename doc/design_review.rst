@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and a second set of cases was read from the plan later. Each finding below gives the case that failed, its severity, the fix that went into the specification, and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless another file is named.
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and a second set of cases was read from the plan later. Each finding below gives the case that failed, its severity, the fix that went into the specification, and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless another file is named. Every test and check named here passes on the layouts and RTL of the passing sign-off runs of both levels (see the table of runs).
 
 Findings on the plan
 --------------------
