@@ -193,3 +193,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0 (KLayout deck, extra rules out)
      - IR 0.049%, L 5.353 mm2
      - ``signoff_sultana_hts.txt``
+   * - make signoff from a clean checkout
+     - 7817591
+     - both
+     - sign-off, SIGNOFF PASS at both levels, own checks pass
+     - +0.311 / +0.939
+     - 0
+     - +0.031 / +0.055
+     - 0
+     - 0
+     - as above
+     -

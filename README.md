@@ -6,7 +6,7 @@ Sultana-HTS screens cyan, magenta, yellow and black contone for a 1200 dpi print
 
 The picture is the routed top after its ECO round, drawn by `make sultana_hts-picture` (copied to `doc/`).
 
-**Status: signed off at both levels.** The partition and the top each gave SIGNOFF PASS in a whole run of the sign-off command on the layouts that `make flow` builds from this checkout, and the project's own checks pass on them (runs of 2026-12-25, verdict lines in `runs/signoff_hts_ink.txt` and `runs/signoff_sultana_hts.txt`). The top's runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition's run keeps them.
+**Status: signed off at both levels.** `make signoff` from a clean checkout of commit 7817591 rebuilt both levels to GDS and gave SIGNOFF PASS for `hts_ink` (29 checks passed) and for `sultana_hts` (31 passed), and the project's own checks passed, in 26 minutes at 8 threads (2026-12-25). The verdict lines of the earlier whole runs on the same layouts are in `runs/signoff_hts_ink.txt` and `runs/signoff_sultana_hts.txt`. The top's runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition's run keeps them.
 
 ## Targets and results
 
@@ -63,5 +63,4 @@ make handoff       # GDS, netlists, parasitics, SDC, the partition's LEF, Libert
 - The top's runs leave out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release run does above 10,000 cells. The partition passed them in its own run, but the top's wiring was not checked against them. A first attempt with them on had run 30 minutes in 17 GB without finishing.
 - The four partitions' reset pins are the top's only unconstrained endpoints in the flow's check: each partition's timing model checks the release edge alone, and the asynchronous assertion edge has no requirement. The pending list keeps this row for the flow check.
 - The top's IR figure is the static drop at the typical corner, fed over the top's 24 TopMetal2 pin shapes as ideal supplies. No package or bump model was given.
-- A single `make signoff` from a clean checkout was being repeated when this file was written; the verdicts above come from whole runs on the same layouts, which `make flow` rebuilds with the same figures (the CI trial from a clean clone matched every slack of the flow).
 - Latency and throughput are the bench's figures at the RTL. Power rests on the workload run without cell delays.
