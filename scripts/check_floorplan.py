@@ -13,6 +13,7 @@ from pathlib import Path
 # block, its register fixed in columns and its port buffers beside them, to 90 to 93%, and it routes
 # clean there.
 TOP_AREA_LIMIT_MM2 = 7.0
+FROZEN_BOX_UM = {"sultana_hts": (5217.60, 1474.20), "hts_ink": (1625.28, 687.96)}  # outline at RTL freeze
 CHANNEL_LIMIT_UM = 40.0
 UTILIZATION_TARGET = {"sultana_hts": 68.0, "hts_ink": 62.0}
 UTILIZATION_TOLERANCE = 2.0
@@ -389,6 +390,15 @@ def port_base(name):
     return name.split("[")[0]
 
 
+def frozen_outline_line(report, design, level):
+    die = design["die"]
+    width = max(x for x, _ in die) - min(x for x, _ in die)
+    height = max(y for _, y in die) - min(y for _, y in die)
+    frozen = FROZEN_BOX_UM[level]
+    report.line(abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005, "frozen outline",
+                f"bounding box {width:.2f} x {height:.2f} um, frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
+
+
 def check_top(report, design, settings):
     level = "sultana_hts"
     die = design["die"]
@@ -404,6 +414,7 @@ def check_top(report, design, settings):
     report.line(area <= TOP_AREA_LIMIT_MM2, "area",
                 f"{area:.3f} mm2 within a bounding box of {right - xs[0]:.2f} x {top - ys[0]:.2f} um "
                 f"(limit {TOP_AREA_LIMIT_MM2} mm2)")
+    frozen_outline_line(report, design, level)
 
     # PARTITIONS
     master = settings.get("partition_master", "hts_ink")
@@ -492,6 +503,7 @@ def check_partition(report, design, settings):
     die = design["die"]
     outline = Box(min(x for x, _ in die), min(y for _, y in die), max(x for x, _ in die), max(y for _, y in die))
     report.line(len(die) == 4, "outline", f"{len(die)} corners, {outline.x2 - outline.x1:.2f} x {outline.y2 - outline.y1:.2f} um")
+    frozen_outline_line(report, design, level)
 
     banks = sorted(((name, item) for name, item in design["components"].items()
                     if BANK_PATTERN.match(item["master"]) and item["placed"]), key=lambda pair: pair[1]["box"].y1)

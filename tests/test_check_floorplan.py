@@ -8,7 +8,7 @@ CASES = ROOT / "tests" / "cases"
 
 
 class BadTopFloorplan(unittest.TestCase):
-    # A rectangular die over the notch, a partition in the wrong mirror, a wide channel, a contone
+    # A rectangular die over the notch and off the frozen outline, a partition in the wrong mirror, a wide channel, a contone
     # pin on the south edge, a supply layer on a signal pin, TopMetal2 straps 4 um apart and a
     # chain that stops after one flop.
     def test_rejected(self):
@@ -19,7 +19,7 @@ class BadTopFloorplan(unittest.TestCase):
             capture_output=True, text=True)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         lines = result.stdout.splitlines()
-        for check in ("outline", "area", "partition orientation", "channel", "keep-outs", "pins west",
+        for check in ("outline", "area", "frozen outline", "partition orientation", "channel", "keep-outs", "pins west",
                       "topmetal2 spacing", "routing layers", "scan chain 0", "floorplan sultana_hts"):
             self.assertTrue(any(line.startswith(f"FAIL {check}:") for line in lines), check)
         self.assertTrue(any(line.startswith("PASS partition slots:") for line in lines))
