@@ -194,3 +194,4 @@ clean: $(foreach level,$(LEVELS),clean-$(level))
 include tools/checks.mk
 include flow/flat/flat.mk
 include mk/ci.mk
+include mk/pictures.mk
