@@ -33,6 +33,18 @@ The channel keeps rows only beside ``u_ink_k``'s pins, one row beyond them at ea
 
 The core is the L of the partitions and the regions. The die adds a margin of at least 4.80 um (ten sites) on the west and east and 3.78 um (one row) on the south and north, so that rails and straps stay clear of the pins on the die edge. The west margin grows until the spine starts on the global router's 7.2 um grid, 9.12 um in the current build, and the spine's width is a whole number of gcells, so that no cell of the spine stands in a gcell that is mostly partition.
 
+The pictures below are drawn by ``make floorplan-pictures`` from the layouts that sign-off reads. They leave out the routing and the supply grid.
+
+.. figure:: pictures/sultana_hts.png
+   :width: 100%
+
+   The top after its ECO round (``6_eco.def``). Logic cells are coloured by region: spine green, bus corridors dark green, ingress block yellow, band cyan, strip magenta and channel red. The pin markers show the contone pins on the west edge, the drop code pins on the notch edge and the foot pins on the south edge.
+
+.. figure:: pictures/hts_ink.png
+   :width: 100%
+
+   The partition's final layout (``6_final.def``) in R0, as it stands in ``u_ink_y`` and ``u_ink_k``. The banks face the logic band, the read-data capture registers (red) fill two rows under each bank's pins, and the signal pins lie on the band's west edge.
+
 Region sizes
 ------------
 

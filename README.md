@@ -2,9 +2,9 @@
 
 Sultana-HTS screens cyan, magenta, yellow and black contone for a 1200 dpi print bar. In every cycle of a 127.5 MHz core clock it takes four pixels per ink, maps each through a tone curve, compares it with six thresholds from a Holladay brick and hands a 3-bit drop size per pixel to the head-data formatter. It is built in IHP SG13G2 as one top level, `sultana_hts`, an L around the formatter's notch, with four placements of one hardened partition, `hts_ink`, each holding four 512 x 64 threshold SRAMs.
 
-![Routed top: u_ink_c and u_ink_m in the west arm, u_ink_y and u_ink_k in the south arm, the notch at the northeast](doc/layout.png)
+![Floorplan of the routed top: u_ink_c and u_ink_m in the west arm, u_ink_y and u_ink_k in the south arm, the spine between the arms, the notch at the northeast](doc/pictures/sultana_hts_small.png)
 
-The picture is the routed top after its ECO round, drawn by `make sultana_hts-picture` (copied to `doc/`).
+The picture is the routed top after its ECO round, with its logic cells coloured by region and the routing and supply grid left out. `make floorplan-pictures` draws it together with the larger pictures in the floorplan notes.
 
 **Status: signed off at both levels.** `make signoff` from a clean checkout of commit 7817591 rebuilt both levels to GDS and gave SIGNOFF PASS for `hts_ink` (29 checks passed) and for `sultana_hts` (31 passed), and the project's own checks passed, in 26 minutes at 8 threads (2026-12-25). The verdict lines of the earlier whole runs on the same layouts are in `runs/signoff_hts_ink.txt` and `runs/signoff_sultana_hts.txt`. The top's runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition's run keeps them.
 
