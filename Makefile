@@ -28,10 +28,11 @@ hts_ink_MACRO_LIBS_TYP := $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
 hts_ink_MACRO_LIBS_FAST := $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
 
 hts_ink_MACRO_GDS := $(SRAM_DIR)/gds/$(BANK).gds
-hts_ink_VIEWS_FROM := 6_final
-hts_ink_PICTURE_FROM := 6_final
 
-# The top's sign-off layout is the one after its ECO round.
+# Each level's sign-off layout is the one after its ECO round.
+hts_ink_FINAL := 6_eco
+hts_ink_VIEWS_FROM := 6_eco
+hts_ink_PICTURE_FROM := 6_eco
 sultana_hts_FINAL := 6_eco
 sultana_hts_PICTURE_FROM := 6_eco
 
@@ -40,7 +41,7 @@ sultana_hts_MACRO_LEFS := $(INK_VIEWS)/hts_ink.lef
 sultana_hts_MACRO_LIBS_SLOW := $(INK_VIEWS)/hts_ink_slow.lib
 sultana_hts_MACRO_LIBS_TYP := $(INK_VIEWS)/hts_ink_typ.lib
 sultana_hts_MACRO_LIBS_FAST := $(INK_VIEWS)/hts_ink_fast.lib
-sultana_hts_MACRO_GDS := $(BUILD)/hts_ink/6_final.gds
+sultana_hts_MACRO_GDS := $(BUILD)/hts_ink/$(hts_ink_FINAL).gds
 
 # KIT FILES FOR THE GDS
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2

@@ -27,6 +27,7 @@ ci-layout: flow
 	$(MAKE) equiv
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
+	$(MAKE) unconstrained-test
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the
@@ -52,7 +53,7 @@ check-floorplan-%:
 # READ CAPTURE
 .PHONY: check-capture-hts_ink
 check-capture-hts_ink:
-	$(PYTHON) scripts/check_capture.py $(BUILD)/hts_ink/3_place.def $(BUILD)/hts_ink/6_final.def \
+	$(PYTHON) scripts/check_capture.py $(BUILD)/hts_ink/3_place.def $(BUILD)/hts_ink/$(hts_ink_FINAL).def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(hts_ink_MACRO_LEFS))
 
 # HAND-OFF
@@ -70,3 +71,45 @@ handoff: flow flat-timing
 	  cp $(BUILD)/$(level)/$($(level)_FINAL)_fast.spef $(HANDOFF)/$(level)/$(level)_fast.spef && \
 	  cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/$(level)/ ;)
 	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/flat/
+
+# TOP DRC WITH THE EXTRA RULES
+# A run of the top's drc check alone, with the kit's extra rules that its regular runs leave out
+# above 10,000 cells, and a longer time-out. Memory is sampled every 30 s beside it.
+DRC_EXTRA := $(BUILD)/drc_extra
+DRC_PATIENCE ?= 8
+
+.PHONY: drc-extra-sultana_hts
+drc-extra-sultana_hts: sultana_hts-gds
+	@mkdir -p $(DRC_EXTRA)
+	{ echo 'name = "sultana_hts"'; echo 'patience = $(DRC_PATIENCE)'; \
+	  sed -e '/^\[decks\]/,$$d' signoff/sultana_hts.toml; } > $(DRC_EXTRA)/sultana_hts.toml
+	{ while sleep 30; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ {print $$3}') MB"; done; } > $(DRC_EXTRA)/memory.log & \
+	  sampler=$$!; start=$$(date +%s); \
+	  $(SIGNOFF) run $(DRC_EXTRA)/sultana_hts.toml --only drc -j $(THREADS) --out $(DRC_EXTRA)/out; status=$$?; \
+	  kill $$sampler; echo "drc with extra rules: exit $$status after $$(( $$(date +%s) - start )) s, peak $$(sort -k2 -n $(DRC_EXTRA)/memory.log | tail -1)"; \
+	  exit $$status
+
+# UNCONSTRAINED ENDPOINTS
+# The fault report's count on the top's final layout must be zero under its own constraints, and
+# must find the partitions' reset pins once their release bound is taken out, and the drop-code
+# outputs once their output delay is.
+FLOW_TEST := $(BUILD)/flow_test
+
+.PHONY: unconstrained-test
+unconstrained-test:
+	@mkdir -p $(FLOW_TEST)
+	grep -v 'rst_n ring_rst_n' constraints/sultana_hts.func.sdc > $(FLOW_TEST)/no_reset_bound.sdc
+	grep -v 'out_drop\|out_data' constraints/sultana_hts.func.sdc > $(FLOW_TEST)/no_output_delay.sdc
+	! cmp -s constraints/sultana_hts.func.sdc $(FLOW_TEST)/no_reset_bound.sdc
+	! cmp -s constraints/sultana_hts.func.sdc $(FLOW_TEST)/no_output_delay.sdc
+	for case in func:constraints/sultana_hts.func.sdc:0 reset:$(FLOW_TEST)/no_reset_bound.sdc:8 \
+	    output:$(FLOW_TEST)/no_output_delay.sdc:+; do \
+	  name=$${case%%:*}; rest=$${case#*:}; sdc=$${rest%%:*}; expected=$${rest#*:}; \
+	  $(sultana_hts_ENV) UNCONSTRAINED_STAGE=$(sultana_hts_FINAL) UNCONSTRAINED_SDC=$$sdc \
+	    UNCONSTRAINED_REPORT=$(FLOW_TEST)/$$name.rpt $(PNR_RUN) tests/flow/unconstrained.tcl \
+	    > $(FLOW_TEST)/$$name.log 2>&1 || { tail -n 20 $(FLOW_TEST)/$$name.log; exit 1; }; \
+	  count=$$(sed -n 's/^unconstrained endpoints \([0-9]*\)$$/\1/p' $(FLOW_TEST)/$$name.log); \
+	  echo "$$name: $$count unconstrained endpoints, expected $$expected"; \
+	  if [ -z "$$count" ]; then exit 1; fi; \
+	  if [ "$$expected" = "+" ]; then [ $$count -gt 0 ] || exit 1; else [ $$count -eq $$expected ] || exit 1; fi; \
+	done

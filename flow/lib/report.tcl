@@ -88,11 +88,54 @@ proc count_unconstrained {report} {
   if {[tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints}]} {
     return 0
   }
-  if {![regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
+  if {![regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> listed]} {
     error "check_setup gave no count of unconstrained endpoints: $text"
   }
-  puts $report [string trimright $text]
+
+  # A partition's raw reset pin has only its release check in the partition's timing model, and
+  # its arrival is bounded by set_max_delay from a port without a clock. check_setup lists such a
+  # pin although the release is timed, so it counts here only where its rising edge is untimed.
+  set count 0
+  set names {}
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      lappend names $name
+    } else {
+      set listing 0
+    }
+  }
+  if {[llength $names] != $listed} {
+    error "check_setup listed [llength $names] endpoints under a count of $listed"
+  }
+  foreach name $names {
+    set release_slack INF
+    if {[release_only_pin $name]} {
+      set release_slack [get_property [get_pins $name] slack_max_rise]
+    }
+    if {$release_slack ne "INF" && $release_slack < 1e29} {
+      puts $report "  $name release timed, slack [format %.3f $release_slack] ns"
+    } else {
+      puts $report "  $name unconstrained"
+      incr count
+    }
+  }
+  puts $report "$count unconstrained endpoints"
   return $count
+}
+
+proc release_only_pin {name} {
+  if {![info exists ::release_only_pins]} {
+    return 0
+  }
+  foreach pattern $::release_only_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Endpoints without a timing check, in every mode that the stage times.

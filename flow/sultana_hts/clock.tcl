@@ -41,7 +41,14 @@ for {set level 0} {$level < $ingress_clock_lift} {incr level} {
   if {[llength [$upstream getITerms]] > $clock_max_fanout} {
     break
   }
+  set net [$input getNet]
   $input disconnect
   $input connect $upstream
+
+  # A leaf buffer that fed the gate alone would be left driving nothing.
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
 }
 puts "clock: $ingress_clock_gate moved $level levels up the tree"
