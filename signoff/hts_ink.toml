@@ -3,8 +3,8 @@ design = "designs/hts_ink.json"
 
 [files]
 synth = "build/hts_ink/1_synth.v"
-def = "build/hts_ink/6_final.def"
-gds = "build/hts_ink/6_final.gds"
+def = "build/hts_ink/6_eco.def"
+gds = "build/hts_ink/6_eco.gds"
 
 [[mode]]
 name = "func"

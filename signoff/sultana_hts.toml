@@ -20,7 +20,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "hts_ink"
 lef = "build/hts_ink/views/hts_ink.lef"
-gds = "build/hts_ink/6_final.gds"
+gds = "build/hts_ink/6_eco.gds"
 lib = { slow = "build/hts_ink/views/hts_ink_slow.lib", typical = "build/hts_ink/views/hts_ink_typ.lib", fast = "build/hts_ink/views/hts_ink_fast.lib" }
 
 # SCAN PORT BUDGETS

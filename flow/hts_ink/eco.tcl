@@ -35,10 +35,18 @@ foreach net [$block getNets] {
 }
 
 # REPAIRS
+# Setup is repaired only where it fails, because a repair run on a met corner also resizes for area
+# and moves every path it touches. Hold counts as failing below the ECO's own margin.
+set setup_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] < 0}]
+set hold_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -scene $scene}]] < $eco_hold_margin}]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$setup_fails} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold_fails} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Only new and resized cells move while they are made legal.
 set held {}

@@ -67,6 +67,10 @@ set bank_clock_buffer sg13g2_buf_1
 # own extraction on the same layout.
 set setup_margin 0.05
 set hold_margin 0.05
+# The ECO round on the routed layout repairs hold to 80 ps, where the placed stages' 50 ps left
+# +31 ps in the partition and +55 ps at the top at the sign-off's fast corner. Earlier stages keep
+# 50 ps, because more hold buffers there cost the partition 0.3 ns of setup at global route.
+set eco_hold_margin 0.08
 
 # ROUTING
 # Every east-west wire of the knot and read-data crossbar crosses the band's middle, and the global

@@ -7,9 +7,10 @@ report_stage 6_eco_before
 set block [ord::get_db_block]
 
 # The failing sides are judged on the extracted parasitics of each mode and corner, which the
-# incremental route below sets aside for its own estimates.
+# incremental route below sets aside for its own estimates. Hold counts as failing below the ECO's
+# own margin.
 set setup_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] < 0}]
-set hold_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -scene $scene}]] < 0}]
+set hold_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -scene $scene}]] < $eco_hold_margin}]
 
 # CLOCK EDGES
 # The tree is built to a tighter limit than clock_max_slew, but the routed wires of a long branch can
@@ -76,7 +77,7 @@ if {$setup_fails} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_fails} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 set partitions {}
 foreach inst [$block getInsts] {

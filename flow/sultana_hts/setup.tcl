@@ -82,6 +82,10 @@ set clock_max_fanout 8
 set clock_max_slew 0.15
 set setup_margin 0.05
 set hold_margin 0.05
+# The ECO round on the routed layout repairs hold to 80 ps, where the placed stages' 50 ps left
+# +31 ps in the partition and +55 ps at the top at the sign-off's fast corner. Earlier stages keep
+# 50 ps, because more hold buffers there cost the partition 0.3 ns of setup at global route.
+set eco_hold_margin 0.08
 set ingress_clock_gate u_ingress.u_gate_ingress.u_cell
 set ingress_clock_lift 1
 
@@ -99,3 +103,8 @@ set partition_route_inset 7.2       ;# one gcell
 set antenna_margin 10
 set diode_reach 20.0                ;# a diode this close is beside its pin or gate
 set decap_target 30.0               ;# pF
+
+# REPORTS
+# The partitions' raw reset pins carry a release check only, so the fault report times their
+# rising edge alone.
+set release_only_pins {u_ink_*/rst_n u_ink_*/ring_rst_n}
