@@ -161,7 +161,18 @@ foreach {check side} {setup max hold min} {
 
 # PATHS AT EACH PLACEMENT
 # Every endpoint once, with its worst path through the partition's inputs, through its outputs,
-# or from its own cells to its own cells.
+# or from its own cells to its own cells. The worst paths through each group of pins are written
+# in full for chip integration.
+set port_groups {
+  core_in  clk      input  {in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run}
+  core_out clk      output {out_valid out_drop[*]}
+  scan_in  clk      input  {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+  scan_out clk      output {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+  ring_in  ring_clk input  {ring_in_data[*] ring_in_frame scan_in[4]}
+  ring_out ring_clk output {ring_out_data[*] ring_out_frame scan_out[4]}
+}
+
+set boundary_paths 10
 foreach instance $instances {
   set inputs [get_pins -filter "direction == input" $instance/*]
   set outputs [get_pins -filter "direction == output" $instance/*]
@@ -179,6 +190,32 @@ foreach instance $instances {
     report_checks -path_delay $side -through $inputs -fields {slew cap input} -digits 3 >> $worst
     report_checks -path_delay $side -through $outputs -fields {slew cap input} -digits 3 >> $worst
     report_checks -path_delay $side -from $cells -to $cells -fields {slew cap input} -digits 3 >> $worst
+  }
+
+  foreach {group clock direction names} $port_groups {
+    set pins [get_pins [lmap name $names {string cat $instance/ $name}]]
+    foreach {check side} {setup max hold min} {
+      report_checks -path_delay $side -through $pins -group_path_count $boundary_paths -endpoint_path_count 1 \
+        -sort_by_slack -fields {slew cap input} -digits 3 > $out_dir/$instance.$group.$check.rpt
+    }
+  }
+}
+
+# RESET RELEASE
+# Both resets are active low, so the release is the rising edge at the top's port. Every pin that
+# the raw reset reaches through a partition's reset pin is listed, so that the tables can tell a
+# pin that has no timed release path from one that is timed.
+foreach instance $instances {
+  foreach port $::env(FLAT_RESET_PORTS) {
+    set reached [open $out_dir/$instance.$port.reached.txt w]
+    foreach pin [get_fanout -from [get_pins $instance/$port] -endpoints_only -trace_arcs timing] {
+      puts $reached [get_full_name $pin]
+    }
+    close $reached
+    report_checks -path_delay max -rise_from [get_ports $port] -through [get_pins $instance/$port] -format end \
+      -group_path_count $paths_per_group -endpoint_path_count 1 -digits 3 > $out_dir/$instance.$port.release.rpt
+    report_checks -path_delay max -rise_from [get_ports $port] -through [get_pins $instance/$port] \
+      -fields {slew cap input} -digits 3 > $out_dir/$instance.$port.release.paths.rpt
   }
 }
 
@@ -262,15 +299,6 @@ proc offset {time reference} {
 # read without it, once every slack above is written.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-
-set port_groups {
-  core_in  clk      input  {in_valid in_data[*] in_tag[*] in_x[*] in_y[*] run}
-  core_out clk      output {out_valid out_drop[*]}
-  scan_in  clk      input  {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
-  scan_out clk      output {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
-  ring_in  ring_clk input  {ring_in_data[*] ring_in_frame scan_in[4]}
-  ring_out ring_clk output {ring_out_data[*] ring_out_frame scan_out[4]}
-}
 
 foreach clock {clk ring_clk} {
   set arrivals($clock) [register_arrivals $clock]

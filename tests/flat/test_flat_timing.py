@@ -1,3 +1,5 @@
+import hashlib
+import json
 import os
 import shutil
 import subprocess
@@ -29,6 +31,47 @@ Endpoint                                Delay    Delay    Slack
 """
 FAILING = (-0.100, -0.050, 1.760)
 MEETING = (0.100, 0.150, 1.760)
+GROUPS = ("core_in", "core_out", "scan_in", "scan_out", "ring_in", "ring_out")
+RESETS = {"rst_n": "u_core_reset", "ring_rst_n": "u_ring_reset"}
+PATH = """Startpoint: u_beat.beat_data[3]$_DFF_P_
+            (rising edge-triggered flip-flop clocked by clk)
+Endpoint: {instance}/contone_q[3]$_DFF_P_
+          (rising edge-triggered flip-flop clocked by clk)
+Path Group: clk
+Path Type: max
+
+     Cap     Slew    Delay     Time   Description
+---------------------------------------------------------------------------
+                              7.000   data required time
+                             -4.000   data arrival time
+---------------------------------------------------------------------------
+                              {slack:.3f}   slack ({verdict})
+
+"""
+RELEASE = """max_delay/setup group asynchronous
+
+                                     Required   Actual
+Endpoint                                Delay    Delay    Slack
+---------------------------------------------------------------
+{lines}
+"""
+
+
+def release_pins(instance, synchronizer):
+    return [f"{instance}/{synchronizer}.stage1_q$_DFF_PN0_/RESET_B",
+            f"{instance}/{synchronizer}.stage2_q$_DFF_PN0_/RESET_B"]
+
+
+def write_release(folder, instance, port, pins, timed, slack=3.500):
+    """A placement's release reports for one reset port: every pin reached, those in timed with a path."""
+    (folder / f"{instance}.{port}.reached.txt").write_text("".join(pin + "\n" for pin in pins))
+    lines = [f"{pin} (sg13g2_sdfrbpq_1)    7.618    {7.618 - slack:.3f}    {slack:.3f} "
+             f"({'MET' if slack >= 0 else 'VIOLATED'})" for pin in timed]
+    (folder / f"{instance}.{port}.release.rpt").write_text(
+        RELEASE.format(lines="\n".join(lines)) if lines else "No paths found.\n")
+    (folder / f"{instance}.{port}.release.paths.rpt").write_text(
+        PATH.format(instance=instance, slack=slack, verdict="MET" if slack >= 0 else "VIOLATED")
+        if lines else "No paths found.\n")
 
 
 def write_reports(folder, slacks=FAILING):
@@ -58,6 +101,14 @@ def write_reports(folder, slacks=FAILING):
             for paths in ("in", "out", "inside"):
                 (folder / f"{instance}.{paths}.{check}.rpt").write_text(report)
         if instance != "top":
+            for group in GROUPS:
+                for check in ("setup", "hold"):
+                    (folder / f"{instance}.{group}.{check}.rpt").write_text(
+                        "".join(PATH.format(instance=instance, slack=slack, verdict="MET" if slack >= 0 else "VIOLATED")
+                                for slack in slacks))
+            for port, synchronizer in RESETS.items():
+                pins = release_pins(instance, synchronizer)
+                write_release(folder, instance, port, pins, pins)
             ports += [f"{instance} clk mean 1.200", f"{instance} ring_clk mean 0.800"]
             ports += [f"{instance} {group} max 2.100 min 0.300"
                       for group in ("core_in", "core_out", "scan_in", "scan_out", "ring_in")]
@@ -66,8 +117,9 @@ def write_reports(folder, slacks=FAILING):
 
 
 def tabulate(folder, mode="func", corner="fast"):
+    resets = [word for port, synchronizer in RESETS.items() for word in ("--reset", f"{port}={synchronizer}")]
     return subprocess.run([sys.executable, str(SUMMARY), "run", str(folder), "--mode", mode,
-                           "--corner", corner, "--instances", *INSTANCES],
+                           "--corner", corner, "--instances", *INSTANCES, *resets],
                           capture_output=True, text=True, timeout=60)
 
 
@@ -184,6 +236,53 @@ class Tables(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
         self.assertIn("the top's ports on ring_clk name no reference", result.stderr)
 
+    def test_missing_boundary_report(self):
+        (self.folder / "u_ink_m.core_out.hold.rpt").unlink()
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_ink_m.core_out.hold.rpt: missing", result.stderr)
+
+    def test_boundary_report_without_slack(self):
+        report = self.folder / "u_ink_y.ring_in.setup.rpt"
+        report.write_text(report.read_text().replace("slack (MET)", "slack"))
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_ink_y.ring_in.setup.rpt: 3 paths but 2 slacks", result.stderr)
+
+    def test_release_table(self):
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        row = next(line for line in result.stdout.splitlines() if line.startswith("u_ink_k   ring_rst_n"))
+        self.assertEqual(row.split()[2:5], ["2", "2", "3.500"])
+
+    def test_missing_reset_path(self):
+        pins = release_pins("u_ink_c", "u_core_reset")
+        write_release(self.folder, "u_ink_c", "rst_n", pins[1:], pins[1:])
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("no timed release from rst_n to u_ink_c/u_core_reset.stage1_q", result.stderr)
+
+    def test_no_release_path_at_all(self):
+        write_release(self.folder, "u_ink_y", "ring_rst_n", release_pins("u_ink_y", "u_ring_reset"), [])
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("no timed release from ring_rst_n to u_ink_y/u_ring_reset.stage1_q", result.stderr)
+
+    def test_unconstrained_reset_endpoint(self):
+        pins = release_pins("u_ink_k", "u_core_reset")
+        extra = "u_ink_k/u_banks.men_q[0]$_DFF_PN0_/RESET_B"
+        write_release(self.folder, "u_ink_k", "rst_n", pins + [extra], pins)
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn(f"1 of 3 pins that rst_n reaches in u_ink_k have no timed release, the first {extra}",
+                      result.stderr)
+
+    def test_reset_reaches_nothing(self):
+        write_release(self.folder, "u_ink_m", "rst_n", [], [])
+        result = self.tabulate()
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("rst_n reaches no pin of u_ink_m", result.stderr)
+
     def test_missing_run(self):
         result = subprocess.run([sys.executable, str(SUMMARY), "combine", str(self.folder / "summary.txt"),
                                  str(self.folder / "absent")], capture_output=True, text=True, timeout=60)
@@ -221,7 +320,24 @@ class Verdict(unittest.TestCase):
     def test_meeting(self):
         result = self.judge(self.runs(failing=()))
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
-        self.assertIn("PASS    flat-timing  2 runs, worst setup 0.100 ns, worst hold 0.100 ns", result.stdout)
+        self.assertIn("PASS    flat-timing  2 runs, worst setup 0.100 ns, worst hold 0.100 ns, "
+                      "worst reset release 3.500 ns", result.stdout)
+
+    def test_late_release(self):
+        folders = []
+        for name in ("func_slow", "func_fast"):
+            folder = self.folder / name
+            folder.mkdir()
+            write_reports(folder, MEETING)
+            if name == "func_slow":
+                pins = release_pins("u_ink_k", "u_core_reset")
+                write_release(folder, "u_ink_k", "rst_n", pins, pins, slack=-0.040)
+            result = tabulate(folder, "func", name.split("_")[1])
+            self.assertEqual(result.returncode, 0, result.stderr)
+            folders.append(str(folder))
+        result = self.judge(folders)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL    flat-timing  func_slow release of rst_n into u_ink_k -0.040 ns", result.stdout)
 
     def test_negative_slack(self):
         result = self.judge(self.runs(failing=("func_fast",)))
@@ -271,6 +387,119 @@ class Verdict(unittest.TestCase):
         result = self.judge(folders)
         self.assertEqual(result.returncode, 1)
         self.assertIn("func_fast/summary.json: missing", result.stderr)
+
+
+ENDS_HOLD = ENDS.replace("max_delay/setup", "min_delay/hold")
+
+
+class Correlation(unittest.TestCase):
+    """Each level timed alone fails where it is kinder than its sign-off run by more than the tolerance,
+    at the worst slack or within 0.5 ns of it, and stops on a sign-off report it cannot read."""
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp(prefix="flat_correlation_"))
+        self.signoff = self.folder / "signoff"
+
+    def tearDown(self):
+        shutil.rmtree(self.folder, ignore_errors=True)
+
+    def level(self, flat, signoff, signoff_hold=None):
+        """One level's run at func, slow: the flat slacks of three endpoints and the sign-off's."""
+        run = self.folder / "levels" / "hts_ink" / "func_slow"
+        run.mkdir(parents=True)
+        spef = run / "level.spef"
+        spef.write_text('*SPEF "ieee 1481-1999"\n*C_UNIT 1.12 PF\n')
+        (run / "inputs.txt").write_text(f"netlist {run}/ink.v\nspef {spef}\nsdc {run}/ink.sdc\n")
+        names = [f"u_tone.slope_q[{index}]$_DFF_P_/D" for index in range(len(flat))]
+        lines = [f"{name} (sg13g2_dfrbpq_1)    7.000    6.000    {slack:.3f} (MET)" for name, slack in zip(names, flat)]
+        (run / "setup.ends.rpt").write_text(ENDS.format(lines="\n".join(lines)))
+        (run / "hold.ends.rpt").write_text(ENDS_HOLD.format(lines="\n".join(lines)))
+        (run / "overall.txt").write_text(f"setup_wns {min(flat)}\nsetup_tns 0\nhold_wns {min(flat)}\nhold_tns 0\n")
+        timing = self.signoff / "timing" / "func" / "slow_1p08V_125C"
+        timing.mkdir(parents=True)
+        hold = signoff_hold or signoff
+        rows = [f"slack\tmax\tsetup\t0\t{slack:.6f}\t{name}\tu_knots.q/Q" for name, slack in zip(names, signoff)]
+        rows += [f"slack\tmin\thold\t0\t{slack:.6f}\t{name}\tu_knots.q/Q" for name, slack in zip(names, hold)]
+        rows += [f"worst\tmax\t{min(signoff):.6f}", f"worst\tmin\t{min(hold):.6f}", "end"]
+        (timing / "sta.tsv").write_text("\n".join(rows) + "\n")
+        return run
+
+    def correlate(self, run):
+        return subprocess.run([sys.executable, str(SUMMARY), "correlate", str(self.folder / "correlation.txt"),
+                               "--tolerance", "0.010", "--signoff", f"hts_ink={self.signoff}",
+                               "--corner", "slow=slow_1p08V_125C", str(run)],
+                              capture_output=True, text=True, timeout=60)
+
+    def test_matching(self):
+        result = self.correlate(self.level((0.300, 0.350, 2.000), (0.305, 0.352, 1.950)))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS    flat-correlation  1 runs", result.stdout)
+
+    def test_kinder_worst(self):
+        result = self.correlate(self.level((0.330, 0.350, 2.000), (0.300, 0.352, 2.000)))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL    flat-correlation  hts_ink func slow setup: flat WNS 0.330 ns against 0.300 ns",
+                      result.stdout)
+
+    # The worst slack agrees, but an endpoint just behind it is 30 ps kinder.
+    def test_kinder_near_the_worst(self):
+        result = self.correlate(self.level((0.300, 0.380, 2.000), (0.300, 0.350, 2.000)))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_tone.slope_q[1]$_DFF_P_/D is 0.030 ns kinder than sign-off", result.stdout)
+
+    # Far from the worst a kinder endpoint is listed but does not fail.
+    def test_kinder_far_from_the_worst(self):
+        result = self.correlate(self.level((0.300, 0.350, 2.100), (0.300, 0.350, 2.000)))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("kindest endpoint u_tone.slope_q[2]$_DFF_P_/D (+0.100", result.stdout)
+
+    def test_unread_signoff_line(self):
+        run = self.level((0.300, 0.350, 2.000), (0.300, 0.350, 2.000))
+        tsv = self.signoff / "timing" / "func" / "slow_1p08V_125C" / "sta.tsv"
+        tsv.write_text(tsv.read_text().replace("\tu_knots.q/Q\n", "\n", 1))
+        result = self.correlate(run)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("sta.tsv:1: cannot read", result.stderr)
+
+    def test_missing_signoff_run(self):
+        run = self.level((0.300, 0.350, 2.000), (0.300, 0.350, 2.000))
+        shutil.rmtree(self.signoff)
+        result = self.correlate(run)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("sta.tsv: missing", result.stderr)
+
+
+class SignoffLayout(unittest.TestCase):
+    """Parasitics are taken from a sign-off run only if that run read the DEF that is timed."""
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp(prefix="flat_layout_"))
+        self.layout = self.folder / "6_final.def"
+        self.layout.write_text("VERSION 5.8 ;\nDESIGN hts_ink ;\nEND DESIGN\n")
+        self.report = self.folder / "report.json"
+
+    def tearDown(self):
+        shutil.rmtree(self.folder, ignore_errors=True)
+
+    def check(self, digest):
+        self.report.write_text(json.dumps({"inputs": {"build/hts_ink/6_final.def": digest}}))
+        return subprocess.run([sys.executable, str(SUMMARY), "layout", str(self.report), str(self.layout)],
+                              capture_output=True, text=True, timeout=60)
+
+    def test_same_layout(self):
+        result = self.check(hashlib.sha256(self.layout.read_bytes()).hexdigest())
+        self.assertEqual(result.returncode, 0, result.stderr)
+
+    def test_changed_layout(self):
+        result = self.check(hashlib.sha256(b"an older layout").hexdigest())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("the sign-off run read build/hts_ink/6_final.def, not", result.stderr)
+
+    def test_no_signoff_run(self):
+        result = subprocess.run([sys.executable, str(SUMMARY), "layout", str(self.report), str(self.layout)],
+                                capture_output=True, text=True, timeout=60)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("report.json: missing", result.stderr)
 
 
 if __name__ == "__main__":
