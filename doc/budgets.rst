@@ -8,14 +8,45 @@ Flat timing
 
 ``make flat-timing`` times the layouts that both levels' sign-off configurations name as one design. It runs one session for each mode (``func``, ``shift``) and corner (slow with maximum RC, fast with minimum RC).
 
-- Each level's database is extracted with the kit's rules, with every via taking the technology LEF's resistance. Capacitance is scaled by 1.12 for maximum RC and 0.88 for minimum RC.
+- Each level takes the parasitics that its last sign-off run extracted, the slow corner's for maximum RC and the fast corner's for minimum RC (``FLAT_PARASITICS = signoff``, the default). That run must have read the same DEF as the one beside the database being timed, or the flat run stops before it times anything. The reason is given under *Correlation with sign-off*.
+- With ``FLAT_PARASITICS = flow`` each database is extracted here instead, with the kit's rules and every via taking the technology LEF's resistance, and capacitance scaled by 1.12 for maximum RC and 0.88 for minimum RC. This serves layouts that have no sign-off run yet, and its results are not a flat verdict.
 - The partition's netlist and parasitics are linked under each of ``u_ink_c``, ``u_ink_m``, ``u_ink_y`` and ``u_ink_k``, and the top's SDC of the mode is read with propagated clocks.
 - For each placement the run reports the slack of the paths into its input pins, out of its output pins and inside it, for setup and hold. It also reports the top's own paths, which start and end at the top's ports and cells and touch no partition.
+- For each placement and group of ports it writes the ten worst setup and hold paths in full, and the release of each raw reset (*Reset release*).
 - For each group of ports it also reports the input or output delay that the partition's own constraints would need to cover that placement, counted from the partition's mean clock arrival in the flat design. A maximum is read at the cell just inside the partition pin and a minimum at the cell just outside it, so the partition's short wire to its pin is counted on the safe side.
 
 Each run writes ``build/flat/MODE_CORNER/summary.txt``, and ``build/flat/summary.txt`` joins them. The run stops on a missing input, a missing report or a line of a report that it cannot read.
 
-``make flat-timing`` fails when the setup or hold WNS of any run is negative, unless the pending list (``signoff/pending``) has a row with the key ``flat-timing`` and a reason. A ``flat-timing`` row under which nothing fails also fails. The verdict is taken on every call, so a change to the pending list counts without timing again. ``make flat-timing-test`` sees each of these cases fail.
+Reports for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run folder ``MODE_CORNER`` (``func_slow``, ``func_fast``, ``shift_slow``, ``shift_fast``) under ``FLAT_DIR`` holds the same files. ``INSTANCE`` is a placement, ``GROUP`` one of ``core_in``, ``core_out``, ``scan_in``, ``scan_out``, ``ring_in`` and ``ring_out`` (the groups of the port delay table), ``CHECK`` is ``setup`` or ``hold`` and ``PORT`` is ``rst_n`` or ``ring_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``INSTANCE.GROUP.CHECK.rpt``
+     - the ten worst paths through the group's pins, in full, one per endpoint
+   * - ``INSTANCE.in.CHECK.rpt``, ``INSTANCE.out.CHECK.rpt``, ``INSTANCE.inside.CHECK.rpt``
+     - every endpoint once, with the slack of its worst path into, out of or inside the placement
+   * - ``INSTANCE.paths.rpt``
+     - the worst path of each of these classes in full
+   * - ``INSTANCE.PORT.release.rpt``, ``INSTANCE.PORT.release.paths.rpt``
+     - the release of the raw reset at every pin that it reaches in the placement, and the worst such path in full
+   * - ``INSTANCE.PORT.reached.txt``
+     - every pin that the raw reset reaches through the placement's reset pin
+   * - ``top.own.CHECK.rpt``, ``top.paths.rpt``
+     - the top's own paths
+   * - ``setup.rpt``, ``hold.rpt``, ``overall.txt``
+     - the twenty worst paths of the whole design, and its WNS and TNS
+   * - ``ports.txt``, ``summary.txt``
+     - port delays as measured, and the tables of the run
+
+``make flat-timing`` stops if one of these reports is missing or cannot be read.
+
+``make flat-timing`` fails when the setup or hold WNS of any run, or any reset release, is negative, unless the pending list (``signoff/pending``) has a row with the key ``flat-timing`` and a reason. A ``flat-timing`` row under which nothing fails also fails. The verdict is taken on every call, so a change to the pending list counts without timing again. ``make flat-timing-test`` sees each of these cases fail.
 
 Top-level port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -448,3 +479,206 @@ Top rebuilt for its IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top was laid out again after its grid change for the edge rails (run record *Top IR drop*), on the same partition. ``make flat-timing`` on the new ``build/sultana_hts/6_eco.odb`` and the same partition layout passed again, with the same worst figures: setup +0.238 ns and hold +0.031 ns, both inside the partition, and TNS 0 in every context, mode and corner. The top's own paths read setup +1.737 ns (func, slow), and hold +0.228 ns (func, slow) and +0.053 ns (shift, fast). The new database's SHA-256 begins ``da028fada8b32c1f``.
+
+Correlation with sign-off
+-------------------------
+
+The flat verdict is only worth as much as its agreement with the sign-off command, which times each level alone. ``make flat-correlation`` therefore times each level alone in the flat session, the partition under its own SDC and the top under its own with the partitions as their Liberty views, on the parasitics that flat timing uses. It sets the worst setup and hold slack and every endpoint's slack beside those of the level's sign-off run of the same layout and mode, at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``. The report (``FLAT_DIR/levels/correlation.txt``) lists the sign-off's ten worst endpoints of each check with both slacks.
+
+The comparison fails where flat timing is kinder than sign-off by more than 10 ps, at the worst slack or at any endpoint within 0.5 ns of it. Endpoints further from the worst are listed but do not fail, because they cannot move the verdict.
+
+We ran it on the layouts that the passing sign-off runs judged (the partition's ``6_final`` and the top's ``6_eco`` of the 2026-12-25 sign-off, DEF SHA-256 beginning ``a3811ac1e12be8d2`` and ``50c09fd6cf0889d3``), once with the flow's own extraction and once with the sign-off's parasitics. Slack is in ns. The kindest column gives flat less sign-off at the endpoint within 0.5 ns of the worst where flat timing is kindest, for the flow's extraction and for the sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Check
+     - Sign-off
+     - Flat, flow extraction
+     - Flat, sign-off parasitics
+     - Kindest near the worst
+     - Ten worst in common
+   * - ``hts_ink``
+     - func
+     - slow
+     - setup
+     - 0.311
+     - 0.238
+     - 0.310
+     - +0.006 / +0.001
+     - 8 / 10
+   * - ``hts_ink``
+     - func
+     - slow
+     - hold
+     - 0.262
+     - 0.265
+     - 0.261
+     - +0.030 / +0.002
+     - 10 / 10
+   * - ``hts_ink``
+     - func
+     - fast
+     - setup
+     - 1.208
+     - 1.144
+     - 1.176
+     - +0.001 / +0.000
+     - 10 / 10
+   * - ``hts_ink``
+     - func
+     - fast
+     - hold
+     - 0.031
+     - 0.031
+     - 0.031
+     - +0.018 / +0.001
+     - 9 / 9
+   * - ``hts_ink``
+     - shift
+     - slow
+     - setup
+     - 2.536
+     - 2.440
+     - 2.537
+     - -0.080 / +0.001
+     - 9 / 9
+   * - ``hts_ink``
+     - shift
+     - slow
+     - hold
+     - 0.262
+     - 0.265
+     - 0.261
+     - +0.023 / +0.002
+     - 10 / 10
+   * - ``hts_ink``
+     - shift
+     - fast
+     - setup
+     - 6.892
+     - 6.867
+     - 6.892
+     - -0.001 / +0.001
+     - 10 / 10
+   * - ``hts_ink``
+     - shift
+     - fast
+     - hold
+     - 0.031
+     - 0.031
+     - 0.031
+     - +0.018 / +0.001
+     - 9 / 9
+   * - ``sultana_hts``
+     - func
+     - slow
+     - setup
+     - 0.939
+     - 0.917
+     - 0.938
+     - -0.022 / +0.000
+     - 9 / 9
+   * - ``sultana_hts``
+     - func
+     - slow
+     - hold
+     - 0.236
+     - 0.228
+     - 0.236
+     - +0.058 / +0.002
+     - 8 / 9
+   * - ``sultana_hts``
+     - func
+     - fast
+     - setup
+     - 3.008
+     - 3.012
+     - 3.008
+     - +0.007 / +0.000
+     - 10 / 10
+   * - ``sultana_hts``
+     - func
+     - fast
+     - hold
+     - 0.066
+     - 0.066
+     - 0.066
+     - +0.025 / +0.002
+     - 10 / 10
+   * - ``sultana_hts``
+     - shift
+     - slow
+     - setup
+     - 2.243
+     - 2.298
+     - 2.242
+     - +0.055 / +0.001
+     - 10 / 10
+   * - ``sultana_hts``
+     - shift
+     - slow
+     - hold
+     - 0.206
+     - 0.200
+     - 0.206
+     - +0.058 / +0.002
+     - 8 / 10
+   * - ``sultana_hts``
+     - shift
+     - fast
+     - setup
+     - 5.794
+     - 5.813
+     - 5.794
+     - +0.019 / +0.000
+     - 10 / 10
+   * - ``sultana_hts``
+     - shift
+     - fast
+     - hold
+     - 0.055
+     - 0.053
+     - 0.055
+     - +0.025 / +0.002
+     - 10 / 9
+
+With the flow's own extraction flat timing was harsher than sign-off on the partition's setup (by up to 0.096 ns), but kinder on hold near the worst endpoints of both levels (by up to 0.058 ns) and on the top's setup in ``shift`` (by 0.055 ns at the worst slack). Net by net the flow's extraction gives a median of 6% (partition) and 7% (top) more capacitance than the sign-off's, from 0.64 to 2.1 times, and the same resistance within 0.5%. More capacitance on a data path delays it, which helps hold, and on a branch of the tree it moves the skew either way. The totals are 435.7 pF against 426.9 pF for the partition and 268.6 pF against 263.7 pF for the top, at maximum RC. Both extractions use the same rules file, the same via resistances and the same 1.12 and 0.88 scaling, so the difference lies in the two extraction engines.
+
+The derate, uncertainty and CRPR are not a cause. On the sign-off's parasitics every worst slack agrees within 1 ps except the partition's setup at the fast corner, where flat timing is 32 ps harsher on its output ports. No endpoint within 0.5 ns of the worst is more than 2 ps kinder. The largest kinder difference anywhere is 23 ps, at a bank's ``A_MEN`` with 5.8 ns of slack.
+
+Flat timing therefore reads the sign-off's parasitics by default. Its result on the sign-off layouts then passes with setup +0.310 ns and hold +0.031 ns, against +0.238 ns and +0.031 ns with the flow's extraction, and every TNS is 0.
+
+Reset release
+-------------
+
+``rst_n`` and ``ring_rst_n`` are released on their rising edge, since both are active low. In every run flat timing times that edge from the top's port through each placement's reset pin to every pin that the raw reset reaches there. In ``func`` these are the asynchronous pins of both synchronizer stages, and the bypass mux input, which ends there under ``test_mode`` = 0. In ``shift`` the bypass passes the raw reset to 1,344 pins of each placement on ``rst_n`` and 24 on ``ring_rst_n``, which are timed against their chain's clock.
+
+The run stops if a synchronizer stage has no timed release path, or if any reached pin has none. A negative release slack fails the verdict like any other slack.
+
+The worst release slack of the four placements, on the sign-off's parasitics of the sign-off layouts, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func, slow
+     - func, fast
+     - shift, slow
+     - shift, fast
+   * - ``rst_n``
+     - 3.491 (``u_ink_k``)
+     - 5.994 (``u_ink_k``)
+     - 9.401 (``u_ink_k``)
+     - 15.547 (``u_ink_k``)
+   * - ``ring_rst_n``
+     - 3.969 (``u_ink_k``)
+     - 6.005 (``u_ink_k``)
+     - 14.079 (``u_ink_k``)
+     - 17.192 (``u_ink_k``)
+
+In ``func`` the release reaches ``u_ink_k``'s first synchronizer stage 4.15 ns after the port edge at the slow corner, against the top's bound of 7.84 ns less 0.20 ns of recovery. The other placements take 1.3 to 2.0 ns less. About 1.7 ns of it is one buffer of the top's reset net toward the south arm and its wire, which carry 0.64 pF and reach a slew of 1.5 ns. Each run's summary gives the figure for every placement and port.
+
