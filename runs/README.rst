@@ -204,3 +204,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - as above
      -
+   * - flat timing on sign-off parasitics, with reset release
+     - 48aa694
+     - both
+     - flat, 4 contexts, correlated with sign-off
+     - +0.310
+     - 0
+     - +0.031
+     - \-
+     - \-
+     - \-
+     - ``flat_correlation.rst``
