@@ -43,7 +43,7 @@ The pictures below are drawn by ``make floorplan-pictures`` from the layouts tha
 .. figure:: pictures/hts_ink.png
    :width: 100%
 
-   The partition's final layout (``6_final.def``) in R0, as it stands in ``u_ink_y`` and ``u_ink_k``. The banks face the logic band, the read-data capture registers (red) fill two rows under each bank's pins, and the signal pins lie on the band's west edge.
+   The partition after its ECO round (``6_eco.def``) in R0, as it stands in ``u_ink_y`` and ``u_ink_k``. The banks face the logic band, the read-data capture registers (red) fill two rows under each bank's pins, and the signal pins lie on the band's west edge.
 
 Region sizes
 ------------
