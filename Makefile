@@ -35,6 +35,7 @@ hts_ink_VIEWS_FROM := 6_eco
 hts_ink_PICTURE_FROM := 6_eco
 sultana_hts_FINAL := 6_eco
 sultana_hts_PICTURE_FROM := 6_eco
+sultana_hts_VIEWS_FROM := 6_eco
 
 INK_VIEWS := $(BUILD)/hts_ink/views
 sultana_hts_MACRO_LEFS := $(INK_VIEWS)/hts_ink.lef
@@ -169,9 +170,10 @@ $$($(1)_DIR)/reports/$$($(1)_PICTURE_FROM).png: $$($(1)_DIR)/$$($(1)_PICTURE_FRO
 
 # VIEWS
 # Each corner is written in a session of its own, from constraints without the driving cell,
-# which would count into every arc of the timing model.
+# which would count into every arc of the timing model. The top's views rest on the partition's,
+# which it reads as a macro. The abstract then takes the die's outline, which matters for the L.
 $$($(1)_DIR)/stamps/views: $$($(1)_DIR)/$$($(1)_VIEWS_FROM).odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/views.tcl $$($(1)_LAYOUT)
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/views.tcl flow/views/parasitics.tcl flow/views/abstract_outline.py $$($(1)_LAYOUT) $$($(1)_MACROS)
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
@@ -179,6 +181,7 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/stamps/views
 	$(call run_step,$(1),4_views_fast,$$($(1)_ENV) FLOW_VIEWS_FROM=$$($(1)_VIEWS_FROM) FLOW_CORNER=fast $(PNR_RUN) flow/stages/views.tcl)
 	$(call run_step,$(1),4_views_typ,$$($(1)_ENV) FLOW_VIEWS_FROM=$$($(1)_VIEWS_FROM) FLOW_CORNER=typ $(PNR_RUN) flow/stages/views.tcl)
 	$(call run_step,$(1),4_views_slow,$$($(1)_ENV) FLOW_VIEWS_FROM=$$($(1)_VIEWS_FROM) FLOW_CORNER=slow $(PNR_RUN) flow/stages/views.tcl)
+	$(PYTHON) flow/views/abstract_outline.py $$($(1)_DIR)/views/$(1).abstract.lef $$($(1)_DIR)/views/$(1).outline $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
