@@ -198,4 +198,5 @@ clean: $(foreach level,$(LEVELS),clean-$(level))
 include tools/checks.mk
 include flow/flat/flat.mk
 include mk/ci.mk
+include mk/slew.mk
 include mk/pictures.mk
