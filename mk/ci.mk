@@ -44,6 +44,7 @@ own-checks: flow
 	$(MAKE) scan-flush xcheck flat-timing
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
+	$(MAKE) clock-slew
 
 # FLOORPLAN RULES
 check-floorplan-%:
