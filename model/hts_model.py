@@ -26,6 +26,9 @@ HOP_SPENT = 7
 
 STATUS_SERVED = 0x01
 STATUS_REFUSED = 0x02
+STATUS_LATE = 0x04
+REG_READ_STATUS = 10
+THR_READ_STATUS = 11
 
 # TOP REGISTERS
 TOP_CONTROL = 0x00
@@ -283,6 +286,27 @@ def packet(operation, hop, address=0, data=0):
     if operation == OP_THR_READ:
         return head + where + [0] * (RING_GAP + 9)
     return head
+
+
+# The target of a read puts in its status byte, and its data bytes only when it served the read.
+# A late, refused or discarded read passes on the data bytes that reached the node.
+def answer_read(received, status, data=0):
+    operation = received[0] >> 5
+    if operation == OP_REG_READ:
+        status_index, count = REG_READ_STATUS, 2
+    elif operation == OP_THR_READ:
+        status_index, count = THR_READ_STATUS, 8
+    else:
+        raise ValueError("not a read")
+    if len(received) <= status_index + count:
+        raise ValueError("a read cut short is dropped, not answered")
+    answer = list(received)
+    answer[0] = forward_header(received[0])
+    answer[status_index] = status
+    if status == STATUS_SERVED:
+        for k in range(count):
+            answer[status_index + 1 + k] = (data >> (8 * k)) & 0xFF
+    return answer
 
 
 # TOP

@@ -380,6 +380,38 @@ class RingTest(unittest.TestCase):
         self.assertEqual(lengths, [4, 13, 11, 20])
         self.assertEqual(model.packet(model.OP_THR_WRITE, 3, 0x5A7, 0x0102030405060708)[:5], [0x63, 0xA7, 0x05, 0x08, 0x07])
 
+    def test_served_read_carries_its_data(self):
+        received = model.packet(model.OP_THR_READ, 0, 0x123)
+        answer = model.answer_read(received, model.STATUS_SERVED, 0x1122334455667788)
+        self.assertEqual(answer[:12], [0x97, 0x23, 0x01] + [0] * 8 + [model.STATUS_SERVED])
+        self.assertEqual(answer[12:], [0x88, 0x77, 0x66, 0x55, 0x44, 0x33, 0x22, 0x11])
+
+    def test_late_read_passes_the_data_bytes_on(self):
+        received = model.packet(model.OP_THR_READ, 0, 0x123)
+        received[12:20] = [0xA0 + k for k in range(8)]
+        answer = model.answer_read(received, model.STATUS_LATE, 0x1122334455667788)
+        self.assertEqual(answer[model.THR_READ_STATUS], model.STATUS_LATE)
+        self.assertEqual(answer[12:], [0xA0 + k for k in range(8)])
+
+        received = model.packet(model.OP_REG_READ, 0, 0x40) + [0x5A, 0x5B]
+        received[11:13] = [0x3C, 0xC3]
+        answer = model.answer_read(received, model.STATUS_LATE, 0xBEEF)
+        self.assertEqual(answer[0], 0x57)
+        self.assertEqual(answer[10:], [model.STATUS_LATE, 0x3C, 0xC3, 0x5A, 0x5B])
+
+    def test_refused_and_discarded_reads_pass_the_data_bytes_on(self):
+        received = model.packet(model.OP_THR_READ, 0, 7)
+        received[12:20] = [0x11] * 8
+        for status in (model.STATUS_REFUSED, 0):
+            answer = model.answer_read(received, status, 0xFFFF)
+            self.assertEqual(answer[11:], [status] + [0x11] * 8)
+
+    def test_only_whole_reads_are_answered(self):
+        with self.assertRaises(ValueError):
+            model.answer_read(model.packet(model.OP_REG_READ, 0, 1)[:12], model.STATUS_LATE)
+        with self.assertRaises(ValueError):
+            model.answer_read(model.packet(model.OP_REG_WRITE, 0, 1, 2), model.STATUS_SERVED)
+
 
 if __name__ == "__main__":
     unittest.main()
