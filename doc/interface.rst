@@ -48,7 +48,7 @@ One tag serves the four inks of a pixel. Tags 0, 1 and 2 select curve and brick 
 
 A beat is accepted at a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are both high. ``in_valid`` may rise and fall freely, and ``in_data`` needs to be valid only in a cycle where ``in_valid`` is high.
 
-``in_ready`` is a register. It is high in a cycle only when ``RUN`` is 1, at least 8 cycles have passed since the top's synchronized core reset release, and the credit count is at most 15. The credit count rises by one at each edge that accepts a beat and falls by one at the edge after each edge that delivers one, so at most 16 beats, the egress FIFO's depth, are ever inside the unit. With ``RUN`` set and ``out_ready`` held high the count stays at 10 or below, so ``in_ready`` stays high and one beat is accepted in every cycle that offers one.
+``in_ready`` is a register. It is high in a cycle only when ``RUN`` is 1, the hold after a core reset has ended (see *Resets*), and the credit count is at most 15. The credit count rises by one at each edge that accepts a beat and falls by one at the edge after each edge that delivers one, so at most 16 beats, the egress FIFO's depth, are ever inside the unit. With ``RUN`` set and ``out_ready`` held high the count stays at 10 or below, so ``in_ready`` stays high and one beat is accepted in every cycle that offers one.
 
 Egress beat
 ~~~~~~~~~~~
@@ -159,12 +159,14 @@ Read status byte
 Bit  Meaning
 ==== =================================================================
 0    served: the data bytes hold the value read
-1    refused: a threshold read while running, data bytes passed unchanged
+1    refused: a threshold read while running
 2    late: the core side had not answered when the status byte passed
 7:3  0
 ==== =================================================================
 
-A late read is never expected while the core clock runs and the core is out of reset. The node stays busy until its handshake completes.
+The target replaces the data bytes only in a read whose status shows bit 0. A late, refused or discarded read forwards the data bytes as they reached the node, even where the core answers while they pass, so the host gets back the bytes it sent.
+
+A late read is never expected while ``clk`` runs at 127.5 MHz and the core is out of reset. It can happen while ``clk`` is stopped or far slower, or while the core is in reset. The node stays busy until its handshake completes, and a read that the core serves after its status byte has passed changes nothing.
 
 Busy nodes and spacing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -247,4 +249,6 @@ A core reset alone keeps the threshold SRAM contents and leaves the ring running
 
 A ring reset alone leaves every core register as it is. A transfer cut by a ring reset is either completed by the core as a whole (the request had reached the core) or not at all. After a ring reset each node forwards its frame as low and takes no packet until it has seen its own ``ring_in_frame`` low, so the tail of a cut packet is never decoded as a header, at any node. The host must wait 4 ring cycles after releasing ``ring_rst_n`` before it sends the next header. A packet that starts earlier may be lost, and is never served in part.
 
-After ``rst_n`` is released, ``in_ready`` stays low for at least 10 ``clk`` cycles (2 of synchronization and 8 of hold), so no partition is still in reset when the first beat arrives. ``out_valid`` is low during the core reset and until the first beat comes through.
+The edges of ``clk`` after a core reset are numbered from edge 0, the first rising edge after ``rst_n`` rises, for a release that meets the synchronizer's recovery time before that edge. A release closer to the edge may be counted from the next one. ``in_ready`` is low at edges 0 to 10 (2 edges of synchronization, 8 of hold and 1 for its own register), so no partition is still in reset when the first beat arrives. If ``RUN`` has been set at edge 10 or earlier, ``in_ready`` is high at edge 11 and a beat offered there is accepted. Otherwise ``in_ready`` is first high at the edge after the one that sets ``RUN``.
+
+A ring reset alone never changes ``in_ready``. With both resets the count above holds whether ``ring_rst_n`` is released before, with or after ``rst_n``. ``out_valid`` is low during the core reset and until the first beat comes through.
