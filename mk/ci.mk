@@ -58,20 +58,7 @@ check-capture-hts_ink:
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(hts_ink_MACRO_LEFS))
 
 # HAND-OFF
-# The views that chip integration takes: each level's GDS, netlist, parasitics at both corners
-# and constraints, the partition's abstract, timing models and pin order, and the flat timing.
-HANDOFF := $(BUILD)/handoff
-
-handoff: flow flat-timing
-	@mkdir -p $(HANDOFF)/hts_ink $(HANDOFF)/sultana_hts $(HANDOFF)/flat
-	cp $(BUILD)/hts_ink/views/hts_ink.lef $(BUILD)/hts_ink/views/hts_ink.pins $(HANDOFF)/hts_ink/
-	cp $(BUILD)/hts_ink/views/hts_ink_slow.lib $(BUILD)/hts_ink/views/hts_ink_typ.lib $(BUILD)/hts_ink/views/hts_ink_fast.lib $(HANDOFF)/hts_ink/
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$($(level)_FINAL).gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp $(BUILD)/$(level)/$($(level)_FINAL).v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(BUILD)/$(level)/$($(level)_FINAL)_slow.spef $(HANDOFF)/$(level)/$(level)_slow.spef && \
-	  cp $(BUILD)/$(level)/$($(level)_FINAL)_fast.spef $(HANDOFF)/$(level)/$(level)_fast.spef && \
-	  cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/$(level)/ ;)
-	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/flat/
+include mk/handoff.mk
 
 # TOP DRC WITH THE EXTRA RULES
 # A run of the top's drc check alone, with the kit's extra rules that its regular runs leave out
