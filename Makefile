@@ -200,3 +200,4 @@ include flow/flat/flat.mk
 include mk/ci.mk
 include mk/slew.mk
 include mk/pictures.mk
+include mk/congestion.mk
