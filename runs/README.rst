@@ -215,3 +215,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - \-
      - \-
      - ``flat_correlation.rst``
+   * - routing maps of both ECO layouts
+     - 9260243
+     - both
+     - detailed route, read only
+     - \-
+     - \-
+     - \-
+     - 0 (after routing: worst cut 74% in the top's channel, 90% across the partition's band)
+     - 0
+     - \-
+     - ``congestion.rst``
