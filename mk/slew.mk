@@ -10,7 +10,8 @@ CLOCK_SLEW_CORNERS := slow typ fast
 clock-slew:
 	$(MAKE) -k $(addprefix clock-slew-,$(LEVELS))
 
-# A session that fails leaves no pin list, and the verdict then fails on the missing corner.
+# A session that fails leaves no pin list, and the verdict then fails on the missing corner. Pins
+# over the limit may stand as a known miss under LEVEL/clock-slew in the pending list.
 define clock_slew_level
 clock-slew-$(1):
 	@rm -rf $(CLOCK_SLEW_DIR)/$(1)
@@ -22,7 +23,7 @@ clock-slew-$(1):
 	done
 	$(PYTHON) scripts/check_clock_slew.py $(1) --limit $(CLOCK_SLEW_LIMIT) \
 	  --corners $(CLOCK_SLEW_CORNERS) --modes $$(foreach sdc,$$($(1)_MODES),$$(subst .,,$$(suffix $$(basename $$(notdir $$(sdc)))))) \
-	  --clocks clk ring_clk --report $(CLOCK_SLEW_DIR)/$(1)/report.txt \
+	  --clocks clk ring_clk --report $(CLOCK_SLEW_DIR)/$(1)/report.txt --pending signoff/pending \
 	  --pins $(foreach corner,$(CLOCK_SLEW_CORNERS),$(CLOCK_SLEW_DIR)/$(1)/$(corner).pins)
 endef
 

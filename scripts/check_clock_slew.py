@@ -117,8 +117,24 @@ def read_corner(path, level, corner, modes, clocks):
     return pins, faults
 
 
+# PENDING LIST
+# A row "LEVEL/clock-slew REASON" lets pins over the limit stand as a known miss. A fault of the
+# reading never does, and a row with nothing over it fails.
+def read_pending(path, key):
+    reason = None
+    if path is None:
+        return None
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            reason = words[1].strip() if len(words) > 1 else ""
+            if not reason:
+                raise SystemExit(f"{path}: {key} gives no reason")
+    return reason
+
+
 # REPORT
-def judge(level, limit, corners, modes, clocks, paths):
+def judge(level, limit, corners, modes, clocks, paths, pending=None):
     lines = [f"clock slew on {level}, limit {limit:.3f} ns at every corner and mode", ""]
     faults = []
     pins = []
@@ -151,8 +167,16 @@ def judge(level, limit, corners, modes, clocks, paths):
     lines += ["", f"faults: {len(faults)}"]
     lines += [f"  {fault}" for fault in faults]
 
-    passed = not over and not faults
-    lines += ["", f"{'PASS' if passed else 'FAIL'} clock slew {level}: {len(pins)} pins read, "
+    key = f"{level}/clock-slew"
+    reason = read_pending(pending, key)
+    if over and reason is not None and not faults:
+        verdict, passed = f"PENDING {key} ({reason})", True
+    elif not over and reason is not None:
+        verdict, passed = f"FAIL {key} is listed in {pending} but no pin is over", False
+    else:
+        passed = not over and not faults
+        verdict = "PASS" if passed else "FAIL"
+    lines += ["", f"{verdict}: clock slew {level}, {len(pins)} pins read, "
               f"{len(over)} over {limit:.3f} ns, {len(faults)} faults"]
     return passed, "\n".join(lines) + "\n"
 
@@ -166,10 +190,11 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--pins", nargs="+", required=True, help="one pin list for each corner, in the order of --corners")
     parser.add_argument("--report", type=Path)
+    parser.add_argument("--pending", type=Path, help="list of known misses")
     arguments = parser.parse_args()
 
     passed, text = judge(arguments.level, arguments.limit, arguments.corners, arguments.modes,
-                         arguments.clocks, arguments.pins)
+                         arguments.clocks, arguments.pins, arguments.pending)
     if arguments.report:
         arguments.report.parent.mkdir(parents=True, exist_ok=True)
         arguments.report.write_text(text)

@@ -10,9 +10,11 @@ CASES = ROOT / "tests" / "cases" / "clock_slew"
 CORNERS = ("slow", "typ", "fast")
 
 
-def run(pin_lists, limit=0.150):
+def run(pin_lists, limit=0.150, pending=None):
     command = [sys.executable, str(SCRIPT), "hts_ink", "--limit", str(limit), "--corners", *CORNERS,
                "--modes", "func", "shift", "--clocks", "clk", "ring_clk", "--pins", *map(str, pin_lists)]
+    if pending:
+        command += ["--pending", str(pending)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -33,8 +35,13 @@ class ClockSlewCase(unittest.TestCase):
         self.assertIn(old, text)
         path.write_text(text.replace(old, new, count))
 
-    def check(self):
-        return run([self.lists[corner] for corner in CORNERS])
+    def check(self, pending=None):
+        return run([self.lists[corner] for corner in CORNERS], pending=pending)
+
+    def pending(self, text):
+        path = Path(self.folder.name) / "pending"
+        path.write_text(text)
+        return path
 
 
 class GoodTree(ClockSlewCase):
@@ -43,7 +50,7 @@ class GoodTree(ClockSlewCase):
         self.assertEqual(code, 0, output)
         self.assertIn("slow   func   clk          9     2    0    0.143  clkbuf_leaf_0_clk/A", output)
         self.assertIn("fast   shift  ring_clk     4     1    0    0.062", output)
-        self.assertIn("PASS clock slew hts_ink: 78 pins read, 0 over 0.150 ns, 0 faults", output)
+        self.assertIn("PASS: clock slew hts_ink, 78 pins read, 0 over 0.150 ns, 0 faults", output)
 
     def test_tighter_limit_fails(self):
         code, output = run([self.lists[corner] for corner in CORNERS], limit=0.140)
@@ -58,7 +65,24 @@ class BadTree(ClockSlewCase):
         self.assertEqual(code, 1, output)
         self.assertIn("pins over 0.150 ns: 1", output)
         self.assertIn("slow func clk clkbuf_leaf_0_clk/A input sg13g2_buf_4 rise 0.151", output)
-        self.assertIn("FAIL clock slew hts_ink", output)
+        self.assertIn("FAIL: clock slew hts_ink", output)
+
+    def test_listed_miss_stands(self):
+        self.edit("slow", "clkbuf_leaf_0_clk/A sg13g2_buf_4 0.1430", "clkbuf_leaf_0_clk/A sg13g2_buf_4 0.1510")
+        code, output = self.check(self.pending("hts_ink/clock-slew 0.151 ns at the slow corner\n"))
+        self.assertEqual(code, 0, output)
+        self.assertIn("PENDING hts_ink/clock-slew (0.151 ns at the slow corner)", output)
+
+    def test_listed_miss_keeps_faults(self):
+        self.edit("slow", "clkbuf_leaf_0_clk/A sg13g2_buf_4 0.1430", "clkbuf_leaf_0_clk/A sg13g2_buf_4 0.1510")
+        self.lists["fast"].unlink()
+        code, output = self.check(self.pending("hts_ink/clock-slew 0.151 ns at the slow corner\n"))
+        self.assertEqual(code, 1, output)
+
+    def test_listed_without_miss_fails(self):
+        code, output = self.check(self.pending("hts_ink/clock-slew 0.151 ns at the slow corner\n"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("is listed in", output)
 
     def test_over_at_fast_corner_alone_fails(self):
         self.edit("fast", "u_banks.g_bank\\[0\\].u_bank.u_sram/A_CLK RM_IHPSG13_1P_512x64_c2_bm_bist 0.0582 0.0534",
