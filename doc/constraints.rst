@@ -301,6 +301,20 @@ Exceptions
 
 There is no multicycle path, no false path inside one clock and no disabled arc.
 
+Clock slew
+----------
+
+The layout flow reads ``set_max_transition -clock_path`` from each level's flow margins: 0.12 ns in the partition and 0.10 ns at the top. These are targets for building the tree on placement estimates, so that the routed tree still comes in under the design's limit. The sign-off never reads them, and they are not the limit that the final layout is held to.
+
+The design's limit is 150 ps on every pin of each clock tree, at the slow, typical and fast corners, in both modes, on the final layout with its extracted parasitics. Every pin counts: the clock port, the inputs and outputs of every buffer, inverter and clock gate, and the clock pins of the registers, of the SRAMs (``A_CLK``) and, at the top, of the partitions (``clk``, ``ring_clk``). It is derived as follows.
+
+- The sign-off holds register clock pins to 150 ps at the typical corner. Our limit may be no looser, so 150 ps is its ceiling.
+- The pins inside the tree must meet it too. A slow edge at a buffer input becomes delay in that stage, and the 5% derate then counts that delay apart on the launch and capture branches. The sign-off bar sees none of this, because it looks at register pins alone.
+- We apply it at the slow corner, where setup is timed. The same tree gives edges 1.3 to 1.5 times slower there than at the typical corner. A limit held at typical alone would let the slow corner reach about 200 ps, and the flip-flops' clock to Q and setup grow with the clock edge.
+- We keep the same figure at every corner instead of scaling it. The slow corner then binds. Once the slow corner meets 150 ps, the typical corner reads about 100 to 115 ps, which covers the difference between the flow's extraction (capacitance scaled by 1.12 and 0.88) and the sign-off's own (minimum and maximum RC about 11% from nominal).
+
+The kit's own limits are far looser (0.595 ns on ``A_CLK``, 2.5 ns as the cell library's default), so they do not bind. ``make clock-slew`` measures the limit on both levels and is part of the project's own checks.
+
 Sign-off settings
 -----------------
 
