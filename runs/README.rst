@@ -226,3 +226,25 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - \-
      - ``congestion.rst``
+   * - clock slew on the sign-off layouts
+     - dbe5381
+     - both
+     - clock slew check, partition over 150 ps (0.262 ns at slow), top passes (0.138 ns)
+     - +0.220 / +0.689
+     - 0
+     - +0.078 / +0.087
+     - \-
+     - 0
+     - \-
+     - ``clock_slew.rst``
+   * - partition tree with 400 um between tree cells, not committed
+     - dbe5381 with the change
+     - both
+     - GDS, clock slew passes at both levels (0.143 / 0.140 ns at slow)
+     - +0.085 / +1.029
+     - 0
+     - +0.088 / +0.081
+     - \-
+     - 0
+     - 22,651 partition cells
+     - ``clock_slew.rst``
