@@ -248,3 +248,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 22,651 partition cells
      - ``clock_slew.rst``
+   * - hand-off views of both levels, held to their layouts
+     - d2b54f3
+     - both
+     - hand-off, views checked at slow, typ and fast
+     - +0.220 / +0.689
+     - 0
+     - +0.078 / +0.087
+     - \-
+     - 0
+     - \-
+     - ``views.rst``
