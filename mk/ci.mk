@@ -31,14 +31,16 @@ ci-layout: flow
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the
-# project's own checks of what the command does not measure.
+# project's own checks of what the command does not measure. SIGNOFF_FLAGS=--release makes it
+# the release run.
+SIGNOFF_FLAGS ?=
 signoff: signoff-hts_ink signoff-sultana_hts own-checks
 
 signoff-hts_ink: flow
-	$(SIGNOFF) run signoff/hts_ink.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/hts_ink.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-sultana_hts: signoff-hts_ink
-	$(SIGNOFF) run signoff/sultana_hts.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/sultana_hts.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks: flow
 	$(MAKE) scan-flush xcheck flat-timing
