@@ -28,6 +28,7 @@ ci-layout: flow
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
 	$(MAKE) unconstrained-test
+	$(MAKE) check-views-test
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the
@@ -47,6 +48,7 @@ own-checks: flow
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
 	$(MAKE) clock-slew
+	$(MAKE) check-views flat-correlation
 
 # FLOORPLAN RULES
 check-floorplan-%:
