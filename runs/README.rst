@@ -259,3 +259,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - \-
      - ``views.rst``
+   * - mutants after the late-read and knot re-read checks
+     - 0d95189
+     - both
+     - mutants, 27 of 30 and 20 of 20 at each level
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``mutants_closure.rst``
