@@ -123,9 +123,80 @@ The repair after the tree left one branch at 0.206 ns and more than doubled the 
 
 The bounded tree meets the limit at both levels and every corner, but the partition loses 135 ps of setup slack. Its worst path becomes the bank address (``x_q[8]`` to bank 0), because the early bank clock that the clock script builds loses most of its lead at bank 1 (0.173 to 0.038 ns) and the longer insertion counts more of the 5% derate. The output ports fall from +0.238 to +0.103 ns with it. We did not commit the change, since it trades the partition's timing for the limit.
 
+Targeted fixes
+--------------
+
+We then tried to shorten only the long upper nets, after ``clock_tree_synthesis`` and before the early bank clock, and left the rest of the tree as built. Each trial rebuilt both levels from commit ccae813 with the change in ``flow/hts_ink/clock.tcl`` (``make BUILD=... THREADS=4 hts_ink-gds hts_ink-views sultana_hts-gds``, then ``make clock-slew``). The flow of ccae813 builds the same partition tree as dbe5381, which is the first row below. A net counts as long when its farthest load lies further from its driver than a set reach, measured cell to cell on the placement. Only nets between tree cells are looked at, never a net at registers.
+
+- A: every long net (reach over 350 um) gets one new ``sg13g2_buf_16`` for each of two groups of its loads, split at the widest gap along the band and placed halfway to the farthest load, so that every load gains the same stage. A second round splits what is still long, which gave the trunk two repeaters.
+- B: as A, but one round, ``sg13g2_buf_8``, and a net with a single load gets its repeater only above 550 um.
+- C: as B, but a net with a single load above 550 um gets a rule of double width on Metal2 to Metal5 instead of a repeater.
+- D: no new stage. The load of a single-load net over 450 um is moved halfway towards the farthest load behind it, and a net with several loads over 350 um gets a copy of its driver, fed from the same net, for its far group.
+- E: as D, and the driver of the net that feeds a driver and its copy becomes ``sg13g2_buf_16``.
+
+.. list-table:: Worst clock slew in ns (clk, both modes), flow timing of the ECO layouts
+   :header-rows: 1
+
+   * - Trial
+     - Partition slew, slow / typical / fast
+     - Top slew, slow / typical / fast
+     - Partition setup, hold (ns)
+     - Top setup, hold (ns)
+     - Partition register arrival at slow (ns), mean and range
+   * - tree as built
+     - 0.262 / 0.205 / 0.167
+     - 0.138 / 0.092 / 0.063
+     - +0.220, +0.078
+     - +0.689, +0.087
+     - 2.161, 2.078 to 2.321
+   * - A
+     - 0.143 / 0.095 / 0.064
+     - 0.174 (1 over) / 0.144 / 0.121
+     - -0.025, +0.083
+     - +0.377, +0.080
+     - 2.447, 2.343 to 2.678
+   * - B
+     - 0.146 / 0.098 / 0.071
+     - 0.142 / 0.111 / 0.095
+     - +0.032, +0.100
+     - +0.516, +0.110
+     - 2.327, 2.222 to 2.592
+   * - C
+     - 0.180 (2 over) / 0.141 / 0.115
+     - top stopped at global route
+     - +0.062, +0.083
+     - \-
+     - 2.154, 2.060 to 2.368
+   * - D
+     - 0.163 (2 over) / 0.111 / 0.083
+     - 0.141 / 0.109 / 0.088
+     - +0.459, +0.083
+     - +1.033, +0.079
+     - 2.048, 1.840 to 2.269
+   * - E
+     - 0.178 (7 over) / 0.115 / 0.077
+     - 0.143 / 0.119 / 0.101
+     - +0.204, +0.088
+     - +0.836, +0.081
+     - not read
+
+No trial meets both the limit and the partition's setup slack, so none was committed.
+
+- A and B meet the limit in the partition, and B at the top as well. Both lose setup on the ports. The added stage sits under the knot gates (1,089 of the 2,484 registers) and the two western capture gates, so the mean clock arrival that the port budgets count from moves later, and the repeaters in the trunk make the whole tree later, which the 5% derate counts on ports without any common path to take back. In B the input path of ``contone_q[33]`` starts from a reference 0.367 ns later than its capture clock, where the tree as built had 0.234 ns, and it ends at +0.068 ns. A also made the top's own tree miss the limit (``clkbuf_6_3__f_clk/A``, 0.174 ns).
+- C fails the limit, because the router went round the band's full west half with a double-width net as well (``clknet_0__00573_``, 1,084 um of wire for a load 596 um away, 0.180 ns). The partition's abstract changed with it and the top's global route ended 1 gcell edge over capacity.
+- D adds no stage. The registers come 0.11 ns earlier on average, because the trunk's load now sits halfway along it, and their spread grows from 0.24 to 0.43 ns, yet setup improves at both levels. Two pairs of pins remain over the limit: the two loads of ``clknet_0__00610_`` (0.159 and 0.163 ns), where the copy of a knot gate's upper buffer now hangs on the ``sg13g2_buf_8`` right behind the gate, and the two loads of ``clknet_1_0_0_ring_clk`` (0.152 and 0.151 ns).
+- E fixed those, but the larger buffer behind a knot gate (``sg13g2_slgcp_1``) slowed the gate's own output, up to 0.178 ns at ``clkbuf_0__00566_/A``. The routes also moved, and new pins came over elsewhere.
+
+From the partition's slow report of D::
+
+  slow func clk clkbuf_2_0__f__00610__copy/A input sg13g2_buf_16 rise 0.163
+  slow func ring_clk clkbuf_2_1_0_ring_clk/A input sg13g2_buf_8 rise 0.152
+
+The direction of D is the one to continue. A next try should enlarge only a feed driver that a buffer drives, never the root right behind a clock gate, and should keep the copy of a buffer behind a gate close enough to that root for its ``sg13g2_buf_8``. Hold was read only in the flow's own timing. Neither the sign-off command nor flat timing was run on any trial layout, and the top's ring clock was read only in the clock slew check.
+
 Open
 ----
 
 - The partition misses the limit on the sign-off layout. ``hts_ink/clock-slew`` stands in the pending list with its figure, so ``make clock-slew`` reports it as pending.
-- A narrower fix is still to be tried: buffer only the few long branches of the knot gates and the trunk, and keep the early bank clock as it is built now.
+- The targeted fixes above were tried on ccae813 and none met both the limit and the partition's setup slack.
 - Neither the sign-off command nor flat timing was run on the trial layouts. The comparison rests on the flow's own extraction and timing.
