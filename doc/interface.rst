@@ -6,28 +6,28 @@ This note gives everything that can be seen at the ports and registers of the sc
 Top-level ports
 ---------------
 
-============================ ==== ========== ============================================
-Port                         Dir  Clock      Function
-============================ ==== ========== ============================================
-``clk``                      in              core clock, 127.5 MHz
-``ring_clk``                 in              ring clock, 25 MHz, asynchronous to ``clk``
-``rst_n``                    in   async      core reset, active low
-``ring_rst_n``               in   async      ring reset, active low
-``in_data[167:0]``           in   ``clk``    ingress beat (42 x LANES bits)
-``in_valid``                 in   ``clk``    ingress beat valid
-``in_ready``                 out  ``clk``    ingress ready, from a register
-``out_data[47:0]``           out  ``clk``    egress beat (12 x LANES bits)
-``out_valid``                out  ``clk``    egress beat valid
-``out_ready``                in   ``clk``    egress ready
+============================ ==== ============ ============================================
+Port                         Dir  Clock        Function
+============================ ==== ============ ============================================
+``clk``                      in                core clock, 127.5 MHz
+``ring_clk``                 in                ring clock, 25 MHz, asynchronous to ``clk``
+``rst_n``                    in   async        core reset, active low
+``ring_rst_n``               in   async        ring reset, active low
+``in_data[167:0]``           in   ``clk``      ingress beat (42 x LANES bits)
+``in_valid``                 in   ``clk``      ingress beat valid
+``in_ready``                 out  ``clk``      ingress ready, from a register
+``out_data[47:0]``           out  ``clk``      egress beat (12 x LANES bits)
+``out_valid``                out  ``clk``      egress beat valid
+``out_ready``                in   ``clk``      egress ready
 ``ring_in_data[7:0]``        in   ``ring_clk`` ring byte from the host
 ``ring_in_frame``            in   ``ring_clk`` ring frame from the host
 ``ring_out_data[7:0]``       out  ``ring_clk`` ring byte back to the host
 ``ring_out_frame``           out  ``ring_clk`` ring frame back to the host
-``scan_en``                  in              scan shift enable
-``test_mode``                in              test mode, bypasses the reset synchronizers
-``scan_in[4:0]``             in              scan chain inputs
-``scan_out[4:0]``            out             scan chain outputs
-============================ ==== ========== ============================================
+``scan_en``                  in                scan shift enable
+``test_mode``                in                test mode, bypasses the reset synchronizers
+``scan_in[4:0]``             in                scan chain inputs
+``scan_out[4:0]``            out               scan chain outputs
+============================ ==== ============ ============================================
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. Scan chains 0 to 3 are clocked by ``clk`` and chain 4 by ``ring_clk``. The scan outputs are tied low in the RTL and are connected when the chains are stitched in the layout.
 
@@ -113,15 +113,15 @@ The ring is a byte stream on ``ring_clk``. It enters at ``ring_in_data`` and ``r
 Node numbers
 ~~~~~~~~~~~~
 
-======== ============ =====
-Node     Instance     Hop
-======== ============ =====
+======== =============== =====
+Node     Instance        Hop
+======== =============== =====
 top      ``sultana_hts`` 0
-cyan     ``u_ink_c``  1
-magenta  ``u_ink_m``  2
-yellow   ``u_ink_y``  3
-black    ``u_ink_k``  4
-======== ============ =====
+cyan     ``u_ink_c``     1
+magenta  ``u_ink_m``     2
+yellow   ``u_ink_y``     3
+black    ``u_ink_k``     4
+======== =============== =====
 
 Packets
 ~~~~~~~
@@ -139,14 +139,14 @@ Header    Field
 
 The host sends the hop count equal to the target's hop number, with bits 4 and 3 at 0. A node that receives a header with hop count 0 is the target. It forwards the header with the hop count set to 7 and with either the taken or the refused bit set. A node that receives a hop count from 1 to 6 forwards it decremented, and 7 unchanged. A packet whose hop count is 5 or 6 comes back untaken and unrefused.
 
-============== ====== =============================================================== =======
-Operation      Code   Bytes after the header                                          Length
-============== ====== =============================================================== =======
-register write 1      address, data[7:0], data[15:8]                                  4
-register read  2      address, 8 gap bytes, status, data[7:0], data[15:8]             13
-threshold write 3     position[7:0], position[10:8], 8 data bytes, bits 7:0 first     11
-threshold read 4      position[7:0], position[10:8], 8 gap bytes, status, 8 data bytes 20
-============== ====== =============================================================== =======
+=============== ====== ================================================================ =======
+Operation       Code   Bytes after the header                                           Length
+=============== ====== ================================================================ =======
+register write  1      address, data[7:0], data[15:8]                                   4
+register read   2      address, 8 gap bytes, status, data[7:0], data[15:8]              13
+threshold write 3      position[7:0], position[10:8], 8 data bytes, bits 7:0 first      11
+threshold read  4      position[7:0], position[10:8], 8 gap bytes, status, 8 data bytes 20
+=============== ====== ================================================================ =======
 
 A threshold write or read sent to the top's node is served and ignored, and a read returns status 1 with zero data. Codes 0, 5, 6 and 7 are no operation: such a header is forwarded like any other, and a target never marks it. Bits 7:3 of ``position[10:8]`` are ignored. The host sends gap, status and read data bytes as any value. The target of a read replaces the status byte and the data bytes with its own.
 
@@ -235,15 +235,15 @@ Resets
 
 Both resets are asserted asynchronously and released through two-stage synchronizers in every level and domain. With ``test_mode`` high the synchronizers are bypassed.
 
-==================== ============ ========================================================
-Reset                Minimum low  What it clears
-==================== ============ ========================================================
-``rst_n``            4 ``clk``    pipeline, egress FIFO, x and y, drop counters and shadows,
-                     cycles       ``RUN``, knots to identity, bricks, line width and page
-                                  length to their reset values, both ``STATUS`` registers
+==================== ============== ========================================================
+Reset                Minimum low    What it clears
+==================== ============== ========================================================
+``rst_n``            4 ``clk``      pipeline, egress FIFO, x and y, drop counters and shadows,
+                     cycles         ``RUN``, knots to identity, bricks, line width and page
+                                    length to their reset values, both ``STATUS`` registers
 ``ring_rst_n``       4 ``ring_clk`` every ring node to idle, with no request pending
                      cycles
-==================== ============ ========================================================
+==================== ============== ========================================================
 
 A core reset alone keeps the threshold SRAM contents and leaves the ring running. A ring transfer whose request is pending when the core reset falls, or is raised while the core is in reset, is acknowledged without being executed once the core leaves reset: the transfer is discarded and the host must send it again. A read so discarded returns a status byte of 0 or the late bit.
 
