@@ -8,13 +8,13 @@ The unit is built in IHP SG13G2 as one top level, ``sultana_hts``, around four p
 Levels and sizes
 ----------------
 
-========= ============== ============================== ============ ==============================
-Level     Module         Instances                      Macros       Cells (first synthesis)
-========= ============== ============================== ============ ==============================
-top       ``sultana_hts`` one                           four ``hts_ink`` see *Cell counts*
-partition ``hts_ink``    ``u_ink_c``, ``u_ink_m``,      four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` see *Cell counts*
-                         ``u_ink_y``, ``u_ink_k``
-========= ============== ============================== ============ ==============================
+========= =============== ============================== ==================================== ==============================
+Level     Module          Instances                      Macros                               Cells (first synthesis)
+========= =============== ============================== ==================================== ==============================
+top       ``sultana_hts`` one                            four ``hts_ink``                     see *Cell counts*
+partition ``hts_ink``     ``u_ink_c``, ``u_ink_m``,      four                                 see *Cell counts*
+                          ``u_ink_y``, ``u_ink_k``       ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+========= =============== ============================== ==================================== ==============================
 
 The sizing parameter ``LANES`` is the number of pixels per ink in a beat. It is set in the package ``hts_pkg`` and may be 2, 3 or 4. Every partition keeps four banks at every value. The top never overrides the partition's parameter, so one partition netlist serves all four places.
 
@@ -36,12 +36,12 @@ The partition figures are from its trial synthesis at each value and the flow's 
 Clocks and modes
 ----------------
 
-=========== =========== ============ ===========================================
-Clock port  Mode func   Mode shift   Notes
-=========== =========== ============ ===========================================
-``clk``     7.84 ns     40 ns        core clock, every pixel register and SRAM
-``ring_clk`` 40 ns      40 ns        configuration ring, asynchronous to ``clk``
-=========== =========== ============ ===========================================
+============ =========== ============ ===========================================
+Clock port   Mode func   Mode shift   Notes
+============ =========== ============ ===========================================
+``clk``      7.84 ns     40 ns        core clock, every pixel register and SRAM
+``ring_clk`` 40 ns       40 ns        configuration ring, asynchronous to ``clk``
+============ =========== ============ ===========================================
 
 The uncertainty is 235 ps for setup and 50 ps for hold on both clocks, and timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner. Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, mode ``shift`` holds both at 1. There is no capture mode in this release.
 
