@@ -20,21 +20,21 @@ Each of the 8 data bytes got its own enable, in place of the variable part-selec
 Results
 -------
 
-============ ================================ =====================================
-Level        All modules (26 of 30 needed)    Control logic (14 of 20 needed)
-============ ================================ =====================================
-``hts_ink``  24 of 30                          18 of 20
-``sultana_hts`` 27 of 30                       18 of 20
-============ ================================ =====================================
+=============== ================================ =====================================
+Level           All modules (26 of 30 needed)    Control logic (14 of 20 needed)
+=============== ================================ =====================================
+``hts_ink``     24 of 30                         18 of 20
+``sultana_hts`` 27 of 30                         18 of 20
+=============== ================================ =====================================
 
 The partition's survivors lay in the brick register read-back, the third brick's tracker and the ring node's last data byte. Three better tests answered them (commits a57de1b, 8bd04d0, 0447bd3): every brick register read back with values that differ between bricks, brick 2 screened over several brick rows and as a brick 513 lines tall, and threshold writes with the core clock at an eighth of its rate.
 
-============ ================================ =====================================
-Level        All modules, after               Control logic, after
-============ ================================ =====================================
-``hts_ink``  27 of 30                          20 of 20
-``sultana_hts`` 27 of 30                       18 of 20
-============ ================================ =====================================
+=============== ================================ =====================================
+Level           All modules, after               Control logic, after
+=============== ================================ =====================================
+``hts_ink``     27 of 30                         20 of 20
+``sultana_hts`` 27 of 30                         18 of 20
+=============== ================================ =====================================
 
 Survivors left, and why no legal stimulus shows them:
 
