@@ -11,6 +11,117 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TREE NETS
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] || [regexp $::scan_flop_pattern [$master getName]]}]
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc cell_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# LONG BRANCHES
+# The tree builder judges its wires on placement estimates, but the routed wires of a long branch
+# across the band came out at up to twice their length and gave 0.26 ns edges at the far end. A net
+# between tree cells that reaches further than clock_branch_reach is split in two groups of loads
+# along the band, at their widest gap. Each group gets a buffer halfway to its farthest load, so
+# every load of the net gains the same stage and the branch stays balanced.
+set split_report [open $reports_dir/clock_branches.txt w]
+set long_nets {}
+foreach port $clock_ports {
+  foreach net [lindex [clock_network $port] 0] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    set loads [net_loads $net]
+    set leaf [expr {[llength $loads] == 0}]
+    foreach load $loads {
+      if {[is_sink $load]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      continue
+    }
+    set origin [cell_center $driver]
+    set reach [tcl::mathfunc::max {*}[lmap load $loads {distance $origin [cell_center $load]}]]
+    if {[llength $loads] == 1 && $reach > $clock_line_reach} {
+      lappend long_nets [list $net $reach]
+    } elseif {[llength $loads] > 1 && $reach > $clock_branch_reach} {
+      lappend long_nets [list $net $reach]
+    }
+  }
+}
+
+foreach item $long_nets {
+  lassign $item net reach
+  set origin [cell_center [net_driver $net]]
+  set loads [lsort -real -index 1 [lmap load [net_loads $net] {list $load [lindex [cell_center $load] 0]}]]
+  set cut [llength $loads]
+  set widest 0.0
+  for {set index 1} {$index < [llength $loads]} {incr index} {
+    set gap [expr {[lindex $loads $index 1] - [lindex $loads [expr {$index - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set groups [list [lrange $loads 0 [expr {$cut - 1}]]]
+  if {$cut < [llength $loads]} {
+    lappend groups [lrange $loads $cut end]
+  }
+
+  foreach group $groups {
+    set pins [lmap entry $group {lindex $entry 0}]
+    set farthest [lindex [lsort -real -decreasing -index 1 \
+      [lmap pin $pins {list $pin [distance $origin [cell_center $pin]]}]] 0 0]
+    set far [cell_center $farthest]
+    set total_y 0.0
+    foreach pin $pins {
+      set total_y [expr {$total_y + [lindex [cell_center $pin] 1]}]
+    }
+    set x [expr {([lindex $origin 0] + [lindex $far 0]) / 2.0}]
+    set y [expr {([lindex $origin 1] + $total_y / [llength $pins]) / 2.0}]
+    insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins [lmap pin $pins {$pin getName}]] \
+      -location [list $x $y] -buffer_name clock_branch -net_name clock_branch
+  }
+  puts $split_report [format "%s reach %.0f um, %d loads in %d groups" [$net getName] $reach \
+    [llength $loads] [llength $groups]]
+}
+estimate_parasitics -placement
+close $split_report
+
 # EARLY BANK CLOCK
 # A bank's clock pin may lead the mean of its read-data registers by up to bank_clock_lead, because
 # the read needs the time more than the address side does. The tree builder takes no latency on a
@@ -35,30 +146,6 @@ proc bank_clock_lead {bank} {
   return [expr {[capture_mean_arrival $bank] - [pin_property [$bank findITerm A_CLK] arrival_max_rise]}]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
-}
-
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set lead_report [open $reports_dir/bank_clock.txt w]
 foreach bank [find_banks] {
   set pin [$bank findITerm A_CLK]

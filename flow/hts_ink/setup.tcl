@@ -61,6 +61,9 @@ set clock_max_fanout 8
 set clock_max_slew 0.15
 set bank_clock_lead 0.30
 set bank_clock_buffer sg13g2_buf_1
+set clock_branch_reach 350.0        ;# um from a tree cell to its farthest load
+set clock_line_reach 550.0          ;# the same for a net with one load
+set clock_branch_buffer sg13g2_buf_8
 
 # REPAIR MARGINS
 # Setup is repaired 50 ps past the limit, since the final sign-off read 37 ps less than the flow's
