@@ -194,9 +194,39 @@ From the partition's slow report of D::
 
 The direction of D is the one to continue. A next try should enlarge only a feed driver that a buffer drives, never the root right behind a clock gate, and should keep the copy of a buffer behind a gate close enough to that root for its ``sg13g2_buf_8``. Hold was read only in the flow's own timing. Neither the sign-off command nor flat timing was run on any trial layout, and the top's ring clock was read only in the clock slew check.
 
+Two further trials followed D on commit 374c504 with the later views and checks:
+
+- F: as D, and a driver that gets a copy and the copy itself take the next size down, each with about half the loads. The weaker copies then missed at their own outputs (``clkbuf_2_0_0__00532__copy/X``, 0.165 ns), and 5 pins of ``clk`` and 2 of ``ring_clk`` came over, worst 0.168 ns. Partition setup +0.195 ns, top +0.699 ns.
+- G: as D, and the buffer that feeds a driver and its copy takes the next size up, unless a clock gate drives it, where the pair takes the next size down instead. The ring clock pins came under the limit, but the two loads of ``clknet_0__00610_`` stayed over (0.162 and 0.154 ns), because the copy placed halfway to its far loads makes the gate-side net long whatever the sizes. Partition setup fell to +0.048 ns and the top's to +0.029 ns.
+
+Adopted tree
+------------
+
+With the driver copies not converging, we took B, the only trial that meets the limit at both levels at every corner with positive slack, into the flow (commit 3f966eb). Its cost is setup slack on the partition's ports, not on any internal path. Rebuilt from main, the layouts gave:
+
+.. list-table:: Sign-off layouts of commit 3f966eb
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - worst tree pin, slow (``make clock-slew``)
+     - 0.146 ns
+     - 0.142 ns
+   * - flow setup, hold (6_eco)
+     - +0.032, +0.100 ns
+     - +0.516, +0.110 ns
+   * - sign-off setup, hold (whole run)
+     - +0.145, +0.070 ns
+     - see the top's sign-off record
+   * - cells
+     - 22,189
+     - 14,059
+
+The flow's worst setup paths are now the scan input ``scan_in[2]`` into a knot register (+0.032 ns) and the contone input ``in_data[33]`` into ``contone_q[33]`` (+0.068 ns), both on the ports. The partition's whole sign-off run (``signoff run signoff/hts_ink.toml --record``) passed on this layout, and the pending row is gone. The setup margin on the partition's ports is thinner than before. Flat timing in every placement is the measure of it, and its figures are in *Partition budgets*.
+
 Open
 ----
 
-- The partition misses the limit on the sign-off layout. ``hts_ink/clock-slew`` stands in the pending list with its figure, so ``make clock-slew`` reports it as pending.
-- The targeted fixes above were tried on ccae813 and none met both the limit and the partition's setup slack.
-- Neither the sign-off command nor flat timing was run on the trial layouts. The comparison rests on the flow's own extraction and timing.
+- The partition's setup margin at its ports fell from +0.238 ns to +0.145 ns at sign-off with the new tree. A tree that keeps the old margin and meets the limit was not found.
+- The clock slew check reads the flow's extraction, not the sign-off's.
