@@ -52,10 +52,10 @@ The first floorplan gave the egress strip the area that the first synthesis need
 
 The top's own logic came to 8,788 cells and 3,555 registers. With every flip-flop swapped for its scan twin, it covers 281,268 um2.
 
-- Spine. At 68% the logic needs 413,000 um2, of which the ingress block holds 27,172 um2. A spine of 600 sites (288.00 um, 40 gcells) has 381,532 um2 of logic rows beside its bus corridors (40,860 um2), which is the nearest whole number of gcells.
+- Spine. At 68% the logic needs 413,000 um2, of which the ingress block held 27,172 um2 at first (28,740 um2 now). A spine of 600 sites (288.00 um, 40 gcells) has 381,532 um2 of logic rows beside its bus corridors (40,860 um2), which is the nearest whole number of gcells.
 - Bus corridors. Each partition's 129 signals run along the spine on Metal2 and Metal4 to its pins. At 70% of the tracks of both layers they need 44 um, so each corridor is 120 sites (57.60 um, eight gcells) wide.
 - Band. Its west edge holds 170 pins (``in_data``, ``in_valid``, ``in_ready``), one per 0.42 um track, alternating between Metal3 and Metal5, over 71.4 um. Inside the ingress block the contone wires run beside the register's outputs, so we took 24 rows (90.72 um), which gives 216 tracks a layer.
-- Ingress block. The register's 169 flip-flops stand in columns 28.8 um apart, each in the row of the pin that feeds it, with the port buffers and hold cells between them. They need 624 sites (299.52 um).
+- Ingress block. The register's 169 flip-flops stand in columns 28.8 um apart, each in the row of the pin that feeds it, with the port buffers and hold cells between them. They first took 624 sites (299.52 um). Once the partition's tree gained its balanced branch stages, the partition's input constraints grew, synthesis gave the ingress path more cells, and placement filled the block to 95.2%, over the 95% that routes clean. We lengthened it to 660 sites (316.80 um), which placement fills to 92.6%.
 - Strip. It carries ``u_ink_k``'s 129 signals and the clock trunks to the south arm on Metal3 and Metal5. We took 18 rows (68.04 um), 162 tracks a layer, which leaves room for the turns into the channel and the spine.
 - Channel. The 129 signals run down it on Metal2, Metal4 and TopMetal1. We took 83 sites (39.84 um), under the 40 um limit, which uses 71% of their 183 tracks.
 
@@ -64,8 +64,8 @@ Region           Size (um)            Logic rows (um2)  Basis
 ================ ==================== ================= ==================
 spine            288.00 x 1466.64     381,532           cell area at 68%
 bus corridors    57.60 wide, three    wiring            129 signals each
-band             1625.28 x 90.72      27,172            contone pins
-ingress block    299.52 x 90.72       (in the band)     register columns
+band             1625.28 x 90.72      28,740            contone pins
+ingress block    316.80 x 90.72       (in the band)     register columns
 strip            3290.40 x 68.04      wiring            ``u_ink_k`` signals
 channel          39.84 x 687.96       wiring            ``u_ink_k`` signals
 logic rows                            408,704           68.8% utilization

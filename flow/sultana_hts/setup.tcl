@@ -18,7 +18,7 @@ set partition_slots {
 # repeaters only. The spine's edges lie on the global router's grid, so that no cell of the spine
 # stands in a gcell that is mostly partition.
 set band_height 90.72               ;# 24 rows
-set ingress_length 299.52           ;# 624 sites
+set ingress_length 316.80           ;# 660 sites
 set ingress_pattern {^u_ingress\.(ingress_data|ingress_valid)}
 set ingress_column_pitch 28.8       ;# a flip-flop and room for its buffers
 set spine_width 288.00              ;# 600 sites
