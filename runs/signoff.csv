@@ -16,16 +16,16 @@ hts_ink,timed_endpoints,13368
 hts_ink,wire_length_um,1.90989e+06
 sultana_hts,bench_latency_cycles,9
 sultana_hts,bench_pixels_per_lane_clock,1
-sultana_hts,cell_area_um2,333692
+sultana_hts,cell_area_um2,332242
 sultana_hts,core_area_um2,7.63193e+06
 sultana_hts,die_area_um2,7.69179e+06
 sultana_hts,excepted_endpoints,678
 sultana_hts,exceptions,13
-sultana_hts,hold_slack_ns,0.098716
+sultana_hts,hold_slack_ns,0.104473
 sultana_hts,max_delays_ns,7.84
 sultana_hts,period_ns,7.84
-sultana_hts,power_mw,47.1979
-sultana_hts,setup_slack_ns,0.589261
+sultana_hts,power_mw,47.2784
+sultana_hts,setup_slack_ns,0.567772
 sultana_hts,synth_cells,8736
 sultana_hts,timed_endpoints,19542
-sultana_hts,wire_length_um,1.43687e+06
+sultana_hts,wire_length_um,1.43183e+06
