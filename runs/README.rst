@@ -270,3 +270,69 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - \-
      - \-
      - ``mutants_closure.rst``
+   * - partition reset pins timed on release at the top
+     - 66f5d1d
+     - top
+     - fault report, 0 unconstrained endpoints (8 with the reset bound taken out)
+     - +0.689
+     - 0
+     - +0.087
+     - \-
+     - 0
+     - \-
+     - ``reset_pins.rst``
+   * - hold repaired to 80 ps in every placed stage, not committed
+     - 374c504 without the ECO
+     - partition
+     - GDS, setup -0.057 ns (-0.380 ns at global route)
+     - -0.057
+     - -0.079
+     - +0.054
+     - 0
+     - 0
+     - 21,712 cells
+     - ``hold_margin.rst``
+   * - partition ECO round, hold to 80 ps
+     - 374c504
+     - partition
+     - whole sign-off, passes
+     - +0.238
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 22,195 cells
+     - ``hold_margin.rst``
+   * - partition tree with balanced branch stages
+     - 3f966eb
+     - partition
+     - whole sign-off, passes, clock slew 0.146 ns
+     - +0.145
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 22,189 cells
+     - ``clock_slew.rst``
+   * - top with the longer ingress block
+     - 011430f
+     - top
+     - whole sign-off, passes, clock slew 0.142 ns
+     - +0.568
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 13,886 cells, ingress block 92.6%
+     - ``hold_margin.rst``
+   * - flat timing on the final layouts
+     - bf1594f
+     - both
+     - flat timing, every context, reset release +3.004 ns
+     - +0.180
+     - 0
+     - +0.104
+     - \-
+     - \-
+     - \-
+     - ``flat_correlation.rst``
