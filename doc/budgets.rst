@@ -3,6 +3,8 @@ Partition budgets
 
 The partition ``hts_ink`` is signed off alone against one set of port budgets and is placed four times in the top. Every budget counts from the mean clock arrival at the partition's own flip-flops. A budget must therefore cover the top's route to or from a partition pin together with the difference between the top's clock and the partition's clock insertion, in every placement. We wrote the first set from the floorplan (*Timing constraints*, *Partition budgets*), timed both levels flat in all four placements, and rebudgeted once from what that run measured. The second set now stands in the partition's SDC and sign-off configuration.
 
+The final layouts are those of commit bf1594f, both levels after their ECO round (``6_eco``): the partition with the balanced branch stages of commit 3f966eb, and the top with the 660-site ingress block of commit 011430f. Their flat result is given first below. The sections after it keep the figures of earlier layouts, which led to the second set and to the choice of parasitics, and are marked as such.
+
 Flat timing
 -----------
 
@@ -51,7 +53,7 @@ Every run folder ``MODE_CORNER`` (``func_slow``, ``func_fast``, ``shift_slow``, 
 Top-level port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top's budgets count from the mean clock arrival at the top's own flip-flops. Its own sign-off measures them that way, because the partitions are timing models there and their flip-flops are not seen. In the flat design the sign-off helper that the top's SDC sources would take the mean over every flip-flop, and about three quarters of them are the partitions'. Their trees reach them earlier than the top's tree reaches its own, so that mean comes 0.10 ns earlier at the fast corner and 0.28 ns earlier at the slow corner, and every top port budget would move with it.
+The top's budgets count from the mean clock arrival at the top's own flip-flops. Its own sign-off measures them that way, because the partitions are timing models there and their flip-flops are not seen. In the flat design the sign-off helper that the top's SDC sources would take the mean over every flip-flop, and about three quarters of them are the partitions'. Their trees reach them earlier than the top's tree reaches its own, so that mean came 0.10 ns earlier at the fast corner and 0.28 ns earlier at the slow corner on the layouts of the first sign-off, and every top port budget would move with it.
 
 The flat session therefore replaces the helper's ``at_mean_arrival`` and ``mean_clock_arrival`` while the SDC is read. They take the mean over the top's own flip-flops (3,501 on ``clk`` and 54 on ``ring_clk``, macros left out), midway between early and late arrival, and give the top's flip-flop nearest that mean as the reference pin of every port delay. The constraint files are read unchanged, as the sign-off reads them. Each run's summary names the reference pin and the mean for each clock.
 
@@ -99,10 +101,10 @@ First set
      - 30 ns
      - -0.1 ns
 
-Measured figures
-----------------
+Measured figures, earlier layouts
+---------------------------------
 
-These figures come from the routed layouts that the sign-off configurations name, the partition's ``6_final`` and the top's ``6_eco``, both built with the first set. Both databases were extracted as above, and every driver of the flat design had parasitics. The port delays are those of the core ports (the 48 data and tag bits with ``in_valid``, ``in_x``, ``in_y`` and ``run`` in, the 12 drop bits with ``out_valid`` out). Maximums are from the slow corner and minimums from the fast corner, which gave the smaller value in every placement.
+These figures come from earlier layouts, the partition's ``6_final`` and the top's ``6_eco``, both built with the first set (flat run of commit 847a956). Both databases were extracted as above, and every driver of the flat design had parasitics. The port delays are those of the core ports (the 48 data and tag bits with ``in_valid``, ``in_x``, ``in_y`` and ``run`` in, the 12 drop bits with ``out_valid`` out). Maximums are from the slow corner and minimums from the fast corner, which gave the smaller value in every placement.
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +242,253 @@ We keep at least 0.8 ns (a tenth of the period) above the longest measured route
 
 The second set changes no top budget. The partition must be closed again against it and its timing views written anew before the top is timed on them.
 
-Flat result on the second set
------------------------------
+Flat result on the final layouts
+--------------------------------
 
-We ran ``make flat-timing`` with 4 threads on 2026-12-25, on the routed layouts that both sign-off configurations name:
+We ran the project's own checks (``make own-checks``) on the final layouts of commit bf1594f: the partition's ``build/hts_ink/6_eco`` (DEF SHA-256 beginning ``5ec72392aeff131b``) and the top's ``build/sultana_hts/6_eco`` (``91ed1732b7c44de1``). Flat timing read the parasitics of each level's whole sign-off run of the same DEF, and every driver of the flat design had parasitics. The verdict was PASS, and every TNS is 0. The slacks below are the worst of each group in ns, from ``build/flat/summary.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Mode
+     - Corner
+     - Setup in
+     - Setup out
+     - Setup inside
+     - Hold in
+     - Hold out
+     - Hold inside
+   * - ``u_ink_c``
+     - func
+     - slow
+     - 1.479
+     - 2.949
+     - 0.180
+     - 1.924
+     - 0.955
+     - 0.319
+   * - ``u_ink_c``
+     - func
+     - fast
+     - 5.179
+     - 5.745
+     - 4.549
+     - 0.759
+     - 0.440
+     - 0.109
+   * - ``u_ink_c``
+     - shift
+     - slow
+     - 9.341
+     - 32.370
+     - 5.903
+     - 1.924
+     - 0.955
+     - 0.320
+   * - ``u_ink_c``
+     - shift
+     - fast
+     - 15.719
+     - 36.885
+     - 7.088
+     - 0.759
+     - 0.440
+     - 0.109
+   * - ``u_ink_m``
+     - func
+     - slow
+     - 1.436
+     - 3.560
+     - 0.180
+     - 2.048
+     - 0.995
+     - 0.319
+   * - ``u_ink_m``
+     - func
+     - fast
+     - 5.163
+     - 5.955
+     - 4.549
+     - 0.780
+     - 0.405
+     - 0.109
+   * - ``u_ink_m``
+     - shift
+     - slow
+     - 10.557
+     - 32.884
+     - 5.903
+     - 1.477
+     - 0.995
+     - 0.320
+   * - ``u_ink_m``
+     - shift
+     - fast
+     - 16.133
+     - 37.064
+     - 7.088
+     - 0.559
+     - 0.405
+     - 0.109
+   * - ``u_ink_y``
+     - func
+     - slow
+     - 1.426
+     - 2.109
+     - 0.180
+     - 1.965
+     - 0.965
+     - 0.319
+   * - ``u_ink_y``
+     - func
+     - fast
+     - 5.154
+     - 5.081
+     - 4.549
+     - 0.751
+     - 0.388
+     - 0.109
+   * - ``u_ink_y``
+     - shift
+     - slow
+     - 10.589
+     - 31.753
+     - 5.903
+     - 1.839
+     - 0.965
+     - 0.320
+   * - ``u_ink_y``
+     - shift
+     - fast
+     - 16.158
+     - 36.492
+     - 7.088
+     - 0.671
+     - 0.388
+     - 0.109
+   * - ``u_ink_k``
+     - func
+     - slow
+     - 0.562
+     - 1.797
+     - 0.180
+     - 2.596
+     - 1.199
+     - 0.319
+   * - ``u_ink_k``
+     - func
+     - fast
+     - 4.505
+     - 3.140
+     - 4.549
+     - 1.082
+     - 0.497
+     - 0.109
+   * - ``u_ink_k``
+     - shift
+     - slow
+     - 8.273
+     - 15.419
+     - 5.903
+     - 2.510
+     - 1.199
+     - 0.320
+   * - ``u_ink_k``
+     - shift
+     - fast
+     - 15.179
+     - 18.053
+     - 7.088
+     - 1.082
+     - 0.497
+     - 0.109
+
+The top's own paths, and the whole flat design, in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Top setup
+     - Top hold
+     - Design setup
+     - Design hold
+   * - func
+     - slow
+     - 1.658
+     - 0.322
+     - 0.180
+     - 0.319
+   * - func
+     - fast
+     - 3.094
+     - 0.104
+     - 3.094
+     - 0.104
+   * - shift
+     - slow
+     - 2.589
+     - 0.323
+     - 2.589
+     - 0.320
+   * - shift
+     - fast
+     - 5.921
+     - 0.104
+     - 5.921
+     - 0.104
+
+- The worst setup slack of the design is +0.180 ns inside the partition, from ``tag_q[4]`` to ``g_lane[2].u_tone.slope_q[11]``, the same in every placement (``func``, slow).
+- The worst hold slack is +0.104 ns on the top's own paths at the fast corner, from ``u_counters.g_ink[2].g_size[6].u_counter.shadow[5]`` to ``u_counters.g_ink[2].g_size[4].u_counter.count_q[7]``. Inside the partitions it is +0.109 ns, at the scan inputs of knot registers.
+- The closest boundary path for setup is +0.562 ns into ``u_ink_k``, from the top's ``u_beat.beat_data[121]`` to ``contone_q[1]``. For hold it is +0.388 ns out of ``u_ink_y``, from ``out_drop[5]`` to the top's ``u_egress.gather_data_q[29]`` at the fast corner.
+- The top's port budgets count from ``u_egress.g_entry[8].data_q[5]`` at the slow corner and ``u_counters.g_ink[0].g_size[1].u_counter.shadow[16]`` at the fast corner, nearest the mean clock arrival of the top's 3,501 flip-flops on ``clk`` (4.039 and 1.653 ns).
+
+``make flat-correlation`` passed in the same run (*Correlation with sign-off*). The release of the raw resets is under *Reset release*.
+
+The port delays that would cover each placement, from the same run (core ports, ns from the partition's mean clock arrival). Maximums are from the slow corner. Each minimum is the smaller of the two corners, which is now the slow corner for the outputs of ``u_ink_c`` and ``u_ink_k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Mean clock arrival, slow / fast
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - ``u_ink_c``
+     - 3.544 / 1.456 ns
+     - 3.838
+     - 0.286
+     - 1.699
+     - -0.131
+   * - ``u_ink_m``
+     - 3.525 / 1.445 ns
+     - 3.897
+     - 0.309
+     - 1.015
+     - 0.014
+   * - ``u_ink_y``
+     - 3.523 / 1.443 ns
+     - 3.857
+     - 0.317
+     - 1.047
+     - -0.019
+   * - ``u_ink_k``
+     - 3.545 / 1.450 ns
+     - 5.132
+     - 0.362
+     - 3.310
+     - -0.113
+
+Three figures lie outside the second set: the input maximum of ``u_ink_k`` (5.132 ns against 5.0 ns) and the output minimums of ``u_ink_c`` and ``u_ink_k`` (-0.131 and -0.113 ns against -0.1 ns, slow corner). Flat timing times every path to its own capture clock and still closes through those pins, with +0.562 ns of setup into ``u_ink_k`` and +0.955 and +1.199 ns of hold out of ``u_ink_c`` and ``u_ink_k`` at the slow corner. The 0.8 ns that the second set kept above the longest route is used up on ``u_ink_k``'s inputs, and the partition's sign-off is held to the budget, not to these figures. We have not rebudgeted.
+
+Flat result on the second set, earlier layouts
+----------------------------------------------
+
+These figures are from earlier layouts, which the final ones replaced. We ran ``make flat-timing`` with 4 threads on 2026-12-25, on the routed layouts that both sign-off configurations named then:
 
 - the top's ``build/sultana_hts/6_eco.odb``, written at 12:24 UTC (SHA-256 beginning ``85559cf64655b635``),
 - the partition's ``build/hts_ink/6_final.odb``, written at 12:47 UTC (SHA-256 beginning ``a67093bfc6ddf178``), laid out from a synthesis against the second set.
@@ -478,7 +723,7 @@ The flat run uses the flow's extraction with the scaling above, not the sign-off
 Top rebuilt for its IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top was laid out again after its grid change for the edge rails (run record *Top IR drop*), on the same partition. ``make flat-timing`` on the new ``build/sultana_hts/6_eco.odb`` and the same partition layout passed again, with the same worst figures: setup +0.238 ns and hold +0.031 ns, both inside the partition, and TNS 0 in every context, mode and corner. The top's own paths read setup +1.737 ns (func, slow), and hold +0.228 ns (func, slow) and +0.053 ns (shift, fast). The new database's SHA-256 begins ``da028fada8b32c1f``.
+These figures are also from earlier layouts. The top was laid out again after its grid change for the edge rails (run record *Top IR drop*), on the same partition. ``make flat-timing`` on the new ``build/sultana_hts/6_eco.odb`` and the same partition layout passed again, with the same worst figures: setup +0.238 ns and hold +0.031 ns, both inside the partition, and TNS 0 in every context, mode and corner. The top's own paths read setup +1.737 ns (func, slow), and hold +0.228 ns (func, slow) and +0.053 ns (shift, fast). The new database's SHA-256 begins ``da028fada8b32c1f``.
 
 Correlation with sign-off
 -------------------------
@@ -487,7 +732,7 @@ The flat verdict is only worth as much as its agreement with the sign-off comman
 
 The comparison fails where flat timing is kinder than sign-off by more than 10 ps, at the worst slack or at any endpoint within 0.5 ns of it. Endpoints further from the worst are listed but do not fail, because they cannot move the verdict.
 
-We ran it on the layouts that the passing sign-off runs judged (the partition's ``6_final`` and the top's ``6_eco`` of the 2026-12-25 sign-off, DEF SHA-256 beginning ``a3811ac1e12be8d2`` and ``50c09fd6cf0889d3``), once with the flow's own extraction and once with the sign-off's parasitics. Slack is in ns. The kindest column gives flat less sign-off at the endpoint within 0.5 ns of the worst where flat timing is kindest, for the flow's extraction and for the sign-off's parasitics.
+We first ran it on earlier layouts, those that the first passing sign-off runs judged (the partition's ``6_final`` and the top's ``6_eco`` of the 2026-12-25 sign-off, DEF SHA-256 beginning ``a3811ac1e12be8d2`` and ``50c09fd6cf0889d3``), once with the flow's own extraction and once with the sign-off's parasitics. Slack is in ns. The kindest column gives flat less sign-off at the endpoint within 0.5 ns of the worst where flat timing is kindest, for the flow's extraction and for the sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +895,57 @@ With the flow's own extraction flat timing was harsher than sign-off on the part
 
 The derate, uncertainty and CRPR are not a cause. On the sign-off's parasitics every worst slack agrees within 1 ps except the partition's setup at the fast corner, where flat timing is 32 ps harsher on its output ports. No endpoint within 0.5 ns of the worst is more than 2 ps kinder. The largest kinder difference anywhere is 23 ps, at a bank's ``A_MEN`` with 5.8 ns of slack.
 
-Flat timing therefore reads the sign-off's parasitics by default. Its result on the sign-off layouts then passes with setup +0.310 ns and hold +0.031 ns, against +0.238 ns and +0.031 ns with the flow's extraction, and every TNS is 0.
+Flat timing therefore reads the sign-off's parasitics by default. Its result on those layouts then passed with setup +0.310 ns and hold +0.031 ns, against +0.238 ns and +0.031 ns with the flow's extraction, and every TNS is 0.
+
+On the final layouts the comparison passed on the sign-off's parasitics, and the table below gives the worst slacks of that run (``build/flat/levels/correlation.txt``, own checks at commit bf1594f). No endpoint within 0.5 ns of the worst is more than 2 ps kinder flat than in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Check
+     - Sign-off
+     - Flat, sign-off parasitics
+   * - ``hts_ink``
+     - func
+     - slow
+     - setup
+     - 0.145
+     - 0.056
+   * - ``hts_ink``
+     - func
+     - fast
+     - hold
+     - 0.070
+     - 0.070
+   * - ``hts_ink``
+     - shift
+     - slow
+     - setup
+     - 2.340
+     - 2.340
+   * - ``sultana_hts``
+     - func
+     - slow
+     - setup
+     - 0.568
+     - 0.565
+   * - ``sultana_hts``
+     - func
+     - fast
+     - hold
+     - 0.104
+     - 0.104
+   * - ``sultana_hts``
+     - shift
+     - slow
+     - setup
+     - 2.590
+     - 2.589
+
+The partition's flat setup at the slow corner is 0.089 ns harsher than its sign-off, on its output ports (``scan_out[0]`` and ``out_drop[4]``, 0.124 ns harsher each). Every other worst slack agrees within 0.065 ns on the harsh side and 1 ps on the kind side.
 
 Reset release
 -------------
@@ -659,7 +954,30 @@ Reset release
 
 The run stops if a synchronizer stage has no timed release path, or if any reached pin has none. A negative release slack fails the verdict like any other slack.
 
-The worst release slack of the four placements, on the sign-off's parasitics of the sign-off layouts, in ns:
+The worst release slack of the four placements on the final layouts, in ns, from the own checks at commit bf1594f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func, slow
+     - func, fast
+     - shift, slow
+     - shift, fast
+   * - ``rst_n``
+     - 3.004 (``u_ink_k``)
+     - 5.887 (``u_ink_k``)
+     - 8.273 (``u_ink_k``)
+     - 15.179 (``u_ink_k``)
+   * - ``ring_rst_n``
+     - 4.807 (``u_ink_k``)
+     - 6.441 (``u_ink_k``)
+     - 14.877 (``u_ink_k``)
+     - 17.601 (``u_ink_k``)
+
+In ``func`` the release reaches ``u_ink_k``'s synchronizer 4.62 ns after the port edge at the slow corner, against the top's bound of 7.84 ns less 0.21 ns of recovery. The other placements take 1.1 to 2.3 ns less. About 1.4 ns of it is one buffer of the top's reset net toward the south arm (``rebuffer1092``, ``sg13g2_buf_2``) and its wire, which carry 0.47 pF and reach a slew of 1.8 ns at the far end. Each run's summary gives the figure for every placement and port.
+
+On the earlier layouts of the first sign-off the same table read as follows.
 
 .. list-table::
    :header-rows: 1
@@ -680,5 +998,5 @@ The worst release slack of the four placements, on the sign-off's parasitics of 
      - 14.079 (``u_ink_k``)
      - 17.192 (``u_ink_k``)
 
-In ``func`` the release reaches ``u_ink_k``'s first synchronizer stage 4.15 ns after the port edge at the slow corner, against the top's bound of 7.84 ns less 0.20 ns of recovery. The other placements take 1.3 to 2.0 ns less. About 1.7 ns of it is one buffer of the top's reset net toward the south arm and its wire, which carry 0.64 pF and reach a slew of 1.5 ns. Each run's summary gives the figure for every placement and port.
+There the release reached ``u_ink_k``'s first synchronizer stage 4.15 ns after the port edge, and about 1.7 ns of it was one buffer of the reset net with 0.64 pF and a slew of 1.5 ns.
 
