@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the team that places ``sultana_hts`` in the press imaging controller. The unit is one hard block, an L around the head-data formatter, with the formatter in the notch at its northeast corner. It holds four placements of the partition ``hts_ink`` and routes signals up to TopMetal1. Its TopMetal2 carries nothing but the chip's supply straps.
 
-Unless a figure names another source, it was read from the layouts that commit 9260243 builds, each level after its ECO round (``6_eco``). We built them with ``make flow`` at 4 threads in a build folder of our own, and their DEF files have SHA-256 sums beginning ``3415dca637a957a1`` (top) and ``58b746d7f3a7861f`` (partition). These layouts have not been through sign-off yet. Their outline, pins and supply straps are the same as those of the layouts that passed sign-off on 2026-12-25 (DEF SHA-256 beginning ``50c09fd6cf0889d3`` and ``a3811ac1e12be8d2``), which we rebuilt at commit a8c7798 and read as well. Coordinates are in um, in R0, from the lower left corner of the die.
+Unless a figure names another source, it was read from the final layouts of commit bf1594f, each level after its ECO round (``6_eco``). Their DEF files have SHA-256 sums beginning ``91ed1732b7c44de1`` (top) and ``5ec72392aeff131b`` (partition), and both levels gave SIGNOFF PASS on them in whole sign-off runs (partition 29 checks passed, top 30). The partition's layout has the clock tree of commit 3f966eb, and the top's the ingress block of commit 011430f. Their outline, pins and supply straps are those of the earlier layouts that this note first described. Coordinates are in um, in R0, from the lower left corner of the die.
 
 Outline and orientation
 -----------------------
@@ -104,11 +104,11 @@ The specification's static drop limit of 3% per rail is shared between the unit'
 ============ ======== ============== =========================================
 Level        Share    Measured       Run
 ============ ======== ============== =========================================
-partition    2.0%     0.131%         partition sign-off, commit aae17b3
-top          1.0%     0.049%         top sign-off, commit 821de88
+partition    2.0%     0.133%         partition sign-off, layout of 3f966eb
+top          1.0%     0.070%         top sign-off, layout of 011430f
 ============ ======== ============== =========================================
 
-Together the two levels use 0.18%. Both are static drops at the typical corner and at the power of the testbench's workload, with no package or bump model.
+Together the two levels use 0.20%. Both are static drops at the typical corner and at the power of the testbench's workload, with no package or bump model.
 
 Clocks
 ------
@@ -130,15 +130,17 @@ Both clocks have 235 ps of setup and 50 ps of hold uncertainty and are timed wit
      - Partition clock pins
      - Partition registers, from the partition's own pin
    * - ``clk``
-     - 3.781 to 4.011 ns (3,501)
-     - 1.419 to 1.620 ns
-     - 2.078 to 2.321 ns (2,484)
+     - 4.219 to 4.434 ns (3,501)
+     - 1.505 to 1.545 ns
+     - 2.222 to 2.592 ns (2,484)
    * - ``ring_clk``
-     - 2.436 to 2.444 ns (54)
-     - 1.242 to 1.355 ns
-     - 1.142 to 1.172 ns (102)
+     - 2.809 to 2.816 ns (54)
+     - 1.356 to 1.370 ns
+     - 1.368 to 1.378 ns (102)
 
-The timing views model the insertion from each clock pin to the registers as follows, at the fastest input edge of the model's table. We wrote them from the same layouts with the view scripts of commit b0c55d4, which read each corner's extraction. The figures are estimates from a model, and the top's rest on the partition's, which the top reads as a macro. The top's model also gives its ``clk`` pin 21 fF of input capacitance.
+Every pin of both clock trees stays under the design's limit of 150 ps at every corner and mode. ``make clock-slew`` on these layouts read 0.146 ns in the partition and 0.138 ns at the top at the slow corner, as worst pins.
+
+The timing views model the insertion from each clock pin to the registers as follows, for a rising clock at the fastest input edge of the model's table. The flow wrote them from the same layouts, reading each corner's extraction. The figures are estimates from a model, and the top's rest on the partition's, which the top reads as a macro. The top's model also gives its ``clk`` pin 23 fF of input capacitance at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -150,26 +152,26 @@ The timing views model the insertion from each clock pin to the registers as fol
      - Fast
    * - top
      - ``clk``
-     - 3.038 to 3.762 ns
-     - 1.898 to 2.330 ns
-     - 1.262 to 1.554 ns
+     - 3.316 to 4.161 ns
+     - 2.052 to 2.586 ns
+     - 1.347 to 1.705 ns
    * - top
      - ``ring_clk``
-     - 2.169 to 2.312 ns
-     - 1.372 to 1.476 ns
-     - 0.920 to 0.999 ns
+     - 2.496 to 2.628 ns
+     - 1.552 to 1.627 ns
+     - 1.031 to 1.084 ns
    * - partition
      - ``clk``
-     - 1.713 to 2.113 ns
-     - 1.077 to 1.371 ns
-     - 0.720 to 0.943 ns
+     - 1.909 to 2.362 ns
+     - 1.186 to 1.476 ns
+     - 0.783 to 0.973 ns
    * - partition
      - ``ring_clk``
-     - 1.009 to 1.038 ns
-     - 0.645 to 0.660 ns
-     - 0.436 to 0.446 ns
+     - 1.225 to 1.234 ns
+     - 0.763 to 0.770 ns
+     - 0.507 to 0.513 ns
 
-Every port budget counts from the mean clock arrival at the top's own registers, not from the port. The neighbors' registers must therefore be clocked about 3.8 to 4.0 ns (slow) after the edge at the unit's ``clk`` port for the budgets below to hold as written. A chip tree that balances the unit's port against its other sinks moves every budget by the insertion delay. The hand-off SDC files source the sign-off command's helper (``sdc.tcl``) for ``at_mean_arrival``, which finds that reference. A chip flow without the helper must give each port delay its clock and a reference pin of its own.
+Every port budget counts from the mean clock arrival at the top's own registers, not from the port. The neighbors' registers must therefore be clocked about 4.04 ns (slow) and 1.65 ns (fast) after the edge at the unit's ``clk`` port for the budgets below to hold as written. These are the mean arrivals in the top's sign-off run. A chip tree that balances the unit's port against its other sinks moves every budget by the insertion delay. The hand-off SDC files source the sign-off command's helper (``sdc.tcl``) for ``at_mean_arrival``, which finds that reference. A chip flow without the helper must give each port delay its clock and a reference pin of its own.
 
 Resets
 ------
@@ -211,7 +213,7 @@ The host addresses a node by giving the header the node's hop number. It must le
 Scan
 ----
 
-The unit has five scan chains. Chains 0 to 3 are clocked by ``clk`` and chain 4 by ``ring_clk``, so no chain changes clock. Each chain runs from ``scan_in[i]`` through the top's own flip-flops of its clock, then through ``u_ink_c``, ``u_ink_m``, ``u_ink_y`` and ``u_ink_k`` to ``scan_out[i]``. The lengths below come from the flow's chain report, which reads the same for both sets of layouts. ``make scan-flush`` on the netlists of the signed-off layouts shifted 256 bits through every chain intact. It has not been run on the ECO layouts.
+The unit has five scan chains. Chains 0 to 3 are clocked by ``clk`` and chain 4 by ``ring_clk``, so no chain changes clock. Each chain runs from ``scan_in[i]`` through the top's own flip-flops of its clock, then through ``u_ink_c``, ``u_ink_m``, ``u_ink_y`` and ``u_ink_k`` to ``scan_out[i]``. The lengths below come from the flow's chain report. ``make scan-flush``, run among the project's own checks on the netlists of both levels' final layouts, shifted 256 bits through each of the five chains of each level intact.
 
 ======= ========== ============ ============ ======
 Chain   Clock      Top's own    Partition    Total
@@ -284,14 +286,14 @@ The top's budgets are the specification's targets. Every minimum delay is 0. In 
      - 7.84 ns from the pin to every synchronizer
      - asynchronous, with no input delay
 
-Each budget is an input or output delay from the mean clock arrival at the top's own registers (see *Clocks*). A minimum of 0 means that the neighbor must hold an input until that reference edge and may take an output from it on. The unit met every budget in the sign-off run of 2026-12-25, and flat timing of both levels closed on them in every placement, mode and corner on those layouts (partition budget notes, *Flat result on the second set*).
+Each budget is an input or output delay from the mean clock arrival at the top's own registers (see *Clocks*). A minimum of 0 means that the neighbor must hold an input until that reference edge and may take an output from it on. The unit met every budget in the top's sign-off run on the final layouts, and flat timing of both levels closed on them in every placement, mode and corner (partition budget notes, *Flat result on the final layouts*).
 
 The partition budgets stay inside the unit. They are given in the partition budget notes, with the flat figures that set them.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``, with a manifest that names the level, stage, corner and contents of every file, and a README written from it. We did not run it. The list below is read from its make file. Every layout view comes from the stage that sign-off judges, each level's ``6_eco``, and ``LEVEL`` stands for ``sultana_hts`` and ``hts_ink`` alike.
+``make handoff`` writes the views into ``build/handoff``, with a manifest that names the level, stage, corner and contents of every file, and a README written from it. We did not run it on the final layouts. The list below is read from its make file. Every layout view comes from the stage that sign-off judges, each level's ``6_eco``, and ``LEVEL`` stands for ``sultana_hts`` and ``hts_ink`` alike.
 
 .. list-table::
    :header-rows: 1
@@ -333,14 +335,13 @@ Views
      - func and shift, slow and fast
      - the flat timing tables and reports of every placement (partition budget notes, *Reports for chip integration*)
 
-The top's timing models rest on the partition's, which the top reads as a macro. Their arcs through the partitions are therefore estimates from a model, and the flat reports are the reference for them.
+The top's timing models rest on the partition's, which the top reads as a macro. Their arcs through the partitions are therefore estimates from a model, and the flat reports are the reference for them. On the final layouts ``make check-views`` passed at every corner, with every figure of the partition's models within 12.8 ps of its layout and every figure of the top's within 10.8 ps.
 
 Open items
 ----------
 
-- The top's runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run, but the top's wiring was not checked against them.
-- The partitions' reset pins are timed at the top on their release edge alone, because each partition's timing model checks only that edge. The asynchronous assertion has no timing requirement. Flat timing times the release into every placement.
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run. The top's check with them is run separately, and the run record *Top DRC with the extra rules* describes it once it is done.
 - The top's IR figure is a static drop at the typical corner, fed over its 48 TopMetal2 straps as ideal supplies. No package or bump model was given.
 - Latency and throughput are the bench's figures at the RTL, and the power figure rests on the workload run without cell delays.
 - There is no scan capture mode, so scan test covers shifting alone.
-- The ECO layouts of commit 9260243, from which the hand-off is now taken, have not been through sign-off, flat timing or the scan shift simulation. We did not run them. The IR and sign-off figures above belong to the layouts of 2026-12-25.
+- The hand-off itself (``make handoff``) was not run on the final layouts.
