@@ -33,7 +33,7 @@ The channel keeps rows only beside ``u_ink_k``'s pins, one row beyond them at ea
 
 The core is the L of the partitions and the regions. The die adds a margin of at least 4.80 um (ten sites) on the west and east and 3.78 um (one row) on the south and north, so that rails and straps stay clear of the pins on the die edge. The west margin grows until the spine starts on the global router's 7.2 um grid, 9.12 um in the current build, and the spine's width is a whole number of gcells, so that no cell of the spine stands in a gcell that is mostly partition.
 
-The pictures below are drawn by ``make floorplan-pictures`` from the layouts that sign-off reads. They leave out the routing and the supply grid.
+The pictures below are drawn by ``make floorplan-pictures``. They leave out the routing and the supply grid. They were drawn from the ECO layouts of commit 9260243 and have not been redrawn from the final layouts, whose partition tree and ingress block differ (see *Results*). The outline, slots and pins are the same.
 
 .. figure:: pictures/sultana_hts.png
    :width: 100%
@@ -68,10 +68,10 @@ band             1625.28 x 90.72      28,740            contone pins
 ingress block    316.80 x 90.72       (in the band)     register columns
 strip            3290.40 x 68.04      wiring            ``u_ink_k`` signals
 channel          39.84 x 687.96       wiring            ``u_ink_k`` signals
-logic rows                            408,704           68.8% utilization
+logic rows                            410,272           68.4% utilization
 ================ ==================== ================= ==================
 
-The L is then 5217.60 by 1474.20 um, with its inner corner at (1927.20, 763.56). It covers 5.353 mm2, against the limit of 7.0 mm2. Its bounding box would cover 7.69 mm2.
+The utilization row is the floorplan check's on the final layout of commit bf1594f, where synthesis gives the top 8,736 cells. The L is then 5217.60 by 1474.20 um, with its inner corner at (1927.20, 763.56). It covers 5.353 mm2, against the limit of 7.0 mm2. Its bounding box would cover 7.69 mm2.
 
 Pins
 ----
@@ -111,7 +111,7 @@ Signals and clocks route on Metal2 to TopMetal1. Before the global route:
 Clock tree
 ----------
 
-The partitions' timing views give each partition clock pin its tree's insertion delay, about 2.05 ns at the slow corner, and the tree builder balances the pins against it. Once the top is routed, the partitions' ``clk`` pins are reached at 1.47 to 1.52 ns and the top's registers at 3.83 to 4.16 ns at the slow corner. Leaves drive eight sinks at most, and a flow-only limit builds the tree to 100 ps edges, so that the routed tree stays under 150 ps at every clock pin (143 ps at the worst). At 120 ps, the routed branches that cross the band and the strip reached 260 ps. The ECO stage sizes up any clock buffer whose routed edge still passes 150 ps.
+The partitions' timing views give each partition clock pin its tree's insertion delay, about 2.2 ns at the slow corner, and the tree builder balances the pins against it. On the final layout the partitions' ``clk`` pins are reached at 1.505 to 1.545 ns and the top's registers at 4.219 to 4.434 ns at the slow corner (``6_eco.clock.rpt``). Leaves drive eight sinks at most, and a flow-only limit builds the tree to 100 ps edges, so that the routed tree stays under 150 ps at every clock pin (138 ps at the worst, ``clkbuf_13_0_0_clk/A``). At 120 ps, the routed branches that cross the band and the strip reached 260 ps. The ECO stage sizes up any clock buffer whose routed edge still passes 150 ps.
 
 The contone inputs count from the mean clock arrival with no hold time to give, so the ingress register's clock gate is moved one buffer up the tree, about 0.12 ns early at the slow corner. That saves a delay cell on most of the 170 inputs, which the ingress block would have no room for.
 
@@ -141,7 +141,29 @@ A hand-made top in ``tests/cases/floorplan_bad_top.def`` breaks most of these ru
 Results
 -------
 
-These figures come from the top's flow at four threads, on the partition's views written from its routed layout. Setup is at the slow corner and hold at the fast one, in the functional and shift modes. From the clock tree on, the clocks are propagated, and from the detailed route on, parasitics are extracted.
+The final layouts are those of commit bf1594f. Both levels end with an ECO round (``6_eco``), and the top is built on the timing views and abstract written from the partition's ``6_eco``. The figures below are the flow's own, from each stage's summary of the top. Setup is at the slow corner and hold at the fast one, in the functional and shift modes. From the clock tree on, the clocks are propagated, and from the detailed route on, parasitics are extracted.
+
+===================== ========= ========= ========= ========= ========= =========
+Figure                Placement Clock     Global    Detailed  Final     ECO
+                                tree      route     route
+===================== ========= ========= ========= ========= ========= =========
+cells                 13,397    12,642    13,257    13,257    13,257    13,886
+setup WNS (ns)        +2.237    +1.956    +1.706    +0.121    -0.429    +0.459
+setup TNS (ns)        0.000     0.000     0.000     0.000     -0.429    0.000
+hold WNS (ns)         +0.285    +0.050    +0.064    +0.061    +0.057    +0.112
+overflow (edges)                          0
+router violations                                   0         0         0
+antenna violations                                            0         0
+slew and load errors                                3         6         0
+===================== ========= ========= ========= ========= ========= =========
+
+The slew and load row counts data pins over the library's limits, from each stage's electrical report. The final stage's extraction left five data pins over their slew limit, among them ``u_ink_k/in_data[26]``, and one driver over its load limit, and its worst setup path, from ``u_beat.beat_data[150]`` to ``u_ink_k``, failed by 0.429 ns. The ECO round repaired them, and its worst path is ``u_beat.beat_data[121]`` to ``u_ink_k`` at +0.459 ns. The whole sign-off run of this layout read setup +0.568 ns and hold +0.104 ns and passed.
+
+With the cells that placement adds, the floorplan check on the same layout finds the spine filled to 78.2%.
+
+The partition's own ECO round, on its routed layout, repairs hold to 80 ps and setup only where it fails. On the final partition it added 566 cells (21,623 to 22,189) and took the flow's setup from +0.095 to +0.032 ns and hold from +0.055 to +0.100 ns. The partition's whole sign-off run read setup +0.145 ns and hold +0.070 ns.
+
+The first routed top (commit 69d1497), on the partition's views of that time and before the partition had an ECO round, gave the following figures.
 
 =================== ========= ========= ========= ========= ========= =========
 Figure              Placement Clock     Global    Detailed  Final     ECO
@@ -159,19 +181,19 @@ slew violations                                             3         0
 
 The worst setup path after the ECO runs from the beat register to ``u_ink_k``'s tag and position inputs, along the strip. The final layout left three pins of one such net over their slew limit, and the ECO's repair buffered them, which costs 0.10 ns of that path's slack.
 
-With the same netlist the first floorplan and the present one compare as follows.
+With that netlist the first floorplan and the present one, as it stood before the ingress block was lengthened, compare as follows.
 
-============================== ============== ==============
-Figure                         First          Present
-============================== ============== ==============
+============================== ============== ==================
+Figure                         First          624-site ingress
+============================== ============== ==================
 L (mm2)                        4.925          5.353
 logic rows (um2)               413,651        408,704
 synthesized utilization        67.7%          68.8%
 strip, synthesized cells       57.4%          wiring, 0.0%
 global route overflow (tracks) over 11,000    0
-============================== ============== ==============
+============================== ============== ==================
 
-After the grid change that gives the edge rails their vias (see the run record *Top IR drop*), the top was rebuilt on the partition's final views: 14,685 cells, setup WNS +0.918 ns and hold WNS +0.051 ns in the flow, no overflow and no router violations. Its whole sign-off run read +0.939 ns and +0.055 ns and passed.
+After the grid change that gives the edge rails their vias (see the run record *Top IR drop*), the top was rebuilt on the partition's views of that time: 14,685 cells, setup WNS +0.918 ns and hold WNS +0.051 ns in the flow, no overflow and no router violations. Its whole sign-off run read +0.939 ns and +0.055 ns and passed.
 
 Open items:
 
