@@ -157,7 +157,7 @@ Every partition input is caught by a register at its pins, and every output come
      - 
      - 2.4 mm
 
-The first budget set is the following. It stands in the partition's SDC and in its sign-off configuration, where it binds the partition's own run.
+The first budget set is the following. It stood in the partition's SDC and sign-off configuration until the rebudget described under *What rests on estimates*.
 
 .. list-table::
    :header-rows: 1
@@ -318,4 +318,4 @@ The kit's own limits are far looser (0.595 ns on ``A_CLK``, 2.5 ns as the cell l
 Sign-off settings
 -----------------
 
-Each level's sign-off configuration names its two modes with their SDC files. The partition's configuration holds the budget set above as its port limits, since the partition's limits are not locked. Both levels list their reset synchronizers, the request and acknowledge synchronizers and the held words of the ring node as crossings. At the top the raw resets also enter the partitions, which synchronize them themselves. The scan chains are stitched after placement, so the scan ports are listed as inserted and ``scan_en`` is held at 0 for the equivalence checks. At the top the partitions' ``scan_in`` pins are held as well, because placement puts the top's own flip-flops ahead of them and the partitions read them only while ``scan_en`` is high.
+Each level's sign-off configuration names its two modes with their SDC files. The partition's configuration holds the second budget set as its port limits, since the partition's limits are not locked. Both levels list their reset synchronizers, the request and acknowledge synchronizers and the held words of the ring node as crossings. At the top the raw resets also enter the partitions, which synchronize them themselves. The scan chains are stitched after placement, so the scan ports are listed as inserted and ``scan_en`` is held at 0 for the equivalence checks. At the top the partitions' ``scan_in`` pins are held as well, because placement puts the top's own flip-flops ahead of them and the partitions read them only while ``scan_en`` is high.
