@@ -142,10 +142,10 @@ The partition is a rectangle with its four SRAMs in two rows. The north row is i
 The unit is an L around the head-data formatter, which sits in the notch at the northeast. The die is a rectilinear polygon with six corners, with rows and grids clipped to it.
 
 - West arm, from south to north: ``u_ink_m``, the ingress band, then ``u_ink_c``. Both are mirrored in MY, so their pins face east.
-- A vertical spine of top logic runs along the east side of the west arm from the south edge to its top. It holds the beat and gather registers, the x and y counters, the ring node, the reset synchronizers and the clock root.
+- A vertical spine of top logic runs along the east side of the west arm from the south edge to its top. It holds the beat and gather registers, the x and y counters, the egress FIFO, the drop counters, the ring node, the reset synchronizers and the clock root.
 - South arm, east of the spine: ``u_ink_y`` in R0 with its pins on the spine, a channel of at most 40 um, and ``u_ink_k`` in R0 with its pins on that channel.
 - The ingress band carries the contone from the west edge to the spine and holds the ingress register at its west end.
-- The egress strip runs along the north edge of the south arm, under the notch. It holds the egress FIFO and the drop counters, carries ``u_ink_k``'s buses, and has the egress pins on its north edge next to the spine.
+- The egress strip runs along the north edge of the south arm, under the notch. It holds only repeaters and diodes, carries ``u_ink_k``'s buses and the clock trunks to the south arm, and has the egress pins on its north edge next to the spine.
 - Clocks, resets, ring and scan enter at the foot of the spine on the south edge.
 
 Power
