@@ -33,7 +33,7 @@ The channel keeps rows only beside ``u_ink_k``'s pins, one row beyond them at ea
 
 The core is the L of the partitions and the regions. The die adds a margin of at least 4.80 um (ten sites) on the west and east and 3.78 um (one row) on the south and north, so that rails and straps stay clear of the pins on the die edge. The west margin grows until the spine starts on the global router's 7.2 um grid, 9.12 um in the current build, and the spine's width is a whole number of gcells, so that no cell of the spine stands in a gcell that is mostly partition.
 
-The pictures below are drawn by ``make floorplan-pictures``. They leave out the routing and the supply grid. They were drawn from the ECO layouts of commit 9260243 and have not been redrawn from the final layouts, whose partition tree and ingress block differ (see *Results*). The outline, slots and pins are the same.
+The pictures below are drawn by ``make floorplan-pictures``. They leave out the routing and the supply grid. They were drawn from the final layouts of commit bf1594f.
 
 .. figure:: pictures/sultana_hts.png
    :width: 100%
