@@ -88,5 +88,6 @@ Unchecked
 ---------
 
 - The layouts now in the flow (the partition's new ``6_eco``, DEF SHA-256 beginning ``58b746d7f3a7861f``, and the top rebuilt on it, ``3415dca637a957a1``) have no whole sign-off run, so the default flat run stops on them. With ``signoff run --only timing`` of each level into a folder of its own, named by ``FLAT_SIGNOFF_hts_ink`` and ``FLAT_SIGNOFF_sultana_hts``, flat timing on them passed with setup +0.293 ns, hold +0.081 ns and a worst reset release of +2.340 ns (``rst_n`` into ``u_ink_k``, func, slow), and the correlation passed. These layouts and the settings that made them were not committed when this was run, so the figures are not in the budget notes. A timing run of an earlier rebuild of the top showed ``min_period`` at ``u_ink_c/clk`` 57 ps short, which the rebuild above no longer shows.
+- The final layouts of commit bf1594f have whole sign-off runs. On them the default flat run passed (setup +0.180 ns, hold +0.104 ns, worst reset release +3.004 ns) and so did the correlation, in ``make own-checks``. The budget notes give those tables.
 - The typical corner is not timed flat.
 - The correlation compares each level alone. The flat design itself, with the partition's parasitics under each placement, has no sign-off run to compare with.
