@@ -293,7 +293,7 @@ The partition budgets stay inside the unit. They are given in the partition budg
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``, with a manifest that names the level, stage, corner and contents of every file, and a README written from it. We did not run it on the final layouts. The list below is read from its make file. Every layout view comes from the stage that sign-off judges, each level's ``6_eco``, and ``LEVEL`` stands for ``sultana_hts`` and ``hts_ink`` alike.
+``make handoff`` writes the views into ``build/handoff``, with a manifest that names the level, stage, corner and contents of every file, and a README written from it. It was run on the final layouts from a clean checkout of commit bf1594f (14 s after the release run), and the list below is what it delivered. Every layout view comes from the stage that sign-off judges, each level's ``6_eco``, and ``LEVEL`` stands for ``sultana_hts`` and ``hts_ink`` alike.
 
 .. list-table::
    :header-rows: 1
@@ -344,4 +344,3 @@ Open items
 - The top's IR figure is a static drop at the typical corner, fed over its 48 TopMetal2 straps as ideal supplies. No package or bump model was given.
 - Latency and throughput are the bench's figures at the RTL, and the power figure rests on the workload run without cell delays.
 - There is no scan capture mode, so scan test covers shifting alone.
-- The hand-off itself (``make handoff``) was not run on the final layouts.
