@@ -96,6 +96,11 @@ top       (3556.8, 432.0) to (3585.6, 460.8)        105%, 0.1% of die > 100%  Me
 partition (619.2, 201.6) to (648.0, 230.4)          135%, 21% of die > 100%   Metal3 89.6%, Metal5 91.4%
 ========= ========================================= ========================= =======================================
 
+Final layouts
+-------------
+
+We ran ``make routing-maps`` again on the final layouts of commit bf1594f, after the partition's clock tree gained its branch stages and the top's ingress block grew to 660 sites, and redrew both maps from them. The fullest cut across the partition's band uses 1,183.5 of 1,327.9 wires (144.4 free, 10.9%), and the fullest cut across the top's channel 128.0 of 172.4 (44.4 free). The margins are as above.
+
 What was not checked
 --------------------
 
