@@ -1,0 +1,38 @@
+Top DRC with the extra rules
+============================
+
+The top's sign-off runs leave out the kit's extra DRC rules, as the command allows above 10,000 cells and as every release run does. The partition passes them in its own runs. We ran the top's drc check once with them, on its own, with the command's patience raised to 8 and the machine's memory sampled every 30 s (``make drc-extra-sultana_hts THREADS=2``, which writes a copy of the top's configuration without the ``[decks]`` table).
+
+First run
+---------
+
+The first run started at 14:59 on the layouts of commit 010a650 and was stopped after 94 minutes, because the layouts were rebuilt under it. No partition run had passed on that partition GDS yet, so the command checked the partitions and their SRAMs inside the top. Its main decks finished:
+
+::
+
+    front   0 markers, 2,025 s
+    wells   0 markers
+    back    16,384 markers, all metal1_pin_Offgrid, 2,069 s
+
+Every one of these markers lies on a Metal1 pin shape inside the kit's SRAM (cell ``RM_IHPSG13_1P_BLDRV``, for example (3428.409, 530.22) to (3429.009, 530.82) um in ``u_ink_y``), which the command treats as a black box once a passing partition run is found. The extra rules deck ran on one core and had reached 21.8 GB after 90 minutes of CPU time without finishing. The machine peaked at 35.7 GB in use, with other jobs beside it. A second run, on the layouts of commit 397fc85, was stopped after 20 minutes when the top's ingress block was lengthened.
+
+Run on the final GDS
+--------------------
+
+The third run started at 16:50 on the final GDS (commit 011430f, which commit bf1594f rebuilds unchanged). By then the partition's own whole run had passed drc and lvs on its GDS, so the command took each partition as a black box and checked the top's own wiring, straps, fill and cells. Its checked GDS holds 60 cells, where the first run's held 277.
+
+::
+
+    wells   0 markers, 125 s
+    front   0 markers, 102 s
+    back    0 markers, 117 s
+    extra   not finished after 60 minutes of CPU time on its one core, at 2.0 GB; see below
+
+The machine's memory in use stayed between 3.8 and 11.1 GB through the run, with the release run and CI's trial run beside it.
+
+Not covered
+-----------
+
+- The kit's density rules were not run.
+- Inside the partitions the extra rules rest on the partition's own passing run, and inside the SRAMs on the kit.
+
