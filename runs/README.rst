@@ -336,3 +336,25 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - \-
      - \-
      - ``flat_correlation.rst``
+   * - release 1.0, make signoff SIGNOFF_FLAGS=--release from a clean checkout
+     - bf1594f
+     - both
+     - GDS, SIGNOFF PASS with the release bars at both levels (30 and 31 passed), every own check passes, 22 min
+     - +0.145 / +0.568
+     - 0
+     - +0.070 / +0.104
+     - 0
+     - 0
+     - 67,612 cells
+     - ``release_1.0.txt``
+   * - top drc with the kit's extra rules
+     - 011430f
+     - top
+     - drc, main decks 0 markers, extra rules deck running
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (main decks)
+     - \-
+     - ``drc_extra.rst``
