@@ -10,7 +10,7 @@ The picture is the routed top after its ECO round, with its logic cells coloured
 
 **Release 1.0 is signed off at both levels.** `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit bf1594f rebuilt both levels to GDS, their ECO rounds included, and gave SIGNOFF PASS with the release bars for `hts_ink` (30 checks passed) and `sultana_hts` (31 passed). Every own check of the project passed in the same run: scan flush of all chains, the four-state check, flat timing and its correlation with sign-off, the floorplan rules, read capture, clock-tree slew and the views against their layouts. The run took 22 minutes (2026-12-25), and `make handoff` after it gave every view of both levels in 14 s. The verdict lines are in `runs/release_1.0.txt`. The figures below are from commit bf1594f; later commits change documents, records and CI only. As a release run does above 10,000 cells, the top's sign-off leaves out the kit's extra DRC rules, and a separate run with them is reported in the table.
 
-Closed in this release: the outline goals of the locked limits, clock-tree slew on the final layout at every corner and mode (the partition's tree now has a balanced buffer stage on each long upper net), the partitions' reset pins at the top (timed on release, so the flow's check counts them), a dangling clock buffer of the top, hold widened by an ECO round at both levels, flat timing correlated with sign-off and read on the sign-off's own parasitics, the exact `in_ready` edge after each reset, the data bytes of a late ring read, the views of both levels held to their layouts, and both budget sets in the hand-off. `signoff/pending` is empty.
+Closed in this release: the outline goals of the locked limits, clock-tree slew on the final layout at every corner and mode (the partition's tree now has a balanced buffer stage on each long upper net), the partitions' reset pins at the top (their release is timed, and the flow's check now counts them as constrained), a dangling clock buffer of the top, hold widened by an ECO round at both levels, flat timing correlated with sign-off and read on the sign-off's own parasitics, the exact `in_ready` edge after each reset, the data bytes of a late ring read, the views of both levels held to their layouts, and both budget sets in the hand-off. `signoff/pending` is empty.
 
 To rebuild release 1.0 and its views from a clean checkout:
 
