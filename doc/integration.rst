@@ -340,7 +340,7 @@ The top's timing models rest on the partition's, which the top reads as a macro.
 Open items
 ----------
 
-- The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run. The top's check with them is run separately, and the run record *Top DRC with the extra rules* describes it once it is done.
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run. The top's check with them was run once on the final GDS and passed in 2 hours 38 minutes (run record *Top DRC with the extra rules*). The kit's density rules were not run.
 - The top's IR figure is a static drop at the typical corner, fed over its 48 TopMetal2 straps as ideal supplies. No package or bump model was given.
 - Latency and throughput are the bench's figures at the RTL, and the power figure rests on the workload run without cell delays.
 - There is no scan capture mode, so scan test covers shifting alone.

@@ -350,11 +350,11 @@ One row for each run that decided something. Setup is at the slow corner and hol
    * - top drc with the kit's extra rules
      - 011430f
      - top
-     - drc, main decks 0 markers, extra rules deck running
+     - drc with the extra rules passes, 0 violations, 2 h 38 min
      - \-
      - \-
      - \-
      - \-
-     - 0 (main decks)
+     - 0
      - \-
      - ``drc_extra.rst``

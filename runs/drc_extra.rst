@@ -26,9 +26,15 @@ The third run started at 16:50 on the final GDS (commit 011430f, which commit bf
     wells   0 markers, 125 s
     front   0 markers, 102 s
     back    0 markers, 117 s
-    extra   not finished after 60 minutes of CPU time on its one core, at 2.0 GB; see below
+    extra   3 markers in its report, 862 rules in all, finished after 9,470 s
 
-The machine's memory in use stayed between 3.8 and 11.1 GB through the run, with the release run and CI's trial run beside it.
+    PASS  drc          3 of 3 items passed, 9470 s
+            note: black boxes, not checked inside: hts_ink (passed in build/signoff/hts_ink/report.json)
+            note: density was not checked
+
+The check passed with 0 violations after 2 hours 38 minutes. The extra rules deck ran on one core for most of that time and never used more than 2.7 GB. The machine's memory in use stayed between 3.8 and 11.1 GB through the run, with the release run and CI's trial run beside it.
+
+The deck's own report holds three markers, one of rule M3.d and two of M5.d (minimum metal area), on 0.29 x 0.20 um shapes at x 1633.36 to 1633.65 um, y 463 to 501 um. These are pin shapes of ``u_ink_m`` just inside its outline at its pin edge, which the command counts with the partition's black box and not as the top's. In the partition's GDS each of them joins the partition's own routing, and the partition's own run passes the same rules. We left them as the command judged them.
 
 Not covered
 -----------

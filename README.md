@@ -8,7 +8,7 @@ The picture is the routed top after its ECO round, with its logic cells coloured
 
 ## Status: release 1.0
 
-**Release 1.0 is signed off at both levels.** `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit bf1594f rebuilt both levels to GDS, their ECO rounds included, and gave SIGNOFF PASS with the release bars for `hts_ink` (30 checks passed) and `sultana_hts` (31 passed). Every own check of the project passed in the same run: scan flush of all chains, the four-state check, flat timing and its correlation with sign-off, the floorplan rules, read capture, clock-tree slew and the views against their layouts. The run took 22 minutes (2026-12-25), and `make handoff` after it gave every view of both levels in 14 s. The verdict lines are in `runs/release_1.0.txt`. The figures below are from commit bf1594f; later commits change documents, records and CI only. As a release run does above 10,000 cells, the top's sign-off leaves out the kit's extra DRC rules, and a separate run with them is reported in the table.
+**Release 1.0 is signed off at both levels.** `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit bf1594f rebuilt both levels to GDS, their ECO rounds included, and gave SIGNOFF PASS with the release bars for `hts_ink` (30 checks passed) and `sultana_hts` (31 passed). Every own check of the project passed in the same run: scan flush of all chains, the four-state check, flat timing and its correlation with sign-off, the floorplan rules, read capture, clock-tree slew and the views against their layouts. The run took 22 minutes (2026-12-25), and `make handoff` after it gave every view of both levels in 14 s. The verdict lines are in `runs/release_1.0.txt`. The figures below are from commit bf1594f; later commits change documents, records and CI only. As a release run does above 10,000 cells, the top's sign-off leaves out the kit's extra DRC rules. A separate run with them on the final GDS passed, as the table says.
 
 Closed in this release: the outline goals of the locked limits, clock-tree slew on the final layout at every corner and mode (the partition's tree now has a balanced buffer stage on each long upper net), the partitions' reset pins at the top (their release is timed, and the flow's check now counts them as constrained), a dangling clock buffer of the top, hold widened by an ECO round at both levels, flat timing correlated with sign-off and read on the sign-off's own parasitics, the exact `in_ready` edge after each reset, the data bytes of a late ring read, the views of both levels held to their layouts, and both budget sets in the hand-off. `signoff/pending` is empty.
 
@@ -43,7 +43,7 @@ Figures are from the whole sign-off runs on the layouts of commit bf1594f (`runs
 | Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.146 ns, top 0.138 ns (slow) | `make clock-slew` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | met on all 48 lines | floorplan check |
 | DRC, LVS | clean, no waiver | 0 markers and clean at both levels | sign-off, each level |
-| Top DRC with the kit's extra rules | clean | front, back and wells decks 0 markers on the top's own wiring; the extra rules deck had not finished after an hour (see open items) | `make drc-extra-sultana_hts` |
+| Top DRC with the kit's extra rules | clean | 0 violations on the top's own wiring, straps and fill in 2 h 38 min, partitions as black boxes from their own passing runs | `make drc-extra-sultana_hts` |
 | Mutants | 26 of 30 and 14 of 20 | 27/30 and 20/20 at both levels | sign-off, each level |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, each level |
 | Power at 7.84 ns, typical | none set | 47.3 mW for the unit, 10.5 mW a partition | sign-off, each level |
@@ -78,7 +78,7 @@ make handoff       # both levels' GDS, netlists, SPEF, SDC, LEF, Liberty, pin or
 
 ## Open items
 
-- The top's DRC with the kit's extra rules: a run on the final GDS (`make drc-extra-sultana_hts`, patience 8) found 0 markers in the main front-end, back-end and well decks on the top's own wiring, straps and fill, with the partitions taken as the black boxes that their own passing runs make them. The extra rules deck runs on one core and had not finished after an hour. The run record *Top DRC with the extra rules* gives how far it got, its time and memory.
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A run with them on the final GDS passed in 2 h 38 min (run record *Top DRC with the extra rules*), so it stays out of `make signoff`. The kit's density rules were not run.
 - The partition's setup margin is +0.145 ns at sign-off, down from +0.311 ns before its clock tree got the stages that hold the 150 ps slew limit. The margin is spent on its ports (`scan_in[2]` and the contone inputs against their budgets), not inside it, where flat timing reads +0.180 ns.
 - In the flat design `u_ink_k`'s inputs need 5.132 ns of the partition's 5.0 ns input budget, and two placements' outputs reach a minimum of -0.131 and -0.113 ns against -0.1 ns. Slack through those pins stays positive (+0.562 ns setup, +0.955 and +1.199 ns hold), so no third budget set was made. *Partition budgets* gives the table.
 - The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them. The abstract shows them there, and chip integration must reach that far into the outline.
