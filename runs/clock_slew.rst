@@ -225,8 +225,51 @@ With the driver copies not converging, we took B, the only trial that meets the 
 
 The flow's worst setup paths are now the scan input ``scan_in[2]`` into a knot register (+0.032 ns) and the contone input ``in_data[33]`` into ``contone_q[33]`` (+0.068 ns), both on the ports. The partition's whole sign-off run (``signoff run signoff/hts_ink.toml --record``) passed on this layout, and the pending row is gone. The setup margin on the partition's ports is thinner than before. Flat timing in every placement is the measure of it, and its figures are in *Partition budgets*.
 
+Sign-off parasitics
+-------------------
+
+Until now the check read the flow's own extraction of each layout, while the sign-off extracts the layout itself with another engine (run record *Flat timing against sign-off*). It now reads the parasitics of each level's last whole sign-off run, the same files that flat timing reads (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` in the run's ``parasitics`` folder), and it uses the flat flow's guard. If that run read another DEF than the final one, or there is no such run, the level fails before any session starts. The verdict also fails when a pin list was read on another file than the one that make named, or when a named SPEF is missing. ``CLOCK_SLEW_PARASITICS=flow`` gives the old reading for a layout that has no sign-off run yet.
+
+We copied the release 1.0 layouts (``6_eco`` of commit bf1594f at both levels) and their sign-off runs into a build folder of our own and ran ``make clock-slew THREADS=4`` there twice, once with ``CLOCK_SLEW_PARASITICS=flow`` and once with the default. Both passed, in 12 to 14 s for both levels. Each read the same pins (33,492 in the partition and 35,862 at the top, over three corners and two modes). Both modes give the same slews, so one column stands for both.
+
+.. list-table:: Worst slew in ns, release 1.0 layouts, flow extraction against sign-off parasitics
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Flow, slow / typical / fast
+     - Sign-off, slow / typical / fast
+   * - ``hts_ink``
+     - ``clk``
+     - 0.146 / 0.098 / 0.071
+     - 0.148 / 0.101 / 0.074
+   * - ``hts_ink``
+     - ``ring_clk``
+     - 0.114 / 0.070 / 0.046
+     - 0.114 / 0.071 / 0.049
+   * - ``sultana_hts``
+     - ``clk``
+     - 0.138 / 0.092 / 0.072
+     - 0.143 / 0.095 / 0.072
+   * - ``sultana_hts``
+     - ``ring_clk``
+     - 0.094 / 0.061 / 0.042
+     - 0.088 / 0.058 / 0.041
+
+From the reports at the slow corner, sign-off parasitics::
+
+  slow   func   clk       5417  2488    0    0.148  clkbuf_2_0__f__00605_/A (input, sg13g2_buf_8, rise)
+  PASS: clock slew hts_ink, 33492 pins read, 0 over 0.150 ns, 0 faults
+  slow   func   clk       5832  3505    0    0.143  clkbuf_17_2_0_clk/A (input, sg13g2_buf_8, rise)
+  PASS: clock slew sultana_hts, 35862 pins read, 0 over 0.150 ns, 0 faults
+
+Pin by pin the two readings differ by a median of about 1 ps. The partition's worst pin is the same in both and comes 2 ps closer to the limit, while the pins above 0.140 ns at the slow corner drop from 5 to 2. The top's worst pin moves to ``clkbuf_17_2_0_clk/A``, which rises from 0.105 to 0.143 ns. Its input net ``clknet_16_3_0_clk`` runs about 600 um along the spine on Metal4 to TopMetal1, and the sign-off's extraction gives it 130 fF against 90 fF in the flow's at maximum RC. The driver's output on that net (``clkbuf_16_3_0_clk/X``) moves by 32 ps, and no other pin of either level by more than 18 ps.
+
+The test of the verdict (``tests/test_check_clock_slew.py``, 22 cases) now also sees it fail on a pin list read on other parasitics, on a list that names none and on a missing SPEF. It runs the make rule on a build folder of its own with a router that fails at once, and sees the rule stop on a sign-off run of another DEF and on a missing sign-off run, and fail on missing sign-off SPEF files.
+
 Open
 ----
 
 - The partition's setup margin at its ports fell from +0.238 ns to +0.145 ns at sign-off with the new tree. A tree that keeps the old margin and meets the limit was not found.
-- The clock slew check reads the flow's extraction, not the sign-off's.
+- On the sign-off's parasitics the partition's worst tree pin is 2 ps under the limit at the slow corner. A change to the partition's band or tree can push it over.
+- ``make clock-slew`` now needs a whole sign-off run of each final layout, as flat timing does. The figures above were read on copies of the release layouts, not in a run of ``make signoff``.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -42,14 +43,18 @@ class Pin:
 
 # PIN LISTS
 # Returns the pins of one corner and the faults found while reading it. A fault is anything that
-# keeps the list from standing for the whole tree in every mode.
-def read_corner(path, level, corner, modes, clocks):
+# keeps the list from standing for the whole tree in every mode, on the parasitics it was asked
+# to read.
+def read_corner(path, level, corner, modes, clocks, spef):
     faults = []
     pins = []
+    if not Path(spef).is_file():
+        faults.append(f"{corner}: no parasitics at {spef}")
     if not path.is_file():
-        return pins, [f"{corner}: no pin list at {path}, the session did not finish"]
+        return pins, faults + [f"{corner}: no pin list at {path}, the session did not finish"]
 
     mode = None
+    parasitics = None
     counts = {}
     listed = {}
     ended = set()
@@ -71,6 +76,10 @@ def read_corner(path, level, corner, modes, clocks):
             faults.append(f"{where}: level {match[1]}, expected {level}")
         elif kind == "corner" and match[1] != corner:
             faults.append(f"{where}: corner {match[1]}, expected {corner}")
+        elif kind == "parasitics":
+            parasitics = match[1]
+            if os.path.realpath(parasitics) != os.path.realpath(spef):
+                faults.append(f"{where}: read on {parasitics}, expected {spef}")
         elif kind == "mode":
             if mode is not None:
                 faults.append(f"{where}: mode {match[1]} starts inside mode {mode}")
@@ -103,6 +112,8 @@ def read_corner(path, level, corner, modes, clocks):
 
     if not complete:
         faults.append(f"{corner}: the list stops before its end")
+    if parasitics is None:
+        faults.append(f"{corner}: the list does not name its parasitics")
     for mode in modes:
         if mode not in ended:
             faults.append(f"{corner}: mode {mode} was not read")
@@ -134,18 +145,22 @@ def read_pending(path, key):
 
 
 # REPORT
-def judge(level, limit, corners, modes, clocks, paths, pending=None):
+def judge(level, limit, corners, modes, clocks, paths, parasitics, pending=None):
     lines = [f"clock slew on {level}, limit {limit:.3f} ns at every corner and mode", ""]
     faults = []
     pins = []
     if len(paths) != len(corners):
         faults.append(f"{len(paths)} pin lists for {len(corners)} corners")
-    for corner, path in zip(corners, paths):
-        found, corner_faults = read_corner(Path(path), level, corner, modes, clocks)
+    if len(parasitics) != len(corners):
+        faults.append(f"{len(parasitics)} parasitics files for {len(corners)} corners")
+    for corner, path, spef in zip(corners, paths, parasitics):
+        lines.append(f"parasitics {corner:4} {spef}")
+        found, corner_faults = read_corner(Path(path), level, corner, modes, clocks, spef)
         pins += found
         faults += corner_faults
 
     over = [pin for pin in pins if pin.slew > limit]
+    lines.append("")
     lines.append(f"{'corner':6} {'mode':6} {'clock':8} {'pins':>5} {'sinks':>5} {'over':>4} {'worst ns':>8}  worst pin")
     for corner in corners:
         for mode in modes:
@@ -189,12 +204,14 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--pins", nargs="+", required=True, help="one pin list for each corner, in the order of --corners")
+    parser.add_argument("--parasitics", nargs="+", required=True,
+                        help="the SPEF that each corner's list must have been read on, in the order of --corners")
     parser.add_argument("--report", type=Path)
     parser.add_argument("--pending", type=Path, help="list of known misses")
     arguments = parser.parse_args()
 
     passed, text = judge(arguments.level, arguments.limit, arguments.corners, arguments.modes,
-                         arguments.clocks, arguments.pins, arguments.pending)
+                         arguments.clocks, arguments.pins, arguments.parasitics, arguments.pending)
     if arguments.report:
         arguments.report.parent.mkdir(parents=True, exist_ok=True)
         arguments.report.write_text(text)

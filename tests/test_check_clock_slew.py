@@ -1,3 +1,6 @@
+import hashlib
+import json
+import os
 import subprocess
 import sys
 import tempfile
@@ -10,9 +13,10 @@ CASES = ROOT / "tests" / "cases" / "clock_slew"
 CORNERS = ("slow", "typ", "fast")
 
 
-def run(pin_lists, limit=0.150, pending=None):
+def run(pin_lists, parasitics, limit=0.150, pending=None):
     command = [sys.executable, str(SCRIPT), "hts_ink", "--limit", str(limit), "--corners", *CORNERS,
-               "--modes", "func", "shift", "--clocks", "clk", "ring_clk", "--pins", *map(str, pin_lists)]
+               "--modes", "func", "shift", "--clocks", "clk", "ring_clk", "--pins", *map(str, pin_lists),
+               "--parasitics", *map(str, parasitics)]
     if pending:
         command += ["--pending", str(pending)]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -24,9 +28,16 @@ class ClockSlewCase(unittest.TestCase):
         self.folder = tempfile.TemporaryDirectory()
         self.addCleanup(self.folder.cleanup)
         self.lists = {}
+        self.spefs = {}
         for corner in CORNERS:
+            spef = Path(self.folder.name) / "signoff" / f"{corner}.spef"
+            spef.parent.mkdir(exist_ok=True)
+            spef.write_text("*SPEF \"ieee 1481-1999\"\n")
+            self.spefs[corner] = spef
             path = Path(self.folder.name) / f"{corner}.pins"
-            path.write_text((CASES / f"{corner}.pins").read_text())
+            text = (CASES / f"{corner}.pins").read_text()
+            listed = text.split("\nparasitics ")[1].split("\n")[0]
+            path.write_text(text.replace(f"parasitics {listed}", f"parasitics {spef}"))
             self.lists[corner] = path
 
     def edit(self, corner, old, new, count=1):
@@ -35,8 +46,9 @@ class ClockSlewCase(unittest.TestCase):
         self.assertIn(old, text)
         path.write_text(text.replace(old, new, count))
 
-    def check(self, pending=None):
-        return run([self.lists[corner] for corner in CORNERS], pending=pending)
+    def check(self, pending=None, limit=0.150):
+        return run([self.lists[corner] for corner in CORNERS], [self.spefs[corner] for corner in CORNERS],
+                   limit=limit, pending=pending)
 
     def pending(self, text):
         path = Path(self.folder.name) / "pending"
@@ -53,7 +65,7 @@ class GoodTree(ClockSlewCase):
         self.assertIn("PASS: clock slew hts_ink, 78 pins read, 0 over 0.150 ns, 0 faults", output)
 
     def test_tighter_limit_fails(self):
-        code, output = run([self.lists[corner] for corner in CORNERS], limit=0.140)
+        code, output = self.check(limit=0.140)
         self.assertEqual(code, 1, output)
         self.assertIn("slow func clk clkbuf_leaf_0_clk/A input sg13g2_buf_4 rise 0.143 fall 0.131", output)
 
@@ -150,6 +162,70 @@ class BadTree(ClockSlewCase):
         code, output = self.check()
         self.assertEqual(code, 1, output)
         self.assertIn("corner typ, expected fast", output)
+
+    def test_other_parasitics_fails(self):
+        self.edit("slow", f"parasitics {self.spefs['slow']}", "parasitics /build/hts_ink/6_eco_slow.spef")
+        code, output = self.check()
+        self.assertEqual(code, 1, output)
+        self.assertIn(f"read on /build/hts_ink/6_eco_slow.spef, expected {self.spefs['slow']}", output)
+
+    def test_unnamed_parasitics_fails(self):
+        self.edit("typ", f"parasitics {self.spefs['typ']}\n", "")
+        code, output = self.check()
+        self.assertEqual(code, 1, output)
+        self.assertIn("typ: the list does not name its parasitics", output)
+
+    def test_missing_parasitics_fails(self):
+        self.spefs["fast"].unlink()
+        code, output = self.check()
+        self.assertEqual(code, 1, output)
+        self.assertIn(f"fast: no parasitics at {self.spefs['fast']}", output)
+
+
+# MAKE RULE
+# The rule is run on a build folder of its own, with a layout that is only a DEF and a router that
+# fails at once, so that no session can leave a pin list.
+class SignoffParasitics(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.addCleanup(self.folder.cleanup)
+        self.build = Path(self.folder.name)
+        self.layout = self.build / "hts_ink" / "6_eco.def"
+        self.layout.parent.mkdir()
+        self.layout.write_text("VERSION 5.8 ;\nDESIGN hts_ink ;\nEND DESIGN\n")
+        self.signoff = self.build / "signoff" / "hts_ink"
+        (self.signoff / "parasitics").mkdir(parents=True)
+
+    def report(self, digest):
+        (self.signoff / "report.json").write_text(json.dumps({"inputs": {"build/hts_ink/6_eco.def": digest}}))
+
+    def make(self):
+        environment = {name: value for name, value in os.environ.items()
+                       if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+        command = [os.environ.get("CLOCK_SLEW_TEST_MAKE", "make"), "-C", str(ROOT), "clock-slew-hts_ink",
+                   f"BUILD={self.build}", "PNR=false"]
+        result = subprocess.run(command, capture_output=True, text=True, env=environment, timeout=120)
+        return result.returncode, result.stdout + result.stderr
+
+    def test_stale_signoff_run_fails(self):
+        self.report(hashlib.sha256(b"an older layout").hexdigest())
+        code, output = self.make()
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("the sign-off run read build/hts_ink/6_eco.def, not", output)
+        self.assertFalse((self.build / "clock_slew" / "hts_ink" / "slow.log").exists(), output)
+
+    def test_no_signoff_run_fails(self):
+        code, output = self.make()
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("report.json: missing", output)
+
+    def test_missing_signoff_spef_fails(self):
+        self.report(hashlib.sha256(self.layout.read_bytes()).hexdigest())
+        code, output = self.make()
+        self.assertNotEqual(code, 0, output)
+        for corner, name in (("slow", "slow_1p08V_125C"), ("typ", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C")):
+            self.assertIn(f"{corner}: no parasitics at {self.signoff}/parasitics/{name}.spef", output)
+        self.assertIn("FAIL: clock slew hts_ink", output)
 
 
 if __name__ == "__main__":

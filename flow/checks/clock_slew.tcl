@@ -2,16 +2,12 @@ source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 
 set corner $::env(CLOCK_SLEW_CORNER)
 set stage $::env(CLOCK_SLEW_STAGE)
+set spef $::env(CLOCK_SLEW_SPEF)
 set out_file $::env(CLOCK_SLEW_OUT)
 
 # INPUTS
-# The plain extraction is at nominal capacitance and times the typical corner. Every file is
-# looked for first, so that a missing corner stops the session before it writes anything.
-if {$corner eq "typ"} {
-  set spef $build_dir/$stage.spef
-} else {
-  set spef $build_dir/${stage}_$corner.spef
-}
+# Every file is looked for first, so that a missing corner stops the session before it writes
+# anything.
 set inputs [list $build_dir/$stage.odb $spef {*}$::env(FLOW_MODES)]
 set variable FLOW_MACRO_LIBS_[string toupper $corner]
 if {[info exists ::env($variable)]} {
