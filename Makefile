@@ -199,5 +199,6 @@ include tools/checks.mk
 include flow/flat/flat.mk
 include mk/ci.mk
 include mk/slew.mk
+include mk/insertion.mk
 include mk/pictures.mk
 include mk/congestion.mk
