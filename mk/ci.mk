@@ -9,6 +9,7 @@ ci: ci-model ci-function ci-layout
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	$(PYTHON) -m unittest discover -s tests/handoff -p 'test_check.py'
 	$(MAKE) flat-timing-test
 	tests/lanes/run.sh
 

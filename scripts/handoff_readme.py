@@ -28,11 +28,21 @@ below gives the stage of the flow that a file comes from, and its corner or mode
   notch at the northeast is left free of pins and obstructions for the head-data formatter.
 - The drop code pins of the top stop 0.21 um short of the notch edge, by the Metal2 and Metal4
   spacing. A wire from the notch must reach that far into the outline.
-- The constraint files source the sign-off helper ``sdc.tcl`` for the mean clock arrival, which
-  chip integration must supply or replace with its own reference.
-- ``checks/`` holds the results of holding each abstract to its DEF and each timing model to its
-  layout. ``budgets/`` holds the partition's first budget set, derived from the floorplan, and the
-  second, derived from flat timing, which the partition was signed off on.
+- Each level has one constraint file for each mode and corner, ``LEVEL.MODE.CORNER.sdc``. Time a
+  level with the file of the corner whose Liberty and parasitics are read, such as
+  ``hts_ink.func.slow.sdc`` with ``hts_ink_slow.spef``. The files are plain SDC and source nothing.
+- The project's constraints count each port delay from the mean clock arrival at the level's own
+  registers. In these files each delay counts from the clock edge at the clock port instead, and
+  holds the clock's arrival at the reference register that the sign-off helper chose, as OpenSTA
+  timed it on these files (late for setup, early for hold). The reference pin and its arrivals are
+  listed at the head of each file. The figures belong to this layout and are written anew by every
+  hand-off.
+- ``checks/`` holds the results of holding each abstract to its DEF, each timing model to its
+  layout, and each constraint file to the project's own on the same netlist and parasitics, port
+  group by port group. ``budgets/`` holds the partition's first budget set, derived from the
+  floorplan, and the second, derived from flat timing, which the partition was signed off on.
+  They source the sign-off helper ``sdc.tcl`` and are kept as the record of the budgets, not for
+  timing.
 
 """
 
