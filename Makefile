@@ -200,5 +200,6 @@ include flow/flat/flat.mk
 include mk/ci.mk
 include mk/slew.mk
 include mk/insertion.mk
+include mk/input_slew.mk
 include mk/pictures.mk
 include mk/congestion.mk
