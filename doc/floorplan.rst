@@ -120,6 +120,70 @@ Scan
 
 The top's flip-flops head each chain. Each chain runs from ``scan_in[i]`` through the top's own flip-flops of its clock into ``u_ink_c``, then through ``u_ink_m``, ``u_ink_y`` and ``u_ink_k`` to ``scan_out[i]``. Chains 0 to 3 are on ``clk`` and chain 4 on ``ring_clk``.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in the metal layers alone. They stand in clusters, each a fixed mix of gates and flip-flops with its own tie cells, and the clusters are spread through every region that holds logic or repeaters. ``flow/lib/spares.tcl`` builds them in the placement stage from each level's settings (``spare_mixes`` and ``spare_clusters`` in ``flow/LEVEL/setup.tcl``), and ``reports/spares.txt`` lists every cluster with its point and cells.
+
+The mix follows the cells that synthesis chose for this design. In the partition, AND-OR and OR-AND gates are about half of the logic (3,857 ``a22oi``, 1,390 ``o21ai`` and 420 ``a21oi``), inverters 16%, two-input NAND and NOR gates 16% and XOR gates 5%, and 2,586 of the 14,794 cells are registers. The top is a hub of counters and FIFO entries, with 3,555 registers in 8,436 cells. The band, the strip and the channel hold only repeaters, so their clusters are mostly buffers and inverters.
+
+=================== ========= ========= ==========
+Cell                Partition Top logic Top wiring
+=================== ========= ========= ==========
+``sg13g2_inv_2``    2         1         2
+``sg13g2_nand2_2``  2         1         1
+``sg13g2_nor2_2``   2         1         1
+``sg13g2_a21oi_2``  1         1         1
+``sg13g2_o21ai_1``  1         1         1
+``sg13g2_xor2_1``   1         1         0
+``sg13g2_mux2_2``   1         1         0
+``sg13g2_buf_4``    1         1         2
+``sg13g2_sdfrbp_1`` 2         2         0
+tie cells           5         4         2
+=================== ========= ========= ==========
+
+Gates take the second drive strength where the kit has one, so that a spare can drive the wire to a register some way off. The flip-flop is the scan flip-flop with reset and both outputs, so that a change can take either polarity.
+
+The clusters are spaced so that every register has a spare within 250 um. That much Metal2 to Metal4 adds about 43 fF by the platform's wire values, the load of about 16 gate inputs, which a ``buf_4`` spare drives easily.
+
+- Partition. Sixteen clusters stand in two rows along the band, at a quarter and three quarters of its height and 201 um apart along it. They hold 208 spares, 1.4% of the synthesized cells, and 80 tie cells, on 4,877 um2 (1.05% of the free area). The farthest register is 164 um from a spare.
+- Top. Seven logic clusters run down the middle of the spine, 209 um apart, and one stands in the ingress block. The band has two wiring clusters, the strip four, and the channel two, which land at the ends of its rows beside ``u_ink_k``'s pins. They hold 144 spares, 1.7% of the synthesized cells, and 48 tie cells, on 2,975 um2. The farthest register is 230 um from a spare.
+
+Every input of a spare is tied, ``RESET_B`` to a tie-high cell and every other pin to a tie-low cell, and each tie cell drives eight pins at most, the kit's fanout limit. Outputs are left open. The spare flip-flops take ``clk`` on their clock pins, so the tree builder clocks them like any register.
+
+The spares go in after the timing-driven global placement, so that the logic is placed as it would be without them, and after the chains are stitched, so that no chain runs through them. Each cell takes the free site nearest its cluster's point, clear of firm cells (the read-data capture and ingress registers) and, in the spine and the ingress block, of soft blockages. It is then held firm, and detailed placement moves the logic cells under it aside. In the partition, legalization moves cells by 2.5 um on average and 23 um at most, against 2.4 and 23.5 um without spares. The gates, the tie cells and the tie nets are marked dont_touch, so that ``repair_design``, ``repair_timing`` and the ECO round neither size nor remove them. The flip-flops are left free, because a dont_touch clock pin stops the tree builder. No step removed or resized a spare, and every spare and tie cell of placement is in the final layout at both levels with its own master.
+
+We first put the spares in before the timing-driven placement, as obstacles that it placed around. The partition's placement then changed as a whole, and its ECO round ended at -0.017 ns and -0.073 ns of setup slack in the flow's own timing (sign-off read +0.008 and +0.020 ns). Put in after that placement, the partition keeps its placed figures and ends with positive slack.
+
+With the spares in, one tree net of the partition (``clknet_2_0_0__00609_``, a ``buf_8`` driving two ``buf_8`` cells 290 um apart along the band) routed to a 163 ps edge at the slow corner, where the limit is 150 ps and the release layout had 146 ps. The partition's ECO round therefore sizes up the driver of any tree net whose extracted edge passes ``clock_max_slew``, as the top's round already did, and the edge is then 140 ps at worst. A shorter ``clock_branch_reach`` (280 um) split that net too, but the extra stages on 40 other nets gave a 322 ps edge and a hold miss before the ECO round, so the reach stays at 350 um.
+
+=========================== ============ ============ ============ ============
+Figure                      Partition    Partition    Top          Top
+                            release 1.0  with spares  release 1.0  with spares
+=========================== ============ ============ ============ ============
+cells after placement       19,881       20,165       13,397       13,939
+utilization after placement 71.1%        72.1%        41.7%        42.5%
+cells after the ECO round   22,189       22,537       13,886       14,980
+utilization after ECO       78.7%        79.7%        41.4%        42.9%
+setup WNS after ECO (ns)    +0.032       +0.124       +0.459       +0.988
+hold WNS after ECO (ns)     +0.100       +0.082       +0.112       +0.092
+clock sinks on ``clk``      2,488        2,520        3,505        3,521
+worst clock edge, slow (ns) 0.146        0.140        0.138        0.137
+=========================== ============ ============ ============ ============
+
+The figures are the flow's own, from each level's stage summary and ``6_eco.clock.rpt``, and utilization counts every cell over the free area. The top with spares is built on the views of the partition with spares, so its repairs differ from the release's beyond the spares themselves.
+
+We also built the partition with the spare flip-flops' clocks tied low and the flip-flops dont_touch. Sign-off's ``constrained`` and ``clocks`` checks passed on that layout as well, so an unclocked spare register is no fault there. We kept the clock, because every leaf of the tree already drives up to eight sinks. A tied spare taken into use would have to join a leaf, which breaks the fanout limit, or take a spare buffer as a leaf of its own, which the tree was never balanced for.
+
+The whole sign-off run of the partition with spares passed (setup +0.267 ns, hold +0.079 ns), and sign-off needs no entry for the spares:
+
+- ``equiv`` and ``rtl`` compare the final netlist with the synthesized one and the RTL. The spares are only in the final netlist, and their outputs reach nothing, so both pass.
+- ``structure`` and ``gatesim`` pass with the open outputs and tied inputs.
+- ``placement``, ``routing``, ``lvs`` and ``drc`` read the spares from the DEF and the GDS like any cell.
+- ``electrical`` holds every tie net to the fanout limit of eight.
+
+Each spare flip-flop has ``SCD`` and ``SCE`` tied low, so it is on no chain. The scan flush traces each chain in the netlist from its ``scan_in`` port and fails on a scan flip-flop that no chain reaches, but it counts one whose scan enable a tie cell holds low as a spare (32 in the partition, 16 at the top). The chains keep their lengths, 621 and 102 flip-flops in the partition and 3,359 to 3,360 and 462 at the top, and every chain passes its 256 bits. ``make floorplan-pictures`` draws the spare cells in blue.
+
 Floorplan check
 ---------------
 
@@ -135,8 +199,10 @@ Floorplan check
 - No signal pin, wire or flow setting goes above TopMetal1 at the top or Metal5 in the partition.
 - No two TopMetal2 lines are closer than 5 um where one is wider than 5 um and they run side by side for over 50 um.
 - Every chain of the flow settings runs from its ``scan_in`` port to its ``scan_out`` port.
+- The partition's band and each of the top's spine, ingress block, band, strip and channel hold spare cells, and every register has a spare within 250 um, counted along x and y between cell centres.
+- Given the final DEF with ``--final``, every spare and tie cell of placement is in it with the same master.
 
-A hand-made top in ``tests/cases/floorplan_bad_top.def`` breaks most of these rules, and ``tests/test_check_floorplan.py`` expects the check to reject it.
+A hand-made top in ``tests/cases/floorplan_bad_top.def`` breaks most of these rules, and ``tests/test_check_floorplan.py`` expects the check to reject it. The same test holds a hand-made partition band (``tests/cases/floorplan_spares_ink.def``) with one spare cluster at its west end to the reach, and the same band without the cluster to the spare count.
 
 Results
 -------
@@ -198,3 +264,4 @@ After the grid change that gives the edge rails their vias (see the run record *
 Open items:
 
 - The global route is near its limit in the channel and at the ends of the bus corridors. A change to the partition's pins or to the top's logic can bring back an overflow of a track or two there.
+- ``scan_en`` is held by case analysis in both modes, so the flow neither repairs nor reports the edges of its nets. On the top built with spares, a repair at the clock tree stage drove ``u_ink_k/scan_en`` from an ``inv_1`` at the spine's east edge, 1.7 mm away, and sign-off's ``electrical`` check read a 3.015 ns edge there against the 2.507 ns limit. The release layout had a ``buf_4`` on that net. The nets of ``scan_en`` need a repair that includes ports under case analysis, or a buffer tree of their own.

@@ -42,6 +42,16 @@ EGRESS_REACH_UM = 100.0                 # how far along the notch edge from the 
 PARTITION_PIN_LAYERS = ("Metal3", "Metal5")
 BANK_PATTERN = re.compile(r"^RM_IHPSG13_")
 
+# SPARE CELLS
+# Each region that holds logic or repeaters keeps spare clusters, and every register has a spare
+# within the reach below, measured from cell centre to cell centre along x and y. Spare cells carry
+# the prefix of the flow's clusters, and their tie cells are not counted.
+SPARE_REGIONS = {"sultana_hts": ("spine", "ingress", "band", "strip", "channel"), "hts_ink": ("band",)}
+SPARE_REACH_UM = 250.0
+SPARE_NAME = re.compile(r"^(spare_[a-z]+_\d+)_")
+TIE_CELLS = re.compile(r"^sg13g2_tie(lo|hi)$")
+REGISTER_CELLS = re.compile(r"^sg13g2_s?df")
+
 # Orientations by their DEF names.
 ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
           "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
@@ -331,6 +341,56 @@ def topmetal2_line(report, design):
                 f"{WIDE_TOPMETAL2_SPACE_UM:.0f} um of another over {WIDE_TOPMETAL2_RUN_UM:.0f} um")
 
 
+# SPARES
+def centre(box):
+    return (box.x1 + box.x2) / 2, (box.y1 + box.y2) / 2
+
+
+def spare_cells(design):
+    return [(name, item) for name, item in cells(design)
+            if item["placed"] and SPARE_NAME.match(name) and not TIE_CELLS.match(item["master"])]
+
+
+def spare_lines(report, design, regions):
+    spares = spare_cells(design)
+    for region_name, region in regions.items():
+        inside = [(name, item) for name, item in spares if region.holds(*centre(item["box"]))]
+        clusters = {SPARE_NAME.match(name).group(1) for name, _ in inside}
+        flops = sum(1 for _, item in inside if REGISTER_CELLS.match(item["master"]))
+        report.line(bool(inside), f"spares {region_name}",
+                    f"{len(inside)} cells in {len(clusters)} clusters, {flops} of them flip-flops" if inside else
+                    "no spare cells")
+
+    registers = [(name, centre(item["box"])) for name, item in cells(design)
+                 if item["placed"] and REGISTER_CELLS.match(item["master"]) and not SPARE_NAME.match(name)]
+    points = [centre(item["box"]) for _, item in spares]
+    if not registers or not points:
+        report.line(False, "spare reach", f"{len(registers)} registers and {len(points)} spare cells placed")
+        return
+    farthest, far_name = 0.0, ""
+    for name, (x, y) in registers:
+        nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in points)
+        if nearest > farthest:
+            farthest, far_name = nearest, name
+    report.line(farthest <= SPARE_REACH_UM, "spare reach",
+                f"the farthest of {len(registers)} registers, {far_name}, is {farthest:.0f} um from a spare "
+                f"(limit {SPARE_REACH_UM:.0f} um)")
+
+
+def spares_kept_line(report, placed, final):
+    before = {name: item["master"] for name, item in placed["components"].items() if SPARE_NAME.match(name)}
+    after = {name: item["master"] for name, item in final["components"].items() if SPARE_NAME.match(name)}
+    lost = sorted(name for name in before if name not in after)
+    changed = sorted(name for name in before if name in after and after[name] != before[name])
+    problems = []
+    if lost:
+        problems.append(f"{len(lost)} removed, such as {lost[0]}")
+    if changed:
+        problems.append(f"{len(changed)} resized, such as {changed[0]} to {after[changed[0]]}")
+    report.line(bool(before) and not problems, "spares kept",
+                "; ".join(problems) if problems else f"all {len(before)} spare and tie cells of placement in the final layout")
+
+
 # SCAN CHAINS
 def chain_line(report, design, settings, index):
     scan_in = f"{settings.get('scan_in_port', 'scan_in')}[{index}]"
@@ -492,6 +552,18 @@ def check_top(report, design, settings):
     others = [name for name, pin in design["pins"].items() if pin["use"] == "SIGNAL" and port_base(name) not in known]
     report.line(not others, "pins other", f"not in the plan: {' '.join(others[:5])}" if others else "none")
 
+    # SPARES
+    # The ingress block is the west end of the band, and the rest of the band is wiring.
+    band = regions["band"]
+    ingress = band.x1 + float(settings.get("ingress_length", 0.0))
+    spare_lines(report, design, {
+        "spine": regions["spine"],
+        "ingress": Box(band.x1, band.y1, ingress, band.y2),
+        "band": Box(ingress, band.y1, band.x2, band.y2),
+        "strip": regions["strip"],
+        "channel": regions["channel"],
+    })
+
     topmetal2_line(report, design)
     signal_layer_line(report, design, settings, level)
     chain_lines(report, design, settings)
@@ -533,6 +605,7 @@ def check_partition(report, design, settings):
                 f"{len(wrong)} of {len(signals)} off the band's west edge or its layers, such as {wrong[0]}"
                 if wrong else f"{len(signals)} pins on the band's west edge, on {' and '.join(PARTITION_PIN_LAYERS)}")
 
+    spare_lines(report, design, {"band": band})
     signal_layer_line(report, design, settings, level)
     chain_lines(report, design, settings)
 
@@ -544,6 +617,7 @@ def main():
     parser.add_argument("placed_def", help="the level's DEF after placement")
     parser.add_argument("--lef", action="append", default=[], help="cell, bank or partition LEF, repeated")
     parser.add_argument("--flow", help="the level's flow settings folder, by default flow/LEVEL")
+    parser.add_argument("--final", help="the level's final DEF, to hold its spare cells to those of placement")
     args = parser.parse_args()
 
     masters, sites = read_lefs(args.lef)
@@ -558,6 +632,8 @@ def main():
         check_top(report, design, settings)
     else:
         check_partition(report, design, settings)
+    if args.final:
+        spares_kept_line(report, design, read_def(args.final, masters, sites))
     print(f"{'PASS' if report.failed == 0 else 'FAIL'} floorplan {args.level}: {report.failed} checks missed")
     return 1 if report.failed else 0
 

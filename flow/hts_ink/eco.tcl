@@ -39,7 +39,34 @@ foreach net [$block getNets] {
 # and moves every path it touches. Hold counts as failing below the ECO's own margin.
 set setup_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] < 0}]
 set hold_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -scene $scene}]] < $eco_hold_margin}]
+
+# CLOCK EDGES
+# The routed wires of a long tree net can slow its edge past clock_max_slew at the slow corner,
+# where the placed estimate kept it under. The buffer that drives such a net is found on the
+# extracted parasitics and takes the next size up.
+set slow_clock_drivers {}
+foreach port $clock_ports {
+  foreach net [lindex [clock_network $port] 0] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [pin_slew $iterm] > $clock_max_slew} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend slow_clock_drivers [$driver getInst]
+          }
+        }
+        break
+      }
+    }
+  }
+}
+
 global_route -start_incremental
+foreach inst [lsort -unique $slow_clock_drivers] {
+  set larger [next_buffer_size [[$inst getMaster] getName]]
+  if {$larger ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+  }
+}
 repair_design
 if {$setup_fails} {
   repair_timing -setup -setup_margin $setup_margin
@@ -91,7 +118,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets routed again, [llength [lsort -unique $slow_clock_drivers]] clock drivers sized up"
 global_route -end_incremental
 
 # ROUTE

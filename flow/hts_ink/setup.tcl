@@ -48,6 +48,30 @@ set scan_stripe_um 30.0
 # PLACEMENT
 set place_density 0.70
 
+# SPARE CELLS
+# Sixteen clusters stand in two rows along the band, eight along its length, which leaves a spare
+# flip-flop within 250 um of every register. Two in every thirteen spares are flip-flops, close
+# to the share of registers among the synthesized cells.
+set spare_mixes {
+  logic {
+    sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
+    sg13g2_xor2_1 1 sg13g2_mux2_2 1 sg13g2_buf_4 1 sg13g2_sdfrbp_1 2
+  }
+}
+set spare_clusters {
+  {band logic 0.0625 0.25} {band logic 0.0625 0.75}
+  {band logic 0.1875 0.25} {band logic 0.1875 0.75}
+  {band logic 0.3125 0.25} {band logic 0.3125 0.75}
+  {band logic 0.4375 0.25} {band logic 0.4375 0.75}
+  {band logic 0.5625 0.25} {band logic 0.5625 0.75}
+  {band logic 0.6875 0.25} {band logic 0.6875 0.75}
+  {band logic 0.8125 0.25} {band logic 0.8125 0.75}
+  {band logic 0.9375 0.25} {band logic 0.9375 0.75}
+}
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+set spare_flop_clock clk
+
 # CLOCK TREE
 # Leaves take eight sinks at most, because the cells' fanout limit of 8 binds the tree as well. The
 # tree keeps about 80 ps of its skew limit back for legalizing and routing, so 0.05 ns leaves about

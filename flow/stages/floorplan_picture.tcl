@@ -64,6 +64,12 @@ proc inside {x y box} {
   return [expr {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2}]
 }
 
+# Spare cells and their tie cells take a highlight group of their own at both levels.
+set spare_group 7
+proc spare_cell {inst} {
+  return [regexp {^spare_} [$inst getName]]
+}
+
 # Standard cells that carry logic, without fill and decap cells.
 proc logic_cells {} {
   set cells {}
@@ -133,6 +139,9 @@ if {$level eq "sultana_hts"} {
         set group [dict get $groups corridor]
       }
     }
+    if {[spare_cell $inst]} {
+      set group $spare_group
+    }
     gui::highlight_inst [$inst getName] $group
   }
 
@@ -186,7 +195,11 @@ if {$level eq "sultana_hts"} {
     }
   }
   foreach inst [logic_cells] {
-    gui::highlight_inst [$inst getName] [expr {[dict exists $capture [$inst getName]] ? 4 : 0}]
+    if {[spare_cell $inst]} {
+      gui::highlight_inst [$inst getName] $spare_group
+    } else {
+      gui::highlight_inst [$inst getName] [expr {[dict exists $capture [$inst getName]] ? 4 : 0}]
+    }
   }
   if {$all_labels} {
     foreach bank $banks {

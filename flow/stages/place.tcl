@@ -14,6 +14,13 @@ global_connect
 # PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+# Spares go in after the chains are stitched, so that no chain runs through them, and after the
+# placement of the logic, which they would otherwise change as a whole. They are held firm, and
+# detailed placement moves the logic cells under them aside.
+source $flow_root/flow/lib/spares.tcl
+place_spares $spare_clusters $spare_mixes
+
 # PORT BUFFERS
 # Every input but the clocks enters through a buffer of its own, beside its pin. They go in after
 # the timing-driven placement, which takes such buffers out again. The buffering of ports passes

@@ -71,6 +71,32 @@ set scan_stripe_um 30.0
 # PLACEMENT
 set place_density 0.75
 
+# SPARE CELLS
+# Seven clusters down the middle of the spine and one in the ingress block leave a spare within
+# 250 um of every register. Each holds two flip-flops, since registers are two in five of the top's
+# cells. The band, the strip and the channel hold repeaters only, so their clusters are mostly
+# buffers and inverters, with no flip-flop that would draw a clock branch into the wiring.
+set spare_mixes {
+  logic {
+    sg13g2_inv_2 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
+    sg13g2_xor2_1 1 sg13g2_mux2_2 1 sg13g2_buf_4 1 sg13g2_sdfrbp_1 2
+  }
+  wiring {
+    sg13g2_inv_2 2 sg13g2_buf_4 2 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
+  }
+}
+set spare_clusters {
+  {spine logic 0.5 0.0714} {spine logic 0.5 0.2143} {spine logic 0.5 0.3571} {spine logic 0.5 0.5}
+  {spine logic 0.5 0.6429} {spine logic 0.5 0.7857} {spine logic 0.5 0.9286}
+  {ingress logic 0.5 0.5}
+  {band wiring 0.3333 0.5} {band wiring 0.6667 0.5}
+  {strip wiring 0.125 0.5} {strip wiring 0.375 0.5} {strip wiring 0.625 0.5} {strip wiring 0.875 0.5}
+  {channel wiring 0.5 0.25} {channel wiring 0.5 0.75}
+}
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+set spare_flop_clock clk
+
 # CLOCK TREE
 # Leaves take eight sinks at most, because the cells' fanout limit of 8 binds the tree as well.
 set clock_corners {slow fast}

@@ -16,6 +16,7 @@ TOKEN = re.compile(r"""
 
 PASS_CELL = re.compile(r"_(buf|dlygate\w*|dlyb\w*)_\d+$")
 INVERTER_CELL = re.compile(r"_inv_\d+$")
+TIE_LOW_CELL = re.compile(r"_tielo$")
 
 
 class NetlistError(Exception):
@@ -231,6 +232,7 @@ class Tracer:
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.cache = {}
+        self.spares = {}
 
     def chains(self, name):
         if name in self.cache:
@@ -249,10 +251,19 @@ class Tracer:
                 if a != b:
                     alias[a] = b
 
+        # A spare flip-flop has its scan enable held low by a tie cell, never shifts and is on no chain.
+        tied_low = {"const0"}
+        for cell, instance, pins in module.instances:
+            if TIE_LOW_CELL.search(cell):
+                tied_low.update(root(net) for net in pins.get("L_LO", []))
+
         loads = defaultdict(list)
         scan_flops = set()
+        spares = 0
         for cell, instance, pins in module.instances:
-            if "SCD" in pins:
+            if "SCD" in pins and pins.get("SCE") and root(pins["SCE"][0]) in tied_low:
+                spares += 1
+            elif "SCD" in pins:
                 scan_flops.add(instance)
                 loads[root(pins["SCD"][0])].append(("flop", instance, pins["Q"][0] if pins.get("Q") else None))
             elif PASS_CELL.search(cell) and pins.get("A") and pins.get("X"):
@@ -285,6 +296,7 @@ class Tracer:
         if missed:
             raise NetlistError(f"{name}: {len(missed)} scan flip-flops are on no chain, such as {sorted(missed)[0]}")
         self.cache[name] = found
+        self.spares[name] = spares
         return found
 
     def follow(self, module, root, loads, outputs, net, start):
@@ -347,9 +359,12 @@ def main():
                 modules.update(Parser(tokenize(netlist.read())).modules())
         if args.top not in modules:
             raise NetlistError(f"no module {args.top}")
-        chains = Tracer(modules, args.scan_in, args.scan_out).chains(args.top)
+        tracer = Tracer(modules, args.scan_in, args.scan_out)
+        chains = tracer.chains(args.top)
     except NetlistError as error:
         sys.exit(f"chains: {error}")
+    for name, count in sorted(tracer.spares.items()):
+        print(f"{name}: {count} spare flip-flops with the scan enable tied low, on no chain")
 
     lines = []
     for index in sorted(chains):

@@ -1,0 +1,35 @@
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASE = ROOT / "tests" / "cases" / "scan_spare.v"
+
+
+def trace(netlist):
+    return subprocess.run([sys.executable, str(ROOT / "tests" / "scan" / "chains.py"), str(netlist), "--top", "scan_spare"],
+                          capture_output=True, text=True)
+
+
+class SpareFlipFlop(unittest.TestCase):
+    # One chain of two flip-flops and a spare flip-flop whose scan enable a tie cell holds low.
+    def test_spare_left_out(self):
+        result = trace(CASE)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("chain 0: 2 flip-flops", result.stdout)
+        self.assertIn("scan_spare: 1 spare flip-flops with the scan enable tied low, on no chain", result.stdout)
+
+    # The same flip-flop on scan_en is a register that the chains miss.
+    def test_unstitched_rejected(self):
+        with tempfile.TemporaryDirectory() as folder:
+            netlist = Path(folder) / "unstitched.v"
+            netlist.write_text(CASE.read_text().replace(".SCE(low)", ".SCE(scan_en)"))
+            result = trace(netlist)
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("1 scan flip-flops are on no chain, such as spare_q0", result.stderr)
+
+
+if __name__ == "__main__":
+    unittest.main()
