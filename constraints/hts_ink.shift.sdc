@@ -19,6 +19,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# TRANSITION
+# Data nets are held well inside the cells' tables, since the kit's own limit stands at their last point.
+set_max_transition 0.75 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]

@@ -5,6 +5,16 @@ The partition ``hts_ink`` is signed off alone against one set of port budgets an
 
 The final layouts are those of commit bf1594f, both levels after their ECO round (``6_eco``): the partition with the balanced branch stages of commit 3f966eb, and the top with the 660-site ingress block of commit 011430f. Their flat result is given first below. The sections after it keep the figures of earlier layouts, which led to the second set and to the choice of parasitics, and are marked as such.
 
+Pin transition and load
+-----------------------
+
+The partition's constraints drive every input from a ``sg13g2_buf_4`` and load every output with 20 fF. In the partition's own sign-off that drive gives most input ports a transition of about 0.03 ns at the slow corner. The top keeps its side of this budget by construction:
+
+- A ``sg13g2_buf_4`` stands beside every partition pin but ``clk`` and ``ring_clk``, within 20 um of it: a driver (``drive_*``) for each input and a receiver (``receive_*``) for each output. The flow places them by hand in the rows next to the pins, holds them there and keeps timing repair off them. Each input pin therefore sees a ``sg13g2_buf_4`` and a few micrometres of wire, and each output pin a buffer's input and the same short wire.
+- The partition in turn holds its own port buffers beside its pins, so that its pins' capacitance in the timing views is that of a buffer input and a short wire.
+
+The budget states the worst that the top delivers: at most 0.10 ns of transition at every partition input pin, and at most 20 fF on every partition output, at every corner and in both modes. The partition's first cell at each input is its port buffer (``sg13g2_buf_1``), whose delay at the slow corner grows by about 0.04 ns between an input transition of 0.03 ns and one of 0.10 ns. Flat timing, which times the real transitions through every placement, includes that. ``make partition-input-slew`` reads the final top on its sign-off parasitics and fails on any pin over either bound (*Timing constraints*, *Data transition*).
+
 Flat timing
 -----------
 

@@ -260,6 +260,21 @@ What rests on estimates
 
 The clock insertion, the skew between levels and the route delays above were estimates from the floorplan, not from a layout. This first set is kept here as it was derived. After the first flat timing with extracted parasitics in all four contexts we rebudgeted once, and the second set now stands in the partition's SDC and configuration: inputs from -0.2 to 5.0 ns and outputs from -0.1 to 6.0 ns, with -0.2 ns on the ring and chain 4 inputs. The flat figures that drove the change, and both sets side by side, are in the partition budget notes (*Partition budgets*).
 
+Data transition
+---------------
+
+Both levels hold every net to a transition of 0.75 ns, at every corner and in both modes (``set_max_transition 0.75`` on the design in each SDC, and ``max_slew_ns`` in each level's sign-off configuration, so that the sign-off's electrical check reads it). Clock nets have their own limit of 150 ps, which the flow and ``make clock-slew`` hold. Without a limit of its own a data net is held only to the kit's 2.507 ns, which is the last point of the cells' tables and no real bound. The release 1.0 top had 429 input pins over 1.0 ns at the slow corner, with weak repair buffers driving long spans of the spine and the strip.
+
+We derived the limit from three things:
+
+- The period. 0.75 ns is a tenth of the 7.84 ns cycle.
+- The cells' tables at the slow corner. The tables step from 0.33 ns to 0.64 ns to 1.26 ns of input slew. With a light load, ``sg13g2_buf_4`` takes 0.108 ns at a sharp edge, 0.341 ns at 0.64 ns and 0.462 ns at 1.26 ns. Near the 0.64 ns point each stage that receives a slow edge loses about a quarter of a nanosecond, and beyond it the loss grows quickly.
+- The long routes. With the flow's wire estimate (2.07 ohm and 0.173 fF per um) a ``sg13g2_buf_4`` brings 800 um of wire to about 0.35 ns, and 1.2 mm to about 0.6 ns, the wire's own delay taking an ever larger share. Repeaters no more than 800 um apart therefore keep every span of the spine, the strip and the channel, which run up to 2.4 mm, well inside 0.75 ns, and 800 um is also close to the spacing that gives these buffers the least delay per millimetre.
+
+Every repair of wires in the flow (after placement, after global routing and in the ECO round) puts repeaters at most 800 um apart, takes no buffer weaker than ``sg13g2_buf_4`` for them, and keeps 20% of the limit in hand, since the routed extraction reads longer than the estimates. At the top the repeaters then stay as placed and sized: timing repair had sized them down to ``sg13g2_buf_1``, which lost up to 0.5 ns on each span. In the partition they stand on logic paths, and timing repair sizes them with the gates around them.
+
+The top's side of each partition pin is set by the partition's budget (*Partition budgets*): a ``sg13g2_buf_4`` stands beside every partition pin but the clocks, a driver for each input and a receiver for each output. ``make partition-input-slew`` holds the top to the budget on the final layout.
+
 Resets
 ------
 

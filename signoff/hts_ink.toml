@@ -17,6 +17,11 @@ sdc = ["constraints/hts_ink.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# DATA TRANSITION
+# The constraints of both modes hold every data net to 0.75 ns.
+[timing]
+max_slew_ns = 0.75
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["*"]

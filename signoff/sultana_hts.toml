@@ -23,6 +23,11 @@ lef = "build/hts_ink/views/hts_ink.lef"
 gds = "build/hts_ink/6_eco.gds"
 lib = { slow = "build/hts_ink/views/hts_ink_slow.lib", typical = "build/hts_ink/views/hts_ink_typ.lib", fast = "build/hts_ink/views/hts_ink_fast.lib" }
 
+# DATA TRANSITION
+# The constraints of both modes hold every data net to 0.75 ns.
+[timing]
+max_slew_ns = 0.75
+
 # SCAN PORT BUDGETS
 [[timing.port]]
 name = ["scan_in[4]"]

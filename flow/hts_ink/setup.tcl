@@ -46,6 +46,12 @@ set scan_first_stage_pattern {stage1_q}
 set scan_stripe_um 30.0
 
 # PLACEMENT
+# Repeaters go in at most this far apart, which is near the spacing of least delay for the kit's
+# buffers. Each repair keeps a fifth of the data transition limit in hand for the routed wires.
+set repeater_reach 800.0            ;# um
+set slew_margin 20                  ;# percent
+# The band's repeaters stand on logic paths, where timing repair sizes them with the gates.
+set hold_repeaters 0
 set place_density 0.70
 
 # SPARE CELLS

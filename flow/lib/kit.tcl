@@ -33,6 +33,24 @@ set diode_cell sg13g2_antennanp
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
+# Repeaters on long wires are no weaker than a buf_4. The smaller buffers, which the repair would
+# pick first, lose up to 0.5 ns each on a 0.1 pF span of the top's routes. A level that holds its
+# repeaters keeps timing repair from sizing them down again.
+set weak_repeater_cells {sg13g2_buf_1 sg13g2_buf_2}
+
+proc repair_wires {} {
+  set_dont_use $::weak_repeater_cells
+  repair_design -max_wire_length $::repeater_reach -slew_margin $::slew_margin
+  unset_dont_use $::weak_repeater_cells
+  if {$::hold_repeaters} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match max_length* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+}
+
 proc scan_twin {master_name} {
   regsub {^sg13g2_df} $master_name sg13g2_sdf twin
   return $twin

@@ -29,7 +29,7 @@ global_route -congestion_report_file $reports_dir/5_1_grt.congestion.rpt -allow_
 # The design is routed again in whole after the repair, since routing only the nets that it touched
 # left a few of them over the banks.
 estimate_parasitics -global_routing
-repair_design
+repair_wires
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 sharpen_clock_edges $clock_ports $clock_max_slew

@@ -24,25 +24,42 @@ place_spares $spare_clusters $spare_mixes
 # PORT BUFFERS
 # Every input but the clocks enters through a buffer of its own, beside its pin. They go in after
 # the timing-driven placement, which takes such buffers out again. The buffering of ports passes
-# over a few inputs, which get theirs one by one.
+# over a few inputs, which get theirs one by one. Once legal, the buffers are held where they stand
+# and kept out of timing repair, because the later passes pull them along their wires by hundreds
+# of microns or replace them.
 buffer_ports -inputs
-foreach bterm [[ord::get_db_block] getBTerms] {
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"
       || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set loads [$net getITerms]
-  set first [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [$first getName]]} {
-    continue
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+    set buffer [$block findInst [get_full_name [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+      -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]]]]
   }
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
-    -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  lappend port_buffers $buffer
+}
+detailed_placement
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+}
+
+# LEVEL STEPS
+# A level may add cells of its own in flow/LEVEL/place.tcl, ahead of the repairs.
+if {[file exists $flow_root/flow/$level/place.tcl]} {
+  source $flow_root/flow/$level/place.tcl
 }
 
 estimate_parasitics -placement
-repair_design
+repair_wires
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -72,7 +72,7 @@ foreach inst [lsort -unique $slow_clock_drivers] {
     $inst swapMaster [[ord::get_db] findMaster $larger]
   }
 }
-repair_design
+repair_wires
 if {$setup_fails} {
   repair_timing -setup -setup_margin $setup_margin
 }

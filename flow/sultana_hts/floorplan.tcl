@@ -72,12 +72,13 @@ proc pin_span {inst} {
 }
 
 # CHANNEL ROWS
-# The channel keeps rows only beside u_ink_k's pins, for their diodes and repeaters. Above and below
+# The channel keeps rows only beside u_ink_k's pins, for their diodes, drivers and repeaters, and a
+# few more at the north end, where the repeaters of the wires from the strip gather. Above and below
 # them it holds neither rails nor straps, so that every track is left to the wires that pass.
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 lassign [pin_span [dict get $partitions u_ink_k]] low high
 set channel_rows_low [expr {$south_y + floor(($low - $channel_row_margin - $south_y) / $row_height) * $row_height}]
-set channel_rows_high [expr {$south_y + ceil(($high + $channel_row_margin - $south_y) / $row_height) * $row_height}]
+set channel_rows_high [expr {$south_y + ceil(($high + $channel_row_margin_north - $south_y) / $row_height) * $row_height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x [expr {double([$box xMin]) / $dbu}]

@@ -25,6 +25,7 @@ set spine_width 288.00              ;# 600 sites
 set bus_corridor_width 57.60        ;# 120 sites, eight gcells
 set channel_width 39.84             ;# 83 sites
 set channel_row_margin 3.78         ;# one row beyond u_ink_k's pins
+set channel_row_margin_north 22.68  ;# six rows, where the strip's wires turn in
 set strip_height 68.04              ;# 18 rows
 set core_margin_x 4.80              ;# ten sites, at least
 set core_margin_y 3.78              ;# one row
@@ -69,6 +70,19 @@ set scan_first_stage_pattern {stage1_q}
 set scan_stripe_um 30.0
 
 # PLACEMENT
+# Repeaters go in at most this far apart, which is near the spacing of least delay for the kit's
+# buffers. Each repair keeps a fifth of the data transition limit in hand for the routed wires.
+set repeater_reach 800.0            ;# um
+set slew_margin 20                  ;# percent
+# The top's repeaters drive the spine's, strip's and channel's routes alone, and timing repair
+# sized them down to buf_1 when it was free to.
+set hold_repeaters 1
+
+# Every signal pin of a partition gets a buffer of the budget's driving cell beside it.
+set partition_pin_buffer_cell sg13g2_buf_4
+set partition_pin_buffer_gap 4.0    ;# um from the partition's edge
+set partition_pin_buffer_reach 12.0 ;# um across the rows beside the pin
+
 set place_density 0.75
 
 # SPARE CELLS
