@@ -29,6 +29,13 @@ hts_ink_MACRO_LIBS_FAST := $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
 
 hts_ink_MACRO_GDS := $(SRAM_DIR)/gds/$(BANK).gds
 
+# The top's TopMetal2 straps (a 30 um pair every 64.89 um, the VDD strap centred 63.08 um above the
+# bottom of each partition) leave every partition TopMetal2 free from 23.19 to 58.08 um of each
+# period, which the partition fills 3.1 um clear of the straps. The top routes TopMetal1 in the
+# partition's 9.6 um margin on its pin side, which the abstract leaves open, so TopMetal1 fill keeps
+# 3.1 um clear of that margin.
+hts_ink_FILL_ARGS := --topmetal2-bands 64.89 26.29 54.98 --keep-out TopMetal1 -10 -10 12.7 10000
+
 # Each level's sign-off layout is the one after its ECO round.
 hts_ink_FINAL := 6_eco
 hts_ink_VIEWS_FROM := 6_eco
@@ -148,10 +155,16 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb ;
 
 # GDS
-$$($(1)_DIR)/$$($(1)_FINAL).gds: $$($(1)_DIR)/$$($(1)_FINAL).def flow/stages/gds.py
+# Fill goes into the streamed GDS alone, never into the database. The top merges the partition's
+# filled GDS and fills only around it.
+$$($(1)_DIR)/$$($(1)_FINAL)_nofill.gds: $$($(1)_DIR)/$$($(1)_FINAL).def $$($(1)_MACRO_GDS) flow/stages/gds.py
 	$(call run_step,$(1),$$($(1)_FINAL)_gds,$(PYTHON) flow/stages/gds.py $$< $$@ \
 	  --layer-map $(KIT_LAYER_MAP) $(addprefix --lef ,$(KIT_LEFS) $$($(1)_MACRO_LEFS)) \
 	  $(addprefix --gds ,$(KIT_GDS) $$($(1)_MACRO_GDS)))
+
+$$($(1)_DIR)/$$($(1)_FINAL).gds: $$($(1)_DIR)/$$($(1)_FINAL)_nofill.gds flow/stages/fill.py
+	$(call run_step,$(1),$$($(1)_FINAL)_fill,$(PYTHON) flow/stages/fill.py $$< $$@ \
+	  --threads $(THREADS) $(addprefix --macro-lef ,$$($(1)_MACRO_LEFS)) $$($(1)_FILL_ARGS))
 
 # ECO
 # A round of repairs on the routed database, for a layout that the sign-off run found short.

@@ -94,3 +94,8 @@ reason = "operation, address and data stay still from the request until the ackn
 scheme = "qualified"
 from = ["u_ring_node.resp_rdata_q", "u_ring_node.resp_refused_q", "u_ring_node.resp_served_q"]
 reason = "the response stays still from the acknowledge until the next request, and the ring reads it only after the synchronized acknowledge"
+
+# DECKS
+# The kit's density rules run on the filled GDS.
+[decks]
+density = true

@@ -99,6 +99,8 @@ reason = "the response stays still from the acknowledge until the next request, 
 
 # DECKS
 # The top holds over 10,000 cells, so its runs leave out the kit's extra DRC rules as a release
-# run does. The partition's own runs keep them, and the partition's GDS is clean under them.
+# run does. The partition's own runs keep them, and the partition's GDS is clean under them. The
+# kit's density rules run on the filled GDS.
 [decks]
 extra_rules = false
+density = true

@@ -55,7 +55,9 @@ set region_bar_width 1.6            ;# Metal5, between rails
 set region_bar_pitch 30.24          ;# eight rows
 set chip_strap_width 10.0           ;# TopMetal2
 set chip_strap_spacing 10.0
-set chip_strap_pitch 60.48          ;# sixteen rows
+# The chip's straps repeat twelve times in the 778.68 um between the rows of partitions, so that
+# they cross every partition at the same height. Each partition fills TopMetal2 between them.
+set chip_strap_pitch 64.89
 set notch_strap_margin 2.0          ;# over the TopMetal1 spacing
 set edge_rail_clearance 1.0         ;# Metal2 to Metal5 open inside a partition's inner edge
 
