@@ -48,7 +48,7 @@ own-checks: flow
 	$(MAKE) scan-flush xcheck flat-timing
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
-	$(MAKE) clock-slew
+	$(MAKE) clock-slew partition-input-slew clock-insertion
 	$(MAKE) check-views flat-correlation
 
 # FLOORPLAN RULES
