@@ -71,13 +71,13 @@ FILL_LAYERS["Metal2"]["patterns"] = METAL["patterns"][:-1] + [(5.0, 0.42, 0.42)]
 # TOPMETAL2
 # TopMetal2 carries the chip's straps, which cross every partition. The top gets no TopMetal2 fill.
 # A partition fills the bands between the straps, which the top places at the same height in every
-# partition: rows of bars no wider than the kit's 10 um, 3.1 um apart and 3.1 um off the straps.
+# partition: rows of pieces no larger than the kit's 10 um either way, 3 um apart, on the 5 nm grid.
 TOPMETAL2 = (134, 0)
 TOPMETAL2_FILL = (134, 22)
 TOPMETAL2_BAR = (5.0, 10.0)
-TOPMETAL2_GAP = 3.1
-TOPMETAL2_LENGTH = 100.0
-TOPMETAL2_EDGE = 4.0
+TOPMETAL2_GAP = 3.0
+TOPMETAL2_GRID = 0.005
+TOPMETAL2_EDGE = 2.0
 TOPMETAL2_CLEARANCE = 3.0
 
 BOUNDARY = (189, 4)
@@ -289,33 +289,34 @@ def choose(tile_area, existing, areas, target):
 
 
 def topmetal2_bands(pitch, low, high):
-    height = high - low
-    rows = int((height + TOPMETAL2_GAP) // (TOPMETAL2_BAR[0] + TOPMETAL2_GAP))
-    while rows > 0 and (height - (rows - 1) * TOPMETAL2_GAP) / rows > TOPMETAL2_BAR[1]:
+    grid = um(TOPMETAL2_GRID)
+    gap = um(TOPMETAL2_GAP)
+    size = um(TOPMETAL2_BAR[1])
+    height = um(high) - um(low)
+    rows = (height + gap) // (um(TOPMETAL2_BAR[0]) + gap)
+    while rows > 0 and (height - (rows - 1) * gap) // rows > size:
         rows += 1
     if rows < 1:
-        sys.exit(f"fill: a TopMetal2 band of {height:.2f} um holds no bar of {TOPMETAL2_BAR[0]:g} um")
-    bar = (height - (rows - 1) * TOPMETAL2_GAP) / rows
+        sys.exit(f"fill: a TopMetal2 band of {high - low:.2f} um holds no bar of {TOPMETAL2_BAR[0]:g} um")
+    bar = (height - (rows - 1) * gap) // rows // grid * grid
     box = die.bbox()
     inner = die.sized(-um(TOPMETAL2_EDGE))
     shapes = []
     period = 0
     while box.bottom + um(period * pitch + low) < box.top:
+        first = -(-(box.bottom + um(period * pitch + low)) // grid) * grid
         for row in range(rows):
-            y1 = box.bottom + um(period * pitch + low + row * (bar + TOPMETAL2_GAP))
-            y2 = y1 + um(bar)
-            x = box.left
-            while x < box.right:
-                piece = db.Region(db.Box(x, y1, x + um(TOPMETAL2_LENGTH), y2)) & inner
+            y1 = first + row * (bar + gap)
+            for x in range(box.left, box.right, size + gap):
+                piece = db.Region(db.Box(x, y1, x + size, y1 + bar)) & inner
                 for polygon in piece.each():
                     part = polygon.bbox()
                     if min(part.width(), part.height()) >= um(TOPMETAL2_BAR[0]):
                         shapes.append(part)
-                x += um(TOPMETAL2_LENGTH + TOPMETAL2_GAP)
         period += 1
     drawn = db.Region(top.begin_shapes_rec(layout.layer(*TOPMETAL2)))
     if not drawn.is_empty():
-        keep_out = drawn.sized(um(TOPMETAL2_GAP))
+        keep_out = drawn.sized(gap)
         shapes = [shape for shape in shapes if (db.Region(shape) & keep_out).is_empty()]
     return shapes
 
