@@ -49,7 +49,18 @@ own-checks: flow
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
 	$(MAKE) clock-slew partition-input-slew clock-insertion
-	$(MAKE) check-views flat-correlation
+	$(MAKE) check-views flat-correlation density-windows
+
+# DENSITY WINDOWS INSIDE THE OUTLINE
+# The kit's deck counts the notch, which belongs to the formatter, as empty in every 800 um window
+# that reaches into it. This reads the same windows over their part inside the L, and judges those
+# with at least half of their area there.
+DENSITY_WINDOWS_DIR ?= $(BUILD)/density_windows
+.PHONY: density-windows
+density-windows:
+	@mkdir -p $(DENSITY_WINDOWS_DIR)
+	$(PYTHON) scripts/check_density_windows.py $(BUILD)/sultana_hts/$(sultana_hts_FINAL).gds \
+	  --report $(DENSITY_WINDOWS_DIR)/sultana_hts.txt
 
 # FLOORPLAN RULES
 check-floorplan-%:
