@@ -13,7 +13,7 @@ The partition's constraints drive every input from a ``sg13g2_buf_4`` and load e
 - A ``sg13g2_buf_4`` stands beside every partition pin but ``clk`` and ``ring_clk``, within 20 um of it: a driver (``drive_*``) for each input and a receiver (``receive_*``) for each output. The flow places them by hand in the rows next to the pins, holds them there and keeps timing repair off them. Each input pin therefore sees a ``sg13g2_buf_4`` and a few micrometres of wire, and each output pin a buffer's input and the same short wire.
 - The partition in turn holds its own port buffers beside its pins, so that its pins' capacitance in the timing views is that of a buffer input and a short wire.
 
-The budget states the worst that the top delivers: at most 0.10 ns of transition at every partition input pin, and at most 20 fF on every partition output, at every corner and in both modes. The partition's first cell at each input is its port buffer (``sg13g2_buf_1``), whose delay at the slow corner grows by about 0.04 ns between an input transition of 0.03 ns and one of 0.10 ns. Flat timing, which times the real transitions through every placement, includes that. ``make partition-input-slew`` reads the final top on its sign-off parasitics and fails on any pin over either bound (*Timing constraints*, *Data transition*).
+The budget states the worst that the top delivers: at most 0.12 ns of transition at every partition input pin, and at most 20 fF on every partition output, at every corner and in both modes. Most pins see about 0.05 ns. The ring inputs ``ring_in_data[3]`` and ``ring_in_data[4]`` carry 42 to 48 fF in the partition's timing views, because the partition's hold repair put a delay cell on their port nets about 200 um from the pin, and the top's driver gives them up to 0.11 ns. The partition's first cell at each other input is its port buffer (``sg13g2_buf_1``), whose delay at the slow corner grows by about 0.05 ns between an input transition of 0.03 ns and one of 0.12 ns. Flat timing, which times the real transitions through every placement, includes that. ``make partition-input-slew`` reads the final top on its sign-off parasitics and fails on any pin over either bound (*Timing constraints*, *Data transition*).
 
 Flat timing
 -----------

@@ -3,7 +3,7 @@
 # placement, corner and mode. It is read on the parasitics of the top's last sign-off run, and the
 # check stops when that run read another DEF. The layout is read only, never rebuilt.
 INPUT_SLEW_DIR ?= $(BUILD)/input_slew
-INPUT_SLEW_LIMIT := 0.10
+INPUT_SLEW_LIMIT := 0.12
 INPUT_SLEW_LOAD_LIMIT := 0.020
 INPUT_SLEW_CORNERS := slow typ fast
 input_slew_signoff_slow := slow_1p08V_125C

@@ -24,7 +24,10 @@ proc add_diode {net x y} {
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::diode_cell] partition_diode_$::diode_index]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   return 1
 }
 

@@ -78,6 +78,7 @@ if {$setup_fails} {
 }
 if {$hold_fails} {
   repair_timing -hold -hold_margin $eco_hold_margin
+  repair_wires
 }
 set partitions {}
 foreach inst [$block getInsts] {

@@ -80,6 +80,10 @@ set slew_margin 20                  ;# percent
 # sized them down to buf_1 when it was free to.
 set hold_repeaters 1
 
+# The top's port buffers stay where placed and as sized, and some drive long nets into the spine,
+# so they are a size that needs no help.
+set port_buffer_cell sg13g2_buf_4
+
 # Every signal pin of a partition gets a buffer of the budget's driving cell beside it.
 set partition_pin_buffer_cell sg13g2_buf_4
 set partition_pin_buffer_gap 4.0    ;# um from the partition's edge
