@@ -72,6 +72,13 @@ foreach inst [lsort -unique $slow_clock_drivers] {
     $inst swapMaster [[ord::get_db] findMaster $larger]
   }
 }
+# The held repeaters may be sized up here, since the routed wires can slow an edge past the limit
+# where the placed estimate kept it under.
+foreach inst [$block getInsts] {
+  if {[string match max_length* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 repair_wires
 if {$setup_fails} {
   repair_timing -setup -setup_margin $setup_margin

@@ -4,9 +4,9 @@
 # that the pin carries about the budget's load. The buffers are placed by hand in the rows next to
 # the pins and held there, because the legalizer and the placement's later passes pull each of them
 # along its long wire, far from the pin. They are kept out of timing repair, which would size them
-# down or take them out again. A driver's net to its pin is held as well, so that hold repair puts its
-# delay cells ahead of the driver and the pin keeps the driver's edge. The antenna diodes beside the
-# pins join these nets all the same.
+# down or take them out again. The short net between each buffer and its pin is held as well, so
+# that hold repair puts its delay cells beyond the buffer and the pin keeps the budget's edge and
+# load. The antenna diodes beside the pins join these nets all the same.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_buffer_width [[[ord::get_db] findMaster $partition_pin_buffer_cell] getWidth]
@@ -99,6 +99,7 @@ foreach inst [$block getInsts] {
     } else {
       set buffer [insert_buffer -net [$net getName] -buffer_cell $partition_pin_buffer_cell \
         -buffer_name receive_$name -net_name receive_$name]
+      [$iterm getNet] setDoNotTouch 1
       incr receivers
     }
     set_dont_touch $buffer

@@ -92,8 +92,9 @@ set partition_pin_buffer_reach 12.0 ;# um across the rows beside the pin
 set place_density 0.75
 
 # SPARE CELLS
-# Seven clusters down the middle of the spine and one in the ingress block leave a spare within
-# 250 um of every register. Each holds two flip-flops, since registers are two in five of the top's
+# Ten clusters in two columns down the spine and one in the ingress block leave a spare within
+# 250 um of every register. One column of seven down the middle left registers at the spine's
+# edges up to 252 um from one, once the port buffers and partition drivers had moved the logic. Each holds two flip-flops, since registers are two in five of the top's
 # cells. The band, the strip and the channel hold repeaters only, so their clusters are mostly
 # buffers and inverters, with no flip-flop that would draw a clock branch into the wiring.
 set spare_mixes {
@@ -106,12 +107,13 @@ set spare_mixes {
   }
 }
 set spare_clusters {
-  {spine logic 0.5 0.0714} {spine logic 0.5 0.2143} {spine logic 0.5 0.3571} {spine logic 0.5 0.5}
-  {spine logic 0.5 0.6429} {spine logic 0.5 0.7857} {spine logic 0.5 0.9286}
+  {spine logic 0.25 0.1} {spine logic 0.25 0.3} {spine logic 0.25 0.5} {spine logic 0.25 0.7}
+  {spine logic 0.25 0.9} {spine logic 0.75 0.1} {spine logic 0.75 0.3} {spine logic 0.75 0.5}
+  {spine logic 0.75 0.7} {spine logic 0.75 0.9}
   {ingress logic 0.5 0.5}
-  {band wiring 0.3333 0.5} {band wiring 0.6667 0.5}
+  {band wiring 0.25 0.5} {band wiring 0.5 0.5} {band wiring 0.75 0.5}
   {strip wiring 0.125 0.5} {strip wiring 0.375 0.5} {strip wiring 0.625 0.5} {strip wiring 0.875 0.5}
-  {channel wiring 0.5 0.25} {channel wiring 0.5 0.75}
+  {channel wiring 0.5 0.4} {channel wiring 0.5 0.6}
 }
 set spare_high_pins {RESET_B}
 set spare_tie_fanout 8
