@@ -120,58 +120,202 @@ Clock        Port         Mode func   Mode shift  Relation
 ``ring_clk`` ``ring_clk`` 40 ns       40 ns       asynchronous to ``clk``
 ============ ============ =========== =========== ==============================
 
-Both clocks have 235 ps of setup and 50 ps of hold uncertainty and are timed with 5% on-chip variation. The unit contains its own clock trees from its ports, so the chip sees each clock port as a single load with a large insertion delay behind it. The clock reports of both levels (``6_eco.clock.rpt``) give these arrivals after the port edge at the slow corner, with the number of registers in brackets.
+Both clocks have 235 ps of setup and 50 ps of hold uncertainty and are timed with 5% on-chip variation. Every pin of both clock trees stays under the design's limit of 150 ps at every corner and mode, on the sign-off's parasitics (``make clock-slew``).
 
-.. list-table::
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip sees each clock port as a single load with a long insertion behind it. The tables give the clock arrival after the edge at the unit's port, in ns, over every flip-flop of each group, as ``make clock-insertion`` measured it on the release 1.0 layouts. Each arrival is taken midway between the early and the late arrival, as the port budgets count it.
+
+.. list-table:: Insertion from ``clk``, min / mean / max (ns)
    :header-rows: 1
 
-   * - Clock
-     - Top's own registers
-     - Partition clock pins
-     - Partition registers, from the partition's own pin
-   * - ``clk``
-     - 4.219 to 4.434 ns (3,501)
-     - 1.505 to 1.545 ns
-     - 2.222 to 2.592 ns (2,484)
-   * - ``ring_clk``
-     - 2.809 to 2.816 ns (54)
-     - 1.356 to 1.370 ns
-     - 1.368 to 1.378 ns (102)
-
-Every pin of both clock trees stays under the design's limit of 150 ps at every corner and mode. ``make clock-slew`` on these layouts read 0.146 ns in the partition and 0.138 ns at the top at the slow corner, as worst pins.
-
-The timing views model the insertion from each clock pin to the registers as follows, for a rising clock at the fastest input edge of the model's table. The flow wrote them from the same layouts, reading each corner's extraction. The figures are estimates from a model, and the top's rest on the partition's, which the top reads as a macro. The top's model also gives its ``clk`` pin 23 fF of input capacitance at the slow corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Clock
+   * - Flip-flops
+     - Count
      - Slow
      - Typical
      - Fast
-   * - top
-     - ``clk``
-     - 3.316 to 4.161 ns
-     - 2.052 to 2.586 ns
-     - 1.347 to 1.705 ns
-   * - top
-     - ``ring_clk``
-     - 2.496 to 2.628 ns
-     - 1.552 to 1.627 ns
-     - 1.031 to 1.084 ns
-   * - partition
-     - ``clk``
-     - 1.909 to 2.362 ns
-     - 1.186 to 1.476 ns
-     - 0.783 to 0.973 ns
-   * - partition
-     - ``ring_clk``
-     - 1.225 to 1.234 ns
-     - 0.763 to 0.770 ns
-     - 0.507 to 0.513 ns
+   * - top's own
+     - 3,501
+     - 3.920 / 4.039 / 4.119
+     - 2.423 / 2.502 / 2.555
+     - 1.606 / 1.653 / 1.690
+   * - ``u_ink_c``
+     - 2,484
+     - 3.446 / 3.544 / 3.800
+     - 2.138 / 2.205 / 2.365
+     - 1.409 / 1.456 / 1.556
+   * - ``u_ink_m``
+     - 2,484
+     - 3.426 / 3.525 / 3.781
+     - 2.124 / 2.191 / 2.351
+     - 1.398 / 1.445 / 1.546
+   * - ``u_ink_y``
+     - 2,484
+     - 3.425 / 3.523 / 3.779
+     - 2.122 / 2.189 / 2.349
+     - 1.396 / 1.443 / 1.543
+   * - ``u_ink_k``
+     - 2,484
+     - 3.447 / 3.545 / 3.801
+     - 2.135 / 2.202 / 2.362
+     - 1.403 / 1.450 / 1.551
 
-Every port budget counts from the mean clock arrival at the top's own registers, not from the port. The neighbors' registers must therefore be clocked about 4.04 ns (slow) and 1.65 ns (fast) after the edge at the unit's ``clk`` port for the budgets below to hold as written. These are the mean arrivals in the top's sign-off run. A chip tree that balances the unit's port against its other sinks moves every budget by the insertion delay. The hand-off SDC files source the sign-off command's helper (``sdc.tcl``) for ``at_mean_arrival``, which finds that reference. A chip flow without the helper must give each port delay its clock and a reference pin of its own.
+.. list-table:: Insertion from ``ring_clk``, min / mean / max (ns)
+   :header-rows: 1
+
+   * - Flip-flops
+     - Count
+     - Slow
+     - Typical
+     - Fast
+   * - top's own
+     - 54
+     - 2.619 / 2.624 / 2.627
+     - 1.622 / 1.626 / 1.628
+     - 1.082 / 1.085 / 1.087
+   * - ``u_ink_c``
+     - 102
+     - 2.511 / 2.515 / 2.522
+     - 1.564 / 1.566 / 1.569
+     - 1.040 / 1.042 / 1.044
+   * - ``u_ink_m``
+     - 102
+     - 2.502 / 2.506 / 2.513
+     - 1.561 / 1.563 / 1.566
+     - 1.040 / 1.043 / 1.045
+   * - ``u_ink_y``
+     - 102
+     - 2.502 / 2.507 / 2.513
+     - 1.561 / 1.563 / 1.566
+     - 1.040 / 1.043 / 1.045
+   * - ``u_ink_k``
+     - 102
+     - 2.524 / 2.529 / 2.535
+     - 1.571 / 1.573 / 1.576
+     - 1.043 / 1.045 / 1.047
+
+The partitions' ``clk`` pins are reached 1.395 to 1.417 ns after the port edge at the slow corner (0.861 to 0.876 ns typical, 0.564 to 0.576 ns fast), and their ``ring_clk`` pins 1.249 to 1.269 ns (0.780 to 0.789 ns, 0.523 to 0.526 ns). From its own ``clk`` pin a partition reaches its flip-flops in 2.03 to 2.39 ns at slow (mean 2.13 ns), 1.26 to 1.49 ns at typical (1.33 ns) and 0.83 to 0.98 ns at fast (0.88 ns). This is the same in every placement to 5 ps. The partitions' flip-flops are clocked about 0.5 ns ahead of the top's own at the slow corner and 0.2 ns ahead at fast. Their SRAM clock pins (``A_CLK``) come a further 0.18 ns earlier at slow (3.320 to 3.392 ns), as the partition's early bank clock intends. The 5% derate spreads the early and late arrivals around these figures, from 3.724 to 4.325 ns for the top's own flip-flops on ``clk`` at the slow corner.
+
+These figures replace the register arrivals of the flow's clock reports and the timing views' insertion ranges given under *Clocks*. The flow read them on its own extraction, and the views are models.
+
+Balancing the chip's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the top's own flip-flops, which is 4.039 ns after the edge at ``clk`` at the slow corner, 2.502 ns at typical and 1.653 ns at fast. The chip's registers that launch into the unit's ports or capture from them (the band decompressor at the west edge, the head-data formatter at the notch) must be clocked at that mean. The chip's tree must therefore reach the unit's ``clk`` port earlier than those registers by the unit's insertion.
+
+- The unit's ``clk`` pin is given to the chip's tree as a sink with the mean arrival as its insertion delay, and the chip's other sinks are balanced against it. Neither the latest flip-flop nor the model's range is the reference.
+- We balance at the slow corner, where the insertion is largest and setup is timed against the full budgets.
+- The balance must then be checked at the typical and fast corners. The unit's insertion falls by a factor of 2.44 from slow to fast, and a chip branch whose delay scales differently drifts off the reference. A branch that scales by 2.3, for example, clocks its registers 0.10 ns late at the fast corner when it is balanced at slow. That is beyond the hold allowance of a capturing register below.
+
+The unit's own registers on port paths sit near the mean, with the offsets below. The ``out_ready`` port also reaches 17 clock gate enables and ``in_valid`` one, which are timed as gating checks at the gates' own clock pins. The unit's timing counts each of them at its own arrival, so the chip adds none of this spread to its allowance. The largest offset is 0.120 ns at slow, which the top's sign-off also measured, against its bar of 0.5 ns.
+
+.. list-table:: Unit registers on port paths, offset from the mean arrival (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - Slow
+     - Typical
+     - Fast
+   * - ``in_data``, ``in_valid``
+     - 180 capturing
+     - -0.120 to -0.028
+     - -0.079 to -0.027
+     - -0.047 to -0.017
+   * - ``in_ready``
+     - 1 launching
+     - -0.035
+     - -0.031
+     - -0.021
+   * - ``out_data``, ``out_valid``
+     - 49 launching
+     - -0.017 to +0.053
+     - -0.019 to +0.031
+     - -0.016 to +0.018
+   * - ``out_ready``
+     - 14 capturing
+     - -0.100 to -0.017
+     - -0.067 to -0.018
+     - -0.044 to -0.015
+   * - ``ring_in_data``, ``ring_in_frame``
+     - 50 capturing
+     - -0.005 to +0.003
+     - -0.004 to +0.002
+     - -0.003 to +0.002
+   * - ``ring_out_data``, ``ring_out_frame``
+     - 9 launching, in ``u_ink_k``
+     - -0.096 to -0.094
+     - -0.054 to -0.052
+     - -0.041 to -0.040
+
+Allowed skew
+~~~~~~~~~~~~
+
+The top's constraints give each neighbor a maximum delay (45% of the period at the west edge, 40% at the notch, 20 ns on the ring) and a minimum delay of 0. The unit's own timing takes 235 ps of setup and 50 ps of hold uncertainty on every port path. The budgets set aside nothing else for the difference between the clock at a chip register and the unit's mean arrival, so that difference and the chip's clock jitter must together stay within the uncertainty.
+
+.. list-table:: Clock arrival at a chip register against the unit's mean arrival
+   :header-rows: 1
+
+   * - Chip register
+     - Ports
+     - May be late by
+     - May be early by
+   * - launches into the unit
+     - ``in_data``, ``in_valid``, ``out_ready``, ``ring_in_data``, ``ring_in_frame``
+     - 235 ps
+     - 50 ps
+   * - captures from the unit
+     - ``in_ready``, ``out_data``, ``out_valid``, ``ring_out_data``, ``ring_out_frame``
+     - 50 ps
+     - 235 ps
+
+A launching register that is clocked late delivers its data late to the unit's capture, which costs setup. Clocked early, its data changes before the reference edge that the minimum delay of 0 promises, which costs hold. For a capturing register the two sides change places. Hold is timed at slow and fast alike, so the window must hold at every corner, and the 50 ps side binds. A chip register that both launches and captures at the same edge (the formatter's ``out_ready`` and ``out_data``, for example) must meet both rows, which leaves it 50 ps either side of the mean.
+
+The unit meets its budgets with margin to spare. The flat design's worst slack through each group of ports is given below (``func``, with the uncertainty already taken). This margin is the unit's, not part of the budgets, and it can shrink with any change to the unit. It also does nothing for the neighbor's own share of the period.
+
+.. list-table:: Worst port slack in the flat design (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow / typical / fast
+     - Hold, slow / typical / fast
+   * - ``in_data``, ``in_valid``
+     - 1.764 / 2.614 / 3.094
+     - 0.442 / 0.249 / 0.147
+   * - ``in_ready``
+     - 1.998 / 2.831 / 3.337
+     - 1.286 / 0.729 / 0.481
+   * - ``out_data``, ``out_valid``
+     - 2.324 / 3.195 / 3.730
+     - 0.466 / 0.264 / 0.195
+   * - ``out_ready``
+     - 1.871 / 2.852 / 3.403
+     - 0.359 / 0.219 / 0.137
+   * - ``ring_in_data``, ``ring_in_frame``
+     - 14.195 / 16.412 / 17.658
+     - 0.933 / 0.521 / 0.298
+   * - ``ring_out_data``, ``ring_out_frame``
+     - 15.419 / 17.141 / 18.053
+     - 2.419 / 1.480 / 0.958
+
+Ring clock
+~~~~~~~~~~
+
+``ring_clk`` is asynchronous to ``clk``, so its tree need not be balanced against anything on ``clk``. Towards the host's ring registers it is treated like ``clk``. The unit's ``ring_clk`` pin is a sink with the mean arrival of the top's ring flip-flops as its insertion delay (2.624 ns slow, 1.626 ns typical, 1.085 ns fast), and the same window applies. With 20 ns budgets on a 40 ns period setup does not bind, so only the 50 ps side of the window matters.
+
+A host that clocks its ring registers without this balance clocks them early by the whole ring insertion. Its captures of ``ring_out_data`` and ``ring_out_frame`` then lose that time from their 20 ns, which leaves more than 17 ns. Its launches into ``ring_in_data`` and ``ring_in_frame`` must then keep their data still for at least the insertion less 50 ps after its own clock edge, which is 2.57 ns at slow and 1.04 ns at fast.
+
+Run
+~~~
+
+``make clock-insertion`` writes every figure of this section to ``build/clock_insertion/insertion.txt``. It times both levels as one design in the same way as flat timing (*Partition budgets*, *Top-level port budgets*). The partition's netlist and SPEF are linked under all four placements, and the top's SDC is read with its ports counted from the top's own flip-flops.
+
+- Each level is read as its final layout (``6_eco``) on the parasitics of its last sign-off run, and the run stops unless that sign-off run read the same DEF.
+- There is one session for each corner in mode ``func``: slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, minimum RC).
+- The run fails when an input is missing, a session fails, a driver has no parasitics or a group of the table comes out empty or cannot be read. It is a report and holds no figure to a limit.
+
+On the layouts named above every driver had parasitics, and the three sessions took 2 to 3 s each. The mean arrivals agree with the top's sign-off run within 1 ps (4.040, 2.502 and 1.654 ns on ``clk``), and so does the largest offset of its port registers. Mode ``shift`` and the scan ports were not measured.
 
 Resets
 ------
@@ -290,6 +434,46 @@ Each budget is an input or output delay from the mean clock arrival at the top's
 
 The partition budgets stay inside the unit. They are given in the partition budget notes, with the flat figures that set them.
 
+Constraints
+-----------
+
+The hand-off has one constraint file for each level, mode and corner, ``LEVEL.MODE.CORNER.sdc``, such as ``sultana_hts.func.slow.sdc``. They are plain SDC and source no other file, so OpenSTA or any other timer reads them as they are. Time a level with the file of the same corner as its Liberty and parasitics: ``slow`` with ``LEVEL_slow.lib`` or ``LEVEL_slow.spef``, and likewise for ``typ`` and ``fast``. The files set propagated clocks, so they are meant for the routed netlist with its parasitics or for the level's timing model.
+
+The project's own constraints count each port delay from the mean clock arrival at the level's registers, through a reference pin that the sign-off helper chooses. In the hand-off files each delay counts from the clock edge at the port instead, and the arrival at that reference pin is added to every input delay and subtracted from every output delay. The arrival is taken as OpenSTA times it, the late one for setup and the early one for hold. Each file lists its reference pins and their arrivals at its head, and a comment above each delay gives the budget and the arrival that make it up. For the top the arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 3.921 to 4.334 ns
+     - 2.425 to 2.680 ns
+     - 1.596 to 1.764 ns
+   * - ``ring_clk``
+     - 2.546 to 2.814 ns
+     - 1.574 to 1.740 ns
+     - 1.047 to 1.158 ns
+
+For example, the 3.136 ns budget of ``out_data`` becomes an output delay of -1.198 ns at the slow corner (3.136 less 4.334 ns), so the formatter's register may capture the data 1.198 ns after the edge at the unit's ``clk`` port, plus its own clock insertion.
+
+The figures belong to the final layouts of this release, with the flow's extraction at each corner. They must be written again whenever either level's layout changes, and ``make handoff`` does so on every run. It also times each level at every mode and corner under both the project's constraints and the hand-off files, on the delivered netlist and parasitics. The worst setup and hold slack of every port group agreed within 0.1 ps, against a limit of 10 ps (``checks/LEVEL.sdc.txt``).
+
+Fill
+----
+
+The unit's GDS is filled to the kit's density rules, and its DEF, netlist and parasitics hold no fill. The fill is floating metal and Activ on the kit's fill datatype (22), drawn in the top cell of each level, and each partition carries its own. Over the L every layer meets the kit's global range (Activ 36.0%, Metal1 to Metal5 37.0 to 38.4%, TopMetal1 27.4%, TopMetal2 51.1%). The top's GDS gives the L as prBoundary, which the kit's density deck takes for the chip's area. The chip's own fill must respect the unit as follows:
+
+- Inside the outline the unit is filled on Activ and Metal1 to TopMetal1. The chip adds no fill there on any of these layers, over the partitions and the SRAMs included.
+- Inside each SRAM, Metal1 to Metal4 and Activ stay free. Metal5 and TopMetal1 over the SRAMs already carry the partition's fill.
+- TopMetal2 over the unit carries the chip's straps, a VDD and VSS pair 30 um wide every 64.89 um, and between them the partitions' own TopMetal2 fill. The straps must stay where the unit puts them, because each partition's fill is drawn for the free band between them (23.19 to 58.08 um of each period above the partition's lower edge). The chip adds no TopMetal2 fill over the unit.
+- The notch belongs to the formatter, and the unit has no shape in it, fill included. The kit's 800 um windows that reach into the notch count it as empty, so they pass only once the formatter or the chip fills the notch to the same rules. Over their part inside the L they read 30.6 to 60.3% on Metal1 to Metal5, and 21.7 to 34.8% on Activ, where 8 of the 18 windows stay under 25% even so.
+- The unit's fill keeps 1.5 um inside the outline, 2.0 um on Activ and 4.0 um on TopMetal1, so chip fill outside needs only the kit's own spacing to the edge. None of it lies between the drop-code pins and the notch edge, where the formatter's wires come in.
+
+The fill costs 0.21 ns of setup at the slow corner on the unit's longest route into ``u_ink_k``, and 0.05 ns inside the partition, measured with the fill grounded (run record *Metal fill to the kit's density rules*). The hand-off parasitics leave it out, so a chip extraction from the GDS reads more capacitance than they do, about 10% on the top's own nets.
+
 Views
 -----
 
@@ -303,7 +487,7 @@ Views
      - Contents
    * - ``LEVEL/LEVEL.gds``
      -
-     - layout with the standard cells and macros merged in, the top's with the partition's GDS
+     - layout with the standard cells and macros merged in and the fill drawn, the top's with the partition's GDS
    * - ``LEVEL/LEVEL.v``
      -
      - netlist without fill and decap cells
@@ -313,9 +497,12 @@ Views
    * - ``LEVEL/LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
      - timing model
-   * - ``LEVEL/LEVEL.func.sdc``, ``LEVEL/LEVEL.shift.sdc``
-     - func, shift
-     - constraints of each mode, as signed off
+   * - ``LEVEL/LEVEL.MODE.CORNER.sdc``
+     - func and shift, slow, typ and fast
+     - constraints of each mode and corner, each port delay counted from the clock port (*Constraints*)
+   * - ``checks/LEVEL.sdc.txt``
+     - func and shift, slow, typ and fast
+     - worst slack of each port group under these constraints and under the project's own
    * - ``LEVEL/LEVEL.lef``
      -
      - abstract, the top's with its L outline on the OVERLAP layer
