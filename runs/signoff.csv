@@ -1,31 +1,31 @@
 name,figure,value
 hts_ink,bench_latency_cycles,9
 hts_ink,bench_pixels_per_lane_clock,1
-hts_ink,cell_area_um2,364206
+hts_ink,cell_area_um2,372435
 hts_ink,core_area_um2,474952
 hts_ink,die_area_um2,1.11813e+06
 hts_ink,excepted_endpoints,362
 hts_ink,exceptions,13
-hts_ink,hold_slack_ns,0.070231
+hts_ink,hold_slack_ns,0.082856
 hts_ink,max_delays_ns,9.84
 hts_ink,period_ns,7.84
-hts_ink,power_mw,10.4508
-hts_ink,setup_slack_ns,0.14506
+hts_ink,power_mw,10.7693
+hts_ink,setup_slack_ns,0.112778
 hts_ink,synth_cells,15179
 hts_ink,timed_endpoints,13368
-hts_ink,wire_length_um,1.90989e+06
+hts_ink,wire_length_um,1.9209e+06
 sultana_hts,bench_latency_cycles,9
 sultana_hts,bench_pixels_per_lane_clock,1
-sultana_hts,cell_area_um2,332242
+sultana_hts,cell_area_um2,365456
 sultana_hts,core_area_um2,7.63193e+06
 sultana_hts,die_area_um2,7.69179e+06
-sultana_hts,excepted_endpoints,678
+sultana_hts,excepted_endpoints,679
 sultana_hts,exceptions,13
-sultana_hts,hold_slack_ns,0.104473
+sultana_hts,hold_slack_ns,0.0827
 sultana_hts,max_delays_ns,7.84
 sultana_hts,period_ns,7.84
-sultana_hts,power_mw,47.2784
-sultana_hts,setup_slack_ns,0.567772
-sultana_hts,synth_cells,8736
-sultana_hts,timed_endpoints,19542
-sultana_hts,wire_length_um,1.43183e+06
+sultana_hts,power_mw,49.2509
+sultana_hts,setup_slack_ns,0.951089
+sultana_hts,synth_cells,8740
+sultana_hts,timed_endpoints,19543
+sultana_hts,wire_length_um,1.49486e+06
