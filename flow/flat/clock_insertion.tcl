@@ -41,7 +41,33 @@ read_spef $top_spef
 foreach instance $instances {
   read_spef -path $instance $partition_spef
 }
-tee -quiet -variable annotation {report_parasitic_annotation}
+# The spare cells' outputs drive no load and have no wire, so only drivers with loads count.
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+proc loaded_drivers {text} {
+  set counts [dict create unannotated 0 {partially unannotated} 0]
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$kind eq "" || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 0} {
+      error "clock insertion: annotation report names $name, which is no pin"
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] > 0} {
+      dict incr counts $kind
+    }
+  }
+  return $counts
+}
 
 # CONSTRAINTS
 # The sign-off helper that the top's SDC sources would take its mean over the partitions'
@@ -119,10 +145,8 @@ foreach {name file} [list top_netlist $top_netlist partition_netlist $partition_
                         top_spef $top_spef partition_spef $partition_spef sdc $sdc] {
   puts $report "input $name [file normalize $file]"
 }
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
-    puts $report "annotation [string map {" " _} $kind] $count"
-  }
+dict for {kind count} [loaded_drivers $annotation] {
+  puts $report "annotation [string map {" " _} $kind] $count"
 }
 
 # SINKS
