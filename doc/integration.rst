@@ -125,7 +125,7 @@ Both clocks have 235 ps of setup and 50 ps of hold uncertainty and are timed wit
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip sees each clock port as a single load with a long insertion behind it. The tables give the clock arrival after the edge at the unit's port, in ns, over every flip-flop of each group, as ``make clock-insertion`` measured it on the release 1.0 layouts. Each arrival is taken midway between the early and the late arrival, as the port budgets count it.
+The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip sees each clock port as a single load with a long insertion behind it. The tables give the clock arrival after the edge at the unit's port, in ns, over every flip-flop of each group, as ``make clock-insertion`` measured it on the release 1.1 layouts. Each arrival is taken midway between the early and the late arrival, as the port budgets count it.
 
 .. list-table:: Insertion from ``clk``, min / mean / max (ns)
    :header-rows: 1
@@ -136,30 +136,30 @@ The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip
      - Typical
      - Fast
    * - top's own
-     - 3,501
-     - 3.920 / 4.039 / 4.119
-     - 2.423 / 2.502 / 2.555
-     - 1.606 / 1.653 / 1.690
+     - 3,523
+     - 4.021 / 4.136 / 4.222
+     - 2.492 / 2.565 / 2.623
+     - 1.652 / 1.706 / 1.750
    * - ``u_ink_c``
-     - 2,484
-     - 3.446 / 3.544 / 3.800
-     - 2.138 / 2.205 / 2.365
-     - 1.409 / 1.456 / 1.556
+     - 2,516
+     - 3.514 / 3.603 / 3.905
+     - 2.178 / 2.242 / 2.439
+     - 1.439 / 1.487 / 1.622
    * - ``u_ink_m``
-     - 2,484
-     - 3.426 / 3.525 / 3.781
-     - 2.124 / 2.191 / 2.351
-     - 1.398 / 1.445 / 1.546
+     - 2,516
+     - 3.571 / 3.660 / 3.962
+     - 2.212 / 2.275 / 2.472
+     - 1.459 / 1.507 / 1.642
    * - ``u_ink_y``
-     - 2,484
-     - 3.425 / 3.523 / 3.779
-     - 2.122 / 2.189 / 2.349
-     - 1.396 / 1.443 / 1.543
+     - 2,516
+     - 3.528 / 3.617 / 3.919
+     - 2.185 / 2.248 / 2.446
+     - 1.442 / 1.490 / 1.624
    * - ``u_ink_k``
-     - 2,484
-     - 3.447 / 3.545 / 3.801
-     - 2.135 / 2.202 / 2.362
-     - 1.403 / 1.450 / 1.551
+     - 2,516
+     - 3.556 / 3.645 / 3.947
+     - 2.216 / 2.279 / 2.476
+     - 1.469 / 1.517 / 1.652
 
 .. list-table:: Insertion from ``ring_clk``, min / mean / max (ns)
    :header-rows: 1
@@ -171,44 +171,43 @@ The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip
      - Fast
    * - top's own
      - 54
-     - 2.619 / 2.624 / 2.627
-     - 1.622 / 1.626 / 1.628
-     - 1.082 / 1.085 / 1.087
+     - 2.538 / 2.540 / 2.543
+     - 1.599 / 1.601 / 1.603
+     - 1.086 / 1.088 / 1.090
    * - ``u_ink_c``
      - 102
-     - 2.511 / 2.515 / 2.522
-     - 1.564 / 1.566 / 1.569
-     - 1.040 / 1.042 / 1.044
+     - 2.448 / 2.521 / 2.529
+     - 1.552 / 1.603 / 1.608
+     - 1.055 / 1.094 / 1.097
    * - ``u_ink_m``
      - 102
-     - 2.502 / 2.506 / 2.513
-     - 1.561 / 1.563 / 1.566
-     - 1.040 / 1.043 / 1.045
+     - 2.421 / 2.494 / 2.502
+     - 1.532 / 1.584 / 1.588
+     - 1.040 / 1.079 / 1.082
    * - ``u_ink_y``
      - 102
-     - 2.502 / 2.507 / 2.513
-     - 1.561 / 1.563 / 1.566
-     - 1.040 / 1.043 / 1.045
+     - 2.428 / 2.501 / 2.509
+     - 1.537 / 1.588 / 1.592
+     - 1.042 / 1.081 / 1.084
    * - ``u_ink_k``
      - 102
-     - 2.524 / 2.529 / 2.535
-     - 1.571 / 1.573 / 1.576
-     - 1.043 / 1.045 / 1.047
+     - 2.398 / 2.471 / 2.480
+     - 1.505 / 1.556 / 1.560
+     - 1.014 / 1.053 / 1.056
 
-The partitions' ``clk`` pins are reached 1.395 to 1.417 ns after the port edge at the slow corner (0.861 to 0.876 ns typical, 0.564 to 0.576 ns fast), and their ``ring_clk`` pins 1.249 to 1.269 ns (0.780 to 0.789 ns, 0.523 to 0.526 ns). From its own ``clk`` pin a partition reaches its flip-flops in 2.03 to 2.39 ns at slow (mean 2.13 ns), 1.26 to 1.49 ns at typical (1.33 ns) and 0.83 to 0.98 ns at fast (0.88 ns). This is the same in every placement to 5 ps. The partitions' flip-flops are clocked about 0.5 ns ahead of the top's own at the slow corner and 0.2 ns ahead at fast. Their SRAM clock pins (``A_CLK``) come a further 0.18 ns earlier at slow (3.320 to 3.392 ns), as the partition's early bank clock intends. The 5% derate spreads the early and late arrivals around these figures, from 3.724 to 4.325 ns for the top's own flip-flops on ``clk`` at the slow corner.
+The partitions' ``clk`` pins are reached 1.440 to 1.500 ns after the port edge at the slow corner (0.900 to 0.940 ns typical, 0.603 to 0.634 ns fast), and their ``ring_clk`` pins 1.325 to 1.374 ns (0.836 to 0.883 ns, 0.569 to 0.609 ns). From its own ``clk`` pin a partition reaches its flip-flops in 2.07 to 2.47 ns at slow (mean 2.16 ns), 1.28 to 1.54 ns at typical (1.34 ns) and 0.84 to 1.02 ns at fast (0.88 ns). This is the same in every placement to 5 ps. The partitions' flip-flops are clocked about 0.5 ns ahead of the top's own at the slow corner and 0.2 ns ahead at fast. Their SRAM clock pins (``A_CLK``) come a further 0.25 ns earlier at slow (3.313 to 3.459 ns), as the partition's early bank clock intends. The 5% derate spreads the early and late arrivals around these figures, from 3.820 to 4.433 ns for the top's own flip-flops on ``clk`` at the slow corner.
 
-These figures replace the register arrivals of the flow's clock reports and the timing views' insertion ranges given under *Clocks*. The flow read them on its own extraction, and the views are models.
 
 Balancing the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every port budget counts from the mean clock arrival at the top's own flip-flops, which is 4.039 ns after the edge at ``clk`` at the slow corner, 2.502 ns at typical and 1.653 ns at fast. The chip's registers that launch into the unit's ports or capture from them (the band decompressor at the west edge, the head-data formatter at the notch) must be clocked at that mean. The chip's tree must therefore reach the unit's ``clk`` port earlier than those registers by the unit's insertion.
+Every port budget counts from the mean clock arrival at the top's own flip-flops, which is 4.136 ns after the edge at ``clk`` at the slow corner, 2.565 ns at typical and 1.706 ns at fast. The chip's registers that launch into the unit's ports or capture from them (the band decompressor at the west edge, the head-data formatter at the notch) must be clocked at that mean. The chip's tree must therefore reach the unit's ``clk`` port earlier than those registers by the unit's insertion.
 
 - The unit's ``clk`` pin is given to the chip's tree as a sink with the mean arrival as its insertion delay, and the chip's other sinks are balanced against it. Neither the latest flip-flop nor the model's range is the reference.
 - We balance at the slow corner, where the insertion is largest and setup is timed against the full budgets.
-- The balance must then be checked at the typical and fast corners. The unit's insertion falls by a factor of 2.44 from slow to fast, and a chip branch whose delay scales differently drifts off the reference. A branch that scales by 2.3, for example, clocks its registers 0.10 ns late at the fast corner when it is balanced at slow. That is beyond the hold allowance of a capturing register below.
+- The balance must then be checked at the typical and fast corners. The unit's insertion falls by a factor of 2.42 from slow to fast, and a chip branch whose delay scales differently drifts off the reference. A branch that scales by 2.3, for example, clocks its registers 0.09 ns late at the fast corner when it is balanced at slow. That is beyond the hold allowance of a capturing register below.
 
-The unit's own registers on port paths sit near the mean, with the offsets below. The ``out_ready`` port also reaches 17 clock gate enables and ``in_valid`` one, which are timed as gating checks at the gates' own clock pins. The unit's timing counts each of them at its own arrival, so the chip adds none of this spread to its allowance. The largest offset is 0.120 ns at slow, which the top's sign-off also measured, against its bar of 0.5 ns.
+The unit's own registers on port paths sit near the mean, with the offsets below. The ``out_ready`` port also reaches 17 clock gate enables and ``in_valid`` one, which are timed as gating checks at the gates' own clock pins. The unit's timing counts each of them at its own arrival, so the chip adds none of this spread to its allowance. The largest offset is 0.093 ns at slow, against the sign-off's bar of 0.5 ns.
 
 .. list-table:: Unit registers on port paths, offset from the mean arrival (ns)
    :header-rows: 1
@@ -220,34 +219,34 @@ The unit's own registers on port paths sit near the mean, with the offsets below
      - Fast
    * - ``in_data``, ``in_valid``
      - 180 capturing
-     - -0.120 to -0.028
-     - -0.079 to -0.027
-     - -0.047 to -0.017
+     - -0.093 to +0.015
+     - -0.064 to -0.002
+     - -0.049 to -0.008
    * - ``in_ready``
      - 1 launching
-     - -0.035
-     - -0.031
-     - -0.021
+     - +0.001
+     - -0.011
+     - -0.014
    * - ``out_data``, ``out_valid``
      - 49 launching
-     - -0.017 to +0.053
-     - -0.019 to +0.031
-     - -0.016 to +0.018
+     - -0.029 to +0.066
+     - -0.019 to +0.032
+     - -0.008 to +0.011
    * - ``out_ready``
      - 14 capturing
-     - -0.100 to -0.017
-     - -0.067 to -0.018
-     - -0.044 to -0.015
+     - -0.035 to -0.021
+     - -0.024 to -0.019
+     - -0.023 to -0.001
    * - ``ring_in_data``, ``ring_in_frame``
      - 50 capturing
-     - -0.005 to +0.003
-     - -0.004 to +0.002
-     - -0.003 to +0.002
+     - -0.002 to +0.003
+     - -0.002 to +0.002
+     - -0.002 to +0.001
    * - ``ring_out_data``, ``ring_out_frame``
      - 9 launching, in ``u_ink_k``
-     - -0.096 to -0.094
-     - -0.054 to -0.052
-     - -0.041 to -0.040
+     - -0.065 to -0.062
+     - -0.043 to -0.041
+     - -0.033 to -0.032
 
 Allowed skew
 ~~~~~~~~~~~~
@@ -281,30 +280,30 @@ The unit meets its budgets with margin to spare. The flat design's worst slack t
      - Setup, slow / typical / fast
      - Hold, slow / typical / fast
    * - ``in_data``, ``in_valid``
-     - 1.764 / 2.614 / 3.094
-     - 0.442 / 0.249 / 0.147
+     - 1.441 / 2.440 / 2.993
+     - 0.341 / 0.190 / 0.112
    * - ``in_ready``
-     - 1.998 / 2.831 / 3.337
-     - 1.286 / 0.729 / 0.481
+     - 1.972 / 2.932 / 3.307
+     - 1.124 / 0.809 / 0.471
    * - ``out_data``, ``out_valid``
-     - 2.324 / 3.195 / 3.730
-     - 0.466 / 0.264 / 0.195
+     - 2.473 / 3.410 / 3.791
+     - 0.458 / 0.380 / 0.196
    * - ``out_ready``
-     - 1.871 / 2.852 / 3.403
-     - 0.359 / 0.219 / 0.137
+     - 1.339 / 2.571 / 3.240
+     - 0.539 / 0.320 / 0.190
    * - ``ring_in_data``, ``ring_in_frame``
-     - 14.195 / 16.412 / 17.658
-     - 0.933 / 0.521 / 0.298
+     - 15.312 / 17.020 / 17.989
+     - 0.417 / 0.237 / 0.128
    * - ``ring_out_data``, ``ring_out_frame``
-     - 15.419 / 17.141 / 18.053
-     - 2.419 / 1.480 / 0.958
+     - 15.326 / 17.048 / 18.027
+     - 2.691 / 1.586 / 0.983
 
 Ring clock
 ~~~~~~~~~~
 
-``ring_clk`` is asynchronous to ``clk``, so its tree need not be balanced against anything on ``clk``. Towards the host's ring registers it is treated like ``clk``. The unit's ``ring_clk`` pin is a sink with the mean arrival of the top's ring flip-flops as its insertion delay (2.624 ns slow, 1.626 ns typical, 1.085 ns fast), and the same window applies. With 20 ns budgets on a 40 ns period setup does not bind, so only the 50 ps side of the window matters.
+``ring_clk`` is asynchronous to ``clk``, so its tree need not be balanced against anything on ``clk``. Towards the host's ring registers it is treated like ``clk``. The unit's ``ring_clk`` pin is a sink with the mean arrival of the top's ring flip-flops as its insertion delay (2.540 ns slow, 1.601 ns typical, 1.088 ns fast), and the same window applies. With 20 ns budgets on a 40 ns period setup does not bind, so only the 50 ps side of the window matters.
 
-A host that clocks its ring registers without this balance clocks them early by the whole ring insertion. Its captures of ``ring_out_data`` and ``ring_out_frame`` then lose that time from their 20 ns, which leaves more than 17 ns. Its launches into ``ring_in_data`` and ``ring_in_frame`` must then keep their data still for at least the insertion less 50 ps after its own clock edge, which is 2.57 ns at slow and 1.04 ns at fast.
+A host that clocks its ring registers without this balance clocks them early by the whole ring insertion. Its captures of ``ring_out_data`` and ``ring_out_frame`` then lose that time from their 20 ns, which leaves more than 17 ns. Its launches into ``ring_in_data`` and ``ring_in_frame`` must then keep their data still for at least the insertion less 50 ps after its own clock edge, which is 2.49 ns at slow and 1.04 ns at fast.
 
 Run
 ~~~
@@ -315,7 +314,7 @@ Run
 - There is one session for each corner in mode ``func``: slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, minimum RC).
 - The run fails when an input is missing, a session fails, a driver has no parasitics or a group of the table comes out empty or cannot be read. It is a report and holds no figure to a limit.
 
-On the layouts named above every driver had parasitics, and the three sessions took 2 to 3 s each. The mean arrivals agree with the top's sign-off run within 1 ps (4.040, 2.502 and 1.654 ns on ``clk``), and so does the largest offset of its port registers. Mode ``shift`` and the scan ports were not measured.
+On the layouts named above every driver with loads had parasitics (the spare cells' open outputs have none), and the three sessions took 2 to 3 s each. The mean arrivals agree with the top's sign-off run within 1 ps (4.040, 2.502 and 1.654 ns on ``clk``), and so does the largest offset of its port registers. Mode ``shift`` and the scan ports were not measured.
 
 Resets
 ------
