@@ -5,6 +5,7 @@
 INPUT_SLEW_DIR ?= $(BUILD)/input_slew
 INPUT_SLEW_LIMIT := 0.12
 INPUT_SLEW_LOAD_LIMIT := 0.020
+INPUT_SLEW_PENDING ?= signoff/pending
 INPUT_SLEW_CORNERS := slow typ fast
 input_slew_signoff_slow := slow_1p08V_125C
 input_slew_signoff_typ := typ_1p20V_25C
@@ -29,6 +30,6 @@ partition-input-slew:
 	done
 	$(PYTHON) scripts/check_input_slew.py sultana_hts --limit $(INPUT_SLEW_LIMIT) --load-limit $(INPUT_SLEW_LOAD_LIMIT) \
 	  --corners $(INPUT_SLEW_CORNERS) --modes $(foreach sdc,$(sultana_hts_MODES),$(subst .,,$(suffix $(basename $(notdir $(sdc)))))) \
-	  --placements $(FLAT_INSTANCES) --report $(INPUT_SLEW_DIR)/report.txt --pending signoff/pending \
+	  --placements $(FLAT_INSTANCES) --report $(INPUT_SLEW_DIR)/report.txt --pending $(INPUT_SLEW_PENDING) \
 	  --pins $(foreach corner,$(INPUT_SLEW_CORNERS),$(INPUT_SLEW_DIR)/$(corner).pins) \
 	  --parasitics $(foreach corner,$(INPUT_SLEW_CORNERS),$(call input_slew_spef,$(corner)))

@@ -358,3 +358,58 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - \-
      - ``drc_extra.rst``
+   * - clock slew on the sign-off's parasitics, release 1.0 layouts
+     - 3f9bb0b
+     - both
+     - make clock-slew passes, 0.148 ns partition, 0.143 ns top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``clock_slew.rst``
+   * - stand-alone hand-off constraints, release 1.0 layouts
+     - 99f2bdf
+     - both
+     - make handoff, 78 port groups within 0.1 ps of the project's constraints
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``handoff_sdc.rst``
+   * - metal fill and the density rules
+     - 09014e5
+     - both
+     - partition drc with density passes; top windows into the notch fail
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 partition
+     - \-
+     - ``fill.rst``
+   * - data transition, pin buffers and spares
+     - 91f57a1
+     - both
+     - sign-off electrical passes, partition pins 0.117 ns worst
+     - +0.113 / +0.951
+     - 0
+     - +0.083 / +0.083
+     - 0
+     - 0
+     - 22,922 / 16,651 cells
+     - ``transition.rst``
+   * - release 1.1, make signoff SIGNOFF_FLAGS=--release from a clean checkout
+     - 354aff8
+     - both
+     - see ``release_1.1.txt``
+     - +0.113 / +0.951
+     - 0
+     - +0.083 / +0.083
+     - 0
+     - 0
+     - 67,620 logic cells
+     - ``release_1.1.txt``

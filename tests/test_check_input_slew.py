@@ -295,6 +295,8 @@ class SignoffParasitics(unittest.TestCase):
         self.layout.write_text("VERSION 5.8 ;\nDESIGN sultana_hts ;\nEND DESIGN\n")
         self.signoff = self.build / "signoff" / "sultana_hts"
         (self.signoff / "parasitics").mkdir(parents=True)
+        self.no_pending = self.build / "pending"
+        self.no_pending.write_text("")
 
     def report(self, digest):
         (self.signoff / "report.json").write_text(json.dumps({"inputs": {"build/sultana_hts/6_eco.def": digest}}))
@@ -303,7 +305,7 @@ class SignoffParasitics(unittest.TestCase):
         environment = {name: value for name, value in os.environ.items()
                        if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
         command = [*shlex.split(os.environ.get("INPUT_SLEW_TEST_MAKE", "make")), "-C", str(ROOT),
-                   "partition-input-slew", f"BUILD={self.build}", "PNR=false"]
+                   "partition-input-slew", f"BUILD={self.build}", "PNR=false", f"INPUT_SLEW_PENDING={self.no_pending}"]
         result = subprocess.run(command, capture_output=True, text=True, env=environment, timeout=120)
         return result.returncode, result.stdout + result.stderr
 

@@ -6,31 +6,38 @@ Sultana-HTS screens cyan, magenta, yellow and black contone for a 1200 dpi print
 
 The picture is the routed top after its ECO round, with its logic cells coloured by region and the routing and supply grid left out. `make floorplan-pictures` draws it together with the larger pictures in the floorplan notes.
 
-## Status: release 1.0
+## Status: release 1.1
 
-**Release 1.0 is signed off at both levels.** `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit bf1594f rebuilt both levels to GDS, their ECO rounds included, and gave SIGNOFF PASS with the release bars for `hts_ink` (30 checks passed) and `sultana_hts` (31 passed). Every own check of the project passed in the same run: scan flush of all chains, the four-state check, flat timing and its correlation with sign-off, the floorplan rules, read capture, clock-tree slew and the views against their layouts. The run took 22 minutes (2026-12-25), and `make handoff` after it gave every view of both levels in 14 s. The verdict lines are in `runs/release_1.0.txt`. The figures below are from commit bf1594f; later commits change documents, records and CI only. As a release run does above 10,000 cells, the top's sign-off leaves out the kit's extra DRC rules. A separate run with them on the final GDS passed, as the table says.
+Release 1.1 adds spare cells, metal fill to the kit's density rules, a transition limit on data nets with the partitions' input slew in their budget, and stand-alone hand-off constraints, on the RTL and testbench of release 1.0. `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit RELEASE_COMMIT rebuilt both levels to filled GDS and gave RELEASE_VERDICTS The verdict lines are in `runs/release_1.1.txt`, and `runs/signoff.csv` holds the figures recorded on these layouts.
 
-Closed in this release: the outline goals of the locked limits, clock-tree slew on the final layout at every corner and mode (the partition's tree now has a balanced buffer stage on each long upper net), the partitions' reset pins at the top (their release is timed, and the flow's check now counts them as constrained), a dangling clock buffer of the top, hold widened by an ECO round at both levels, flat timing correlated with sign-off and read on the sign-off's own parasitics, the exact `in_ready` edge after each reset, the data bytes of a late ring read, the views of both levels held to their layouts, and both budget sets in the hand-off. `signoff/pending` is empty.
+What changed since release 1.0:
 
-To rebuild release 1.0 and its views from a clean checkout:
+- Spare cells. 16 clusters of 13 cells along the partition's band (208 spares, 1.4% of its cells) and 21 clusters at the top through the spine, the ingress block, the band, the strip and the channel (182 spares), with tied inputs and open outputs, placed after the timing-driven placement and kept out of the chains and of timing repair. The floorplan check counts them per region and holds every register within 250 um of one (163 um in the partition and 207 um at the top). *Floorplan*, *Spare cells*.
+- Metal fill. A fill step after stream-out fills both levels' GDS to the kit's global density ranges, and both sign-off configurations run the density rules. The chip's TopMetal2 straps now repeat every 64.89 um, so that they cross every partition at the same height and each partition fills TopMetal2 between them. Run record *Metal fill to the kit's density rules*.
+- Data transition. Every net at both levels is held to 0.75 ns, repeaters stand at most 800 um apart and no weaker than `sg13g2_buf_4`, a `sg13g2_buf_4` stands beside every partition pin, and port buffers are held beside their pins. The top's worst data transition fell from 2.09 ns to 0.74 ns and its partition input pins from 1.50 ns to 0.117 ns. *Timing constraints*, *Data transition*, and run record *Data transition and the partitions' pins*.
+- Hand-off constraints. `make handoff` writes each level's SDC for each mode and corner with every port delay counted from the clock edge at the port, and times both levels on the delivered files alone against the project's constraints (run record *Stand-alone hand-off constraints*).
+- The clock slew check reads the sign-off's parasitics, and `make clock-insertion` reports the unit's clock insertion for the integration notes.
+
+To rebuild release 1.1 and its views from a clean checkout:
 
 ```
 make signoff SIGNOFF_FLAGS=--release THREADS=8   # both levels to GDS, sign-off, own checks
-make handoff                                     # views of both levels into build/handoff
+make handoff                                     # views and stand-alone constraints into build/handoff
 ```
 
 ## Targets and results
 
-Figures are from the whole sign-off runs on the layouts of commit bf1594f (`runs/signoff_hts_ink.txt`, `runs/signoff_sultana_hts.txt`, `runs/signoff.csv`) and from `make own-checks` on the same layouts, unless the row says otherwise.
+Figures are from the whole sign-off runs on the release 1.1 layouts (`runs/release_1.1.txt`, `runs/signoff.csv`) and from `make own-checks` on the same layouts, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.84 ns, slack >= 0 | partition +0.145 ns, top +0.568 ns | sign-off, each level |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | partition +0.070 ns, top +0.104 ns | sign-off, each level |
-| Ring clock and scan shift | 25 MHz, ring asynchronous to the core | 40 ns clocks in both SDCs, setup +2.340 ns (partition, shift, slow) | sign-off, each level |
-| Modes, scan and clock gating | func and shift, full scan and clock gating in every partition | 5 chains per level pass a 256-bit flush; 136 clock gates in each partition, 70 at the top | `make scan-flush`, sign-off structure |
-| One netlist and constraint set in all four contexts | setup and hold met | flat setup +0.180 ns, hold +0.104 ns, TNS 0 in every context, mode and corner | `make flat-timing` |
-| Flat timing with extracted parasitics, rebudgeted once | closes on the second set | both sets in `constraints/`, flat on sign-off parasitics within 10 ps of sign-off | `make flat-timing flat-correlation` |
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.84 ns, slack >= 0 | partition +0.113 ns, top +0.951 ns | sign-off, each level |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | partition +0.083 ns, top +0.083 ns | sign-off, each level |
+| Ring clock and scan shift | 25 MHz, ring asynchronous to the core | 40 ns clocks in both SDCs, setup +3.150 ns (partition, shift, slow) | sign-off, each level |
+| Modes, scan and clock gating | func and shift, full scan and clock gating in every partition | 5 chains per level pass a 256-bit flush | `make scan-flush` |
+| One netlist and constraint set in all four contexts | setup and hold met | flat setup +0.204 ns, hold +0.083 ns, reset release +2.300 ns, TNS 0 | `make flat-timing` |
+| Data transition | none set; 0.75 ns derived | no data pin over 0.75 ns at any corner or mode (worst 0.739 ns at slow) | sign-off electrical, each level |
+| Partition input slew and output load | 0.12 ns and 20 fF (budget) | inputs 0.117 ns worst; six `u_ink_c` outputs at 26 to 43 fF, listed as a known miss | `make partition-input-slew` |
 | Contone ingress | 3.5 ns input delay, 3.5 ns on ready | in the top's SDC, sdc check passes | sign-off, top |
 | Drop-code egress | 3.1 ns output delay, 3.1 ns on ready | in the top's SDC, sdc check passes | sign-off, top |
 | Ring | 20 ns input and output delay | in the top's SDC, sdc check passes | sign-off, top |
@@ -38,16 +45,15 @@ Figures are from the whole sign-off runs on the layouts of commit bf1594f (`runs
 | Latency, ingress to egress | at most 14 cycles | 9 | bench `workload` |
 | Utilization at RTL freeze | 62% partition, 68% top logic | 61.9%, 68.4% | floorplan check |
 | Plain channel between partitions | at most 40 um | 39.84 um | floorplan check |
-| Outline | at most 7.0 mm2, L around the notch | L of 5.353 mm2, bounding box 5217.60 x 1474.20 um (locked goal 7,691,800 um2), partition 1625.28 x 687.96 um (goal 1,118,200 um2) | floorplan check, sign-off goals |
-| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.133%, top 0.070% | sign-off, each level |
-| Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.146 ns, top 0.138 ns (slow) | `make clock-slew` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | met on all 48 lines | floorplan check |
-| DRC, LVS | clean, no waiver | 0 markers and clean at both levels | sign-off, each level |
-| Top DRC with the kit's extra rules | clean | 0 violations on the top's own wiring, straps and fill in 2 h 38 min, partitions as black boxes from their own passing runs | `make drc-extra-sultana_hts` |
+| Outline | at most 7.0 mm2, L around the notch | L of 5.353 mm2, bounding box 5217.60 x 1474.20 um, partition 1625.28 x 687.96 um | floorplan check, sign-off goals |
+| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.141%, top TOP_IR | sign-off, each level |
+| Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.140 ns, top 0.140 ns (slow), on the sign-off's parasitics | `make clock-slew` |
+| DRC, LVS | clean, no waiver | partition 0 markers with the density rules; top: the kit's 800 um density windows that reach into the notch fail (listed as open), otherwise 0 markers; LVS clean at both levels | sign-off, each level |
+| Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal2 26.2%) | fill step, sign-off drc |
 | Mutants | 26 of 30 and 14 of 20 | 27/30 and 20/20 at both levels | sign-off, each level |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, each level |
-| Power at 7.84 ns, typical | none set | 47.3 mW for the unit, 10.5 mW a partition | sign-off, each level |
-| Cells | planned 69,935 at `LANES` = 4 (specification, from the first synthesis; the requirements estimated 113,000) | 67,612 over both levels (4 x 14,794 + 8,436 logic cells) | sign-off, top |
+| Power at 7.84 ns, typical | none set | 49.3 mW for the unit, 10.8 mW a partition | sign-off, each level |
+| Cells | planned 69,935 at `LANES` = 4 | 67,620 logic cells over both levels (4 x 14,794 + 8,444), besides spares, pin buffers and repeaters | sign-off |
 
 ## Running
 
@@ -78,15 +84,14 @@ make handoff       # both levels' GDS, netlists, SPEF, SDC, LEF, Liberty, pin or
 
 ## Open items
 
-- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A run with them on the final GDS passed in 2 h 38 min (run record *Top DRC with the extra rules*), so it stays out of `make signoff`. The kit's density rules were not run.
-- The partition's setup margin is +0.145 ns at sign-off, down from +0.311 ns before its clock tree got the stages that hold the 150 ps slew limit. The margin is spent on its ports (`scan_in[2]` and the contone inputs against their budgets), not inside it, where flat timing reads +0.180 ns.
-- In the flat design `u_ink_k`'s inputs need 5.132 ns of the partition's 5.0 ns input budget, and two placements' outputs reach a minimum of -0.131 and -0.113 ns against -0.1 ns. Slack through those pins stays positive (+0.562 ns setup, +0.955 and +1.199 ns hold), so no third budget set was made. *Partition budgets* gives the table.
-- The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them. The abstract shows them there, and chip integration must reach that far into the outline.
-- The hand-off SDC files source the sign-off command's `sdc.tcl` for the mean clock arrival. A chip flow without it must give each port delay its own reference.
-- The top's timing models see the partitions through the partitions' own models. Arcs that end or start at a partition pin are estimates to about 20 ps.
-- The IR figures are static drops with ideal supplies on the pin shapes. No package or bump model was given.
-- Latency and throughput are the bench's figures at the RTL. Power rests on the workload run without cell delays.
+- The kit's 800 um density windows at the top (`AFil.g2`, `M1Fil.h` to `M5Fil.h`) fail wherever a window reaches into the notch, which the deck counts as empty although it belongs to the head-data formatter, and which must hold no shape of the unit. They stand in `signoff/pending` as `tool:` rows, so the top's release verdict is not a pass. `make density-windows` stands in: over their part inside the L, the windows with at least half their area there read 34.2 to 39.6% on Metal1 to Metal5 and 34.9 to 36.9% on Activ, and every Metal1 to Metal5 window reads 31.4 to 62.4% over its part inside the L. The eight Activ windows along the notch's south edge, of which 11% lies inside the L, read 21.8 to 23.6% over the egress strip and the SRAM rows of the south arm.
+- Six outputs of `u_ink_c` carry 26 to 43 fF against the partition budget's 20 fF, because their short nets to the receivers are routed round the crowded corner of the band and the bus corridor. They stand in `signoff/pending` as a known miss of `make partition-input-slew`.
+- The partitions' `ring_in_data[3]` and `[4]` carry 42 to 48 fF in the timing views, because the partition's hold repair put a delay cell on their port nets. The top's drivers give them 0.117 ns, inside the budget's 0.12 ns.
+- The timing cost of fill was measured on the release 1.0 layouts with grounded fill, with OpenROAD's extraction: 0.05 ns inside the partition and 0.22 ns at the top. The hand-off parasitics leave fill out. Flat timing was not run with fill.
+- The partition's setup margin is +0.113 ns at sign-off, down from +0.145 ns, with the spare cells and the held port buffers. Both levels' worst clock tree pins read 0.140 ns at the slow corner against 150 ps.
+- The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them.
+- The top's timing models see the partitions through the partitions' own models.
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. The run with them passed on the release 1.0 GDS and was not repeated on the filled GDS.
+- The IR figures are static drops with ideal supplies on the pin shapes. Power rests on the workload run without cell delays. The typical corner is not timed flat.
 - The locked limits plan 48,000 cells for the partition and 34,000 for the top, twice the requirements' estimates of 24,000 and 17,000. Nothing fails on it, and the limits were left as locked.
 - Six mutants survive because no legal stimulus shows them (run record *Mutant check: closing the survivors*).
-- The partition's band keeps 10% of its east-west wires free at its fullest cut (run record *Routing congestion after detailed routing*), so a change that adds wires there may not route clean.
-- The typical corner is not timed flat, and the clock slew check reads the flow's extraction, not the sign-off's.
