@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the team that places ``sultana_hts`` in the press imaging controller. The unit is one hard block, an L around the head-data formatter, with the formatter in the notch at its northeast corner. It holds four placements of the partition ``hts_ink`` and routes signals up to TopMetal1. Its TopMetal2 carries nothing but the chip's supply straps.
 
-Unless a figure names another source, it was read from the final layouts of commit bf1594f, each level after its ECO round (``6_eco``). Their DEF files have SHA-256 sums beginning ``91ed1732b7c44de1`` (top) and ``5ec72392aeff131b`` (partition), and both levels gave SIGNOFF PASS on them in whole sign-off runs (partition 29 checks passed, top 30). The partition's layout has the clock tree of commit 3f966eb, and the top's the ingress block of commit 011430f. Their outline, pins and supply straps are those of the earlier layouts that this note first described. Coordinates are in um, in R0, from the lower left corner of the die.
+Unless a figure names another source, it was read from the final layouts of release 1.1 (commit 354aff8), each level after its ECO round (``6_eco``). Their DEF files have SHA-256 sums beginning ``7bad3e99618e9094`` (top) and ``d3ac074280d9322c`` (partition). The partition gave SIGNOFF PASS on them with the release bars, and the top passed every check but the kit's density windows that reach into the notch (*Fill*). Their outline, pins and supply straps are those of the earlier layouts that this note first described, but for the TopMetal2 straps, which now repeat every 64.89 um. Coordinates are in um, in R0, from the lower left corner of the die.
 
 Outline and orientation
 -----------------------
@@ -314,7 +314,7 @@ Run
 - There is one session for each corner in mode ``func``: slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, minimum RC).
 - The run fails when an input is missing, a session fails, a driver has no parasitics or a group of the table comes out empty or cannot be read. It is a report and holds no figure to a limit.
 
-On the layouts named above every driver with loads had parasitics (the spare cells' open outputs have none), and the three sessions took 2 to 3 s each. The mean arrivals agree with the top's sign-off run within 1 ps (4.040, 2.502 and 1.654 ns on ``clk``), and so does the largest offset of its port registers. Mode ``shift`` and the scan ports were not measured.
+On the layouts named above every driver with loads had parasitics (the spare cells' open outputs have none), and the three sessions took 2 to 3 s each. The mean arrivals agree with the top's sign-off run within 1 ps (4.136, 2.566 and 1.706 ns on ``clk``). Mode ``shift`` and the scan ports were not measured.
 
 Resets
 ------
@@ -448,15 +448,15 @@ The project's own constraints count each port delay from the mean clock arrival 
      - Typical
      - Fast
    * - ``clk``
-     - 3.921 to 4.334 ns
-     - 2.425 to 2.680 ns
-     - 1.596 to 1.764 ns
+     - 4.028 to 4.452 ns
+     - 2.494 to 2.757 ns
+     - 1.652 to 1.826 ns
    * - ``ring_clk``
-     - 2.546 to 2.814 ns
-     - 1.574 to 1.740 ns
-     - 1.047 to 1.158 ns
+     - 2.500 to 2.763 ns
+     - 1.572 to 1.737 ns
+     - 1.063 to 1.175 ns
 
-For example, the 3.136 ns budget of ``out_data`` becomes an output delay of -1.198 ns at the slow corner (3.136 less 4.334 ns), so the formatter's register may capture the data 1.198 ns after the edge at the unit's ``clk`` port, plus its own clock insertion.
+For example, the 3.136 ns budget of ``out_data`` becomes an output delay of -1.316 ns at the slow corner (3.136 less 4.452 ns), so the formatter's register may capture the data 1.316 ns after the edge at the unit's ``clk`` port, plus its own clock insertion.
 
 The figures belong to the final layouts of this release, with the flow's extraction at each corner. They must be written again whenever either level's layout changes, and ``make handoff`` does so on every run. It also times each level at every mode and corner under both the project's constraints and the hand-off files, on the delivered netlist and parasitics. The worst setup and hold slack of every port group agreed within 0.1 ps, against a limit of 10 ps (``checks/LEVEL.sdc.txt``).
 
@@ -476,7 +476,7 @@ The fill costs 0.21 ns of setup at the slow corner on the unit's longest route i
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``, with a manifest that names the level, stage, corner and contents of every file, and a README written from it. It was run on the final layouts from a clean checkout of commit bf1594f (14 s after the release run), and the list below is what it delivered. Every layout view comes from the stage that sign-off judges, each level's ``6_eco``, and ``LEVEL`` stands for ``sultana_hts`` and ``hts_ink`` alike.
+``make handoff`` writes the views into ``build/handoff``, with a manifest that names the level, stage, corner and contents of every file, and a README written from it. It was run on the final layouts from a clean checkout of commit 354aff8 after the release run, and the list below is what it delivered. Every layout view comes from the stage that sign-off judges, each level's ``6_eco``, and ``LEVEL`` stands for ``sultana_hts`` and ``hts_ink`` alike.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +526,9 @@ The top's timing models rest on the partition's, which the top reads as a macro.
 Open items
 ----------
 
-- The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run. The top's check with them was run once on the final GDS and passed in 2 hours 38 minutes (run record *Top DRC with the extra rules*). The kit's density rules were not run.
-- The top's IR figure is a static drop at the typical corner, fed over its 48 TopMetal2 straps as ideal supplies. No package or bump model was given.
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run. The top's run with them passed on the release 1.0 GDS and was not repeated on the filled GDS.
+- The kit's 800 um density windows that reach into the notch fail at the top until the chip fills the notch (*Fill*).
+- Six outputs of ``u_ink_c`` carry 26 to 43 fF against the partition budget's 20 fF (partition budget notes, *Pin transition and load*).
+- The top's IR figure is a static drop at the typical corner, fed over its 44 TopMetal2 straps as ideal supplies. No package or bump model was given.
 - Latency and throughput are the bench's figures at the RTL, and the power figure rests on the workload run without cell delays.
 - There is no scan capture mode, so scan test covers shifting alone.

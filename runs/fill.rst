@@ -119,6 +119,26 @@ TopMetal2 over a partition belongs to the chip's straps, which give it 33% in th
 - ``TM1Fil.c`` is a real fault of this fill. The top routes TopMetal1 in the 9.6 um between ``u_ink_m``'s and ``u_ink_c``'s outline and their rows, which the partition's abstract leaves open, and the partition's fill there comes within 1.98 um of it. The fix is to fill a partition only where its own abstract obstructs each layer. It is not made yet.
 - The Offgrid markers are the kit's SRAM pin shapes, which the command checks only while no passing partition run lets it take the partition as a black box (run record *Top DRC with the extra rules*).
 
+On the release 1.1 GDS (commit 354aff8), with the TopMetal2, Metal2 and TopMetal1 changes above, the release run's drc passed in the partition with the density rules (3 of 3 items), and the partition's passing run let the top take each partition as a black box. The top's drc then failed on the window rules alone, every marker a window that reaches into the notch::
+
+    fail rule/AFil.g2: 18 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00.' at (3600.00, 1074.20)
+    fail rule/M1Fil.h: 17, M2Fil.h: 18, M3Fil.h: 17, M4Fil.h: 18, M5Fil.h: 18
+
+These stand in ``signoff/pending`` as ``tool:`` rows, and ``make density-windows`` reads the same windows over their part inside the L (metal 31.4 to 62.4%, Activ 34.9 to 36.9% where at least half the window lies inside). The fill step reported these densities over the dies:
+
+=========== ========= ==========
+Layer       Partition Top (the L)
+=========== ========= ==========
+Activ       37.04%    36.12%
+Metal1      37.05%    37.68%
+Metal2      35.08%    37.00%
+Metal3      37.27%    37.18%
+Metal4      39.92%    38.37%
+Metal5      38.16%    37.12%
+TopMetal1   28.96%    27.37%
+TopMetal2   26.16%    51.11%
+=========== ========= ==========
+
 Timing cost
 -----------
 
@@ -186,5 +206,5 @@ Not checked
 
 - Flat timing across both levels was not run with fill. The top's figure for ``u_ink_k/in_data[1]`` counts to the partition's timing model, so the flat margin on that path is not known.
 - The cost was measured with OpenROAD's extraction, not the sign-off's, and with the fill grounded.
-- LVS was not run on the filled GDS at either level, nor the top's extra rules.
-- The ``TM1Fil.c`` fault above is open, and the top's drc was not run with the partition as a black box.
+- The release run's lvs passed on the filled GDS at both levels. The top's extra rules were not run on it.
+- The ``TM1Fil.c`` fault above was fixed by the TopMetal1 keep-out, and the release run's top drc found no marker but the windows. The timing cost above was measured on the release 1.0 layouts with the first fill, which had no TopMetal2 fill in the partitions.

@@ -8,7 +8,7 @@ The picture is the routed top after its ECO round, with its logic cells coloured
 
 ## Status: release 1.1
 
-Release 1.1 adds spare cells, metal fill to the kit's density rules, a transition limit on data nets with the partitions' input slew in their budget, and stand-alone hand-off constraints, on the RTL and testbench of release 1.0. `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit RELEASE_COMMIT rebuilt both levels to filled GDS and gave RELEASE_VERDICTS The verdict lines are in `runs/release_1.1.txt`, and `runs/signoff.csv` holds the figures recorded on these layouts.
+Release 1.1 adds spare cells, metal fill to the kit's density rules, a transition limit on data nets with the partitions' input slew in their budget, and stand-alone hand-off constraints, on the RTL and testbench of release 1.0. `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit 354aff8 rebuilt both levels to filled GDS in 46 minutes (2026-12-26). **The partition is signed off**: SIGNOFF PASS for `hts_ink` with the release bars and the density rules (30 checks passed). **The top is not**: `sultana_hts` passed 30 checks and failed only `drc`, on the kit's 800 um density windows that reach into the formatter's notch, which stand in `signoff/pending` as `tool:` rows and which a release run counts as failures (see *Open items*). The project's own checks and `make handoff` then passed in the same checkout. The verdict lines are in `runs/release_1.1.txt`, and `runs/signoff.csv` holds the figures recorded on these layouts.
 
 What changed since release 1.0:
 
@@ -46,7 +46,7 @@ Figures are from the whole sign-off runs on the release 1.1 layouts (`runs/relea
 | Utilization at RTL freeze | 62% partition, 68% top logic | 61.9%, 68.4% | floorplan check |
 | Plain channel between partitions | at most 40 um | 39.84 um | floorplan check |
 | Outline | at most 7.0 mm2, L around the notch | L of 5.353 mm2, bounding box 5217.60 x 1474.20 um, partition 1625.28 x 687.96 um | floorplan check, sign-off goals |
-| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.141%, top TOP_IR | sign-off, each level |
+| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.141%, top 0.095% | sign-off, each level |
 | Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.140 ns, top 0.140 ns (slow), on the sign-off's parasitics | `make clock-slew` |
 | DRC, LVS | clean, no waiver | partition 0 markers with the density rules; top: the kit's 800 um density windows that reach into the notch fail (listed as open), otherwise 0 markers; LVS clean at both levels | sign-off, each level |
 | Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal2 26.2%) | fill step, sign-off drc |
