@@ -86,6 +86,11 @@ the check, 24 sessions, 4 at a time         55 to 65 s
 ``make check-handoff-sdc-test`` alone       57 s
 =========================================== ============
 
+Release 1.1
+-----------
+
+``make handoff THREADS=4`` on the release 1.1 layouts (commit 354aff8, the same DEF files as the release run's) wrote all twelve files and passed its check in 1 min 41 s. Every port group of both levels, both modes and all three corners agreed with the project's constraints within 0.0 ps. The top's ``func`` files take ``clk`` at its reference register 4.028 ns early and 4.452 ns late at the slow corner, so the 3.136 ns budget of ``out_data`` becomes an output delay of -1.316 ns.
+
 Not checked, and open
 ---------------------
 
