@@ -1,11 +1,11 @@
 set diode_index 0
 
-proc diode_near {net x y} {
+proc diode_near {net x y keep} {
   set reach [expr {$::diode_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
       set location [[$iterm getInst] getLocation]
-      if {abs([lindex $location 0] - $x) <= $reach && abs([lindex $location 1] - $y) <= $reach} {
+      if {$keep || (abs([lindex $location 0] - $x) <= $reach && abs([lindex $location 1] - $y) <= $reach)} {
         return 1
       }
     }
@@ -13,9 +13,9 @@ proc diode_near {net x y} {
   return 0
 }
 
-proc add_diode {net x y} {
+proc add_diode {net x y keep} {
   set block [ord::get_db_block]
-  if {[diode_near $net $x $y]} {
+  if {[diode_near $net $x $y $keep]} {
     return 0
   }
   while {[$block findInst partition_diode_$::diode_index] ne "NULL"} {
@@ -35,9 +35,13 @@ proc add_diode {net x y} {
 # The abstracts carry no antenna areas, so a long top wire may charge a gate inside a partition, or a
 # top gate behind a partition's driver, with no diffusion that the checks can see. A diode goes beside
 # every partition input and beside every top gate that a partition output drives. A pin or gate with a
-# diode within diode_reach keeps it, so that the procedure can run again after an ECO. The caller
-# makes the new diodes legal.
-proc protect_partition_pins {partitions} {
+# diode within diode_reach keeps it. The caller makes the new diodes legal.
+# After the ECO, keep_placed is set: a net that already carries a diode keeps it, wherever the placer
+# put it. Every partition pin's net joins only the pin and one buffer, the held buffer beside it or
+# a clock buffer, which the ECO may size but never moves, so such a diode still protects that gate. Without keep_placed, the ECO added a
+# second diode to ten nets whose first had been legalized more than diode_reach away, up to 93 um
+# off, and six of u_ink_c's output nets then ran to it and carried 26 to 43 fF.
+proc protect_partition_pins {partitions {keep_placed 0}} {
   set width [[[ord::get_db] findMaster $::diode_cell] getWidth]
   set added 0
   foreach inst $partitions {
@@ -52,13 +56,13 @@ proc protect_partition_pins {partitions} {
         continue
       }
       if {[$iterm isInputSignal]} {
-        incr added [add_diode $net [expr {$x + $step}] $y]
+        incr added [add_diode $net [expr {$x + $step}] $y $keep_placed]
         continue
       }
       foreach load [$net getITerms] {
         set gate [$load getInst]
         if {[$load isInputSignal] && ![[$gate getMaster] isBlock] && [[$gate getMaster] getName] ne $::diode_cell} {
-          incr added [add_diode $net {*}[$gate getLocation]]
+          incr added [add_diode $net {*}[$gate getLocation] $keep_placed]
         }
       }
     }

@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
     lappend partitions $inst
   }
 }
-set diodes [protect_partition_pins $partitions]
+set diodes [protect_partition_pins $partitions 1]
 
 # NEW CELLS ONLY
 set held {}

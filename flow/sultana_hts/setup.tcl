@@ -151,6 +151,10 @@ set partition_route_inset 7.2       ;# one gcell
 set antenna_margin 10
 set diode_reach 20.0                ;# a diode this close is beside its pin or gate
 set decap_target 30.0               ;# pF
+# The strip's rows hold repeaters and plain fill, so its Activ read 20.6 to 21.4%, and the kit's
+# windows along the notch edge, 89% of whose area is notch, read 21.8 to 23.6% over their part
+# inside the L. Decap in every other row of the strip raises them over the kit's 25%.
+set decap_row_regions {strip}
 
 # REPORTS
 # The partitions' raw reset pins carry a release check only, so the fault report times their
