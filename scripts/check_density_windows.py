@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Density of each layer in the kit's 800 um windows, counted over the part of each window inside the die's outline."""
+"""Density of each layer in the kit's 800 um windows, counted over the part of each window inside the die's outline.
+
+Every window with any part inside the outline is judged, however small that part.
+"""
 
 import argparse
 import sys
@@ -36,8 +39,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds", help="filled GDS of the level")
     parser.add_argument("--report", required=True, help="table of every window")
-    parser.add_argument("--min-inside", type=float, default=0.5,
-                        help="windows with less of their area inside the outline are listed but not judged")
     options = parser.parse_args()
 
     layout = db.Layout()
@@ -68,11 +69,9 @@ def main():
             if share == 0:
                 continue
             density = material.area(window) / inside_area
-            verdict = "info"
-            if share >= options.min_inside:
-                judged += 1
-                verdict = "ok" if low <= density <= high else "FAIL"
-                faults += verdict == "FAIL"
+            judged += 1
+            verdict = "ok" if low <= density <= high else "FAIL"
+            faults += verdict == "FAIL"
             lines.append(f"{name:8s} {window.left * layout.dbu:8.1f} {window.bottom * layout.dbu:8.1f} "
                          f"{100 * share:6.1f}% {100 * density:6.2f}% {verdict}")
 
