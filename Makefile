@@ -216,3 +216,4 @@ include mk/insertion.mk
 include mk/input_slew.mk
 include mk/pictures.mk
 include mk/congestion.mk
+include mk/fill_cost.mk

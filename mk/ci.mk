@@ -49,12 +49,12 @@ own-checks: flow
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
 	$(MAKE) clock-slew partition-input-slew clock-insertion
-	$(MAKE) check-views flat-correlation density-windows
+	$(MAKE) check-views flat-correlation density-windows fill-cost
 
 # DENSITY WINDOWS INSIDE THE OUTLINE
 # The kit's deck counts the notch, which belongs to the formatter, as empty in every 800 um window
-# that reaches into it. This reads the same windows over their part inside the L, and judges those
-# with at least half of their area there.
+# that reaches into it. This reads the same windows over their part inside the L, and judges every
+# window that has any part there.
 DENSITY_WINDOWS_DIR ?= $(BUILD)/density_windows
 .PHONY: density-windows
 density-windows:
