@@ -93,9 +93,11 @@ The pins on the west and south edges touch the die edge. The router takes the no
 Power grid
 ----------
 
-TopMetal2 carries the chip's straps across the whole L. They are 10 um wide, with 10 um between the VDD and VSS strap of a pair and a pair every 60.48 um (sixteen rows). One pair lies inside the strip, because a region that one net cannot reach from above gets narrow repair straps, which would break the 5 um spacing that wide TopMetal2 lines need over 50 um (the kit's TM2.bR). The partitions are reached from these straps by vias onto their TopMetal1 pins, and by nothing else.
+TopMetal2 carries the chip's straps across the whole L. They are 10 um wide, with 10 um between the VDD and VSS strap of a pair and a pair every 64.89 um, twelve to the 778.68 um between the two rows of partitions, so that they cross every partition at the same height (see the run record *Metal fill to the kit's density rules*). One pair lies inside the strip, because a region that one net cannot reach from above gets narrow repair straps, which would break the 5 um spacing that wide TopMetal2 lines need over 50 um (the kit's TM2.bR). The partitions are reached from these straps by vias onto their TopMetal1 pins, and by nothing else.
 
 The top's own regions have Metal1 rails, TopMetal1 straps of 2.2 um every 40 um (one pair centred in the channel) and Metal5 straps of 1.6 um every 30.24 um, placed midway between rails so that the stacked vias from the rails are not blocked. While the grid is built, every layer from Metal2 to Metal5 is closed over the partitions, since an abstract written before the partition is routed leaves its Metal5 open. TopMetal1 is closed 1.5 um inside each partition, so the rail on a partition's edge still gets its vias and the top's straps stay 2 um clear of the partition's own TopMetal1. The grid is also closed 2 um short of the notch, where the router's check would count a strap's end, and over the channel above and below its rows.
+
+Decap goes in before detailed routing: about 30 pF where the grid's analysis finds the supply sagging most, and in every other row of the strip a decap cell in each free stretch, the widest first (7,968 ``sg13g2_decap_8`` and 45 ``sg13g2_decap_4``, about 284 pF, in the flow at commit b776f50). The strip holds only repeaters, so rows of plain fill left its Activ at 20.6 to 21.4%, and the kit's 800 um windows along the notch edge, whose part inside the L is the strip and the tops of the south arm's partitions, read 21.8 to 23.6% over that part against the kit's 25%. With the decap the worst of them reads 29.5% (``make density-windows``). The rows between stay free for the repeaters that the ECO may add.
 
 Where a partition's north or south edge lies inside the core, the VSS rail of the band or the strip runs along it. Metal2 to Metal5 are left open for 1 um inside such an edge, so that this rail gets its via stacks, which reach 0.31 um past the edge. Without them the rail was fed from the spine alone, and VSS dropped 1.75% at the east end of the strip (see the run record *Top IR drop*).
 
@@ -106,7 +108,7 @@ Signals and clocks route on Metal2 to TopMetal1. Before the global route:
 
 - Obstructions on Metal2 to Metal5 keep the top's wires out of every partition, whatever its abstract leaves open. They reach out to the die edge where a partition lies along it, so that no route runs round a partition in the die margin, and leave a strip 1.0 um wide beside the pins. TopMetal1 over the partitions is closed to the global router alone, since it carries their supply pins.
 - The wiring regions hold only repeaters and diodes, so the router keeps back little of their tracks (nothing on Metal2 and Metal4, 10% of Metal3, 5% of Metal5 and TopMetal1). Between the spine's bus corridors it keeps a further fifth of Metal2 for pin access.
-- The partitions' abstracts carry no antenna areas, so a diode (``sg13g2_antennanp``) is placed beside every partition input and beside every top gate that a partition output drives. The ECO stage adds one for any such gate that a repair added later.
+- The partitions' abstracts carry no antenna areas, so a diode (``sg13g2_antennanp``) is placed beside every partition input and beside every top gate that a partition output drives, and legalized with the other cells. Each partition pin's net joins one buffer, the held buffer beside the pin or a clock buffer, which the ECO never moves, so the ECO stage keeps any diode already on such a net wherever the placer put it. An earlier ECO stage looked for a diode within 20 um of the gate instead and added a second one to ten nets whose first had been legalized further away, up to 93 um off; six of ``u_ink_c``'s output nets ran round to it and carried 26 to 43 fF against the partitions' 20 fF budget.
 
 Clock tree
 ----------
