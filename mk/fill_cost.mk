@@ -4,7 +4,9 @@
 # reads (the top with the partitions' timing views). The fill goes into a copy of the DEF as
 # rectangles of VSS, so every piece counts as grounded, which bounds floating fill from above.
 # Both levels are then timed flat with fill (flat timing's runs on these parasitics, under
-# FILL_COST_DIR/flat). The layouts are read only, never rebuilt, and nothing here runs the sign-off
+# FILL_COST_DIR/flat). Extraction runs in OpenROAD, as the sign-off's does, since on the same DEF
+# the router's own gave a median 6% more capacitance a net (tools/README.rst); timing runs as flat
+# timing does. The layouts are read only, never rebuilt, and nothing here runs the sign-off
 # command. The check fails on any negative slack with fill, alone or flat.
 FILL_COST_DIR ?= $(BUILD)/fill_cost
 FILL_COST_VARIANTS := nofill fill
@@ -33,7 +35,7 @@ $(FILL_COST_DIR)/$(1)/done: $(FILL_COST_DIR)/stamps/$(1)
 	  $(FILL_COST_DIR)/$(1)/fill.def
 	@for variant in $(FILL_COST_VARIANTS); do \
 	  FILL_COST_DEF=$(FILL_COST_DIR)/$(1)/$$$$variant.def FILL_COST_SPEF=$(FILL_COST_DIR)/$(1)/$$$$variant.spef \
-	    FILL_COST_LEFS="$(flat_level_lefs_$(1))" $(PNR_RUN) flow/fill_cost/extract.tcl \
+	    FILL_COST_LEFS="$(flat_level_lefs_$(1))" $(OPENROAD) -no_init -exit flow/fill_cost/extract.tcl \
 	    > $(FILL_COST_DIR)/$(1)/$$$$variant.extract.log 2>&1 \
 	    || { tail -n 20 $(FILL_COST_DIR)/$(1)/$$$$variant.extract.log; exit 1; }; \
 	  for run in $(fill_cost_runs); do \

@@ -1,4 +1,4 @@
-# Extracts one DEF as the sign-off extracts a layout: the kit's rules and the cut resistances of
+# Extracts one DEF as the sign-off extracts a layout, in the same program: the kit's rules and the cut resistances of
 # kit.tcl, at nominal capacitance, and writes the maximum and minimum RC copies that the flow
 # and the sign-off scale from it (kit.tcl's slow and fast factors).
 foreach variable {FILL_COST_DEF FILL_COST_LEFS FILL_COST_SPEF} {
@@ -15,6 +15,7 @@ read_def $::env(FILL_COST_DEF)
 foreach {layer ohms} $cut_resistances {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 set nominal $::env(FILL_COST_SPEF).nominal
 write_spef $nominal
