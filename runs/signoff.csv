@@ -16,16 +16,16 @@ hts_ink,timed_endpoints,13368
 hts_ink,wire_length_um,1.9209e+06
 sultana_hts,bench_latency_cycles,9
 sultana_hts,bench_pixels_per_lane_clock,1
-sultana_hts,cell_area_um2,365456
+sultana_hts,cell_area_um2,365402
 sultana_hts,core_area_um2,7.63193e+06
 sultana_hts,die_area_um2,7.69179e+06
-sultana_hts,excepted_endpoints,679
+sultana_hts,excepted_endpoints,678
 sultana_hts,exceptions,13
-sultana_hts,hold_slack_ns,0.0827
+sultana_hts,hold_slack_ns,0.082248
 sultana_hts,max_delays_ns,7.84
 sultana_hts,period_ns,7.84
-sultana_hts,power_mw,49.2509
-sultana_hts,setup_slack_ns,0.951089
+sultana_hts,power_mw,49.2564
+sultana_hts,setup_slack_ns,0.949313
 sultana_hts,synth_cells,8740
-sultana_hts,timed_endpoints,19543
-sultana_hts,wire_length_um,1.49486e+06
+sultana_hts,timed_endpoints,19542
+sultana_hts,wire_length_um,1.49399e+06
