@@ -413,3 +413,26 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 67,620 logic cells
      - ``release_1.1.txt``
+   * - decap in the strip and one diode a partition pin, top sign-off
+     - b776f50
+     - top
+     - drc open on the notch windows alone, every marker at a gap of 0.000 inside the L; partition input slew passes (14.2 fF worst output)
+     - +0.949
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 16,641 cells
+     - ``fill.rst``
+   * - fill timing cost on the final layouts, make fill-cost
+     - 6130196
+     - both
+     - passes; grounded fill costs 0.063 ns (partition) and 0.115 ns (top) of setup at slow, flat +0.147 ns
+     - +0.051 / +0.836 with fill
+     - 0
+     - +0.082 / +0.083 with fill
+     - \-
+     - \-
+     - \-
+     - ``fill.rst``
+

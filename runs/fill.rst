@@ -124,25 +124,47 @@ On the release 1.1 GDS (commit 354aff8), with the TopMetal2, Metal2 and TopMetal
     fail rule/AFil.g2: 18 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00.' at (3600.00, 1074.20)
     fail rule/M1Fil.h: 17, M2Fil.h: 18, M3Fil.h: 17, M4Fil.h: 18, M5Fil.h: 18
 
-These stand in ``signoff/pending`` as ``tool:`` rows, and ``make density-windows`` reads the same windows over their part inside the L (metal 31.4 to 62.4%, Activ 34.9 to 36.9% where at least half the window lies inside). The fill step reported these densities over the dies:
+These stand in ``signoff/pending`` as ``tool:`` rows, and ``make density-windows`` reads the same windows over their part inside the L (metal 31.4 to 62.4%, Activ 34.9 to 36.9% where at least half the window lies inside). The fill step reported these densities over the dies (the top's after the strip's decap below, commit b776f50; the release GDS of 354aff8 read Activ 36.12% and Metal1 37.68% at the top, the rest within 0.05 points):
 
 =========== ========= ==========
 Layer       Partition Top (the L)
 =========== ========= ==========
-Activ       37.04%    36.12%
-Metal1      37.05%    37.68%
+Activ       37.04%    36.51%
+Metal1      37.05%    37.17%
 Metal2      35.08%    37.00%
-Metal3      37.27%    37.18%
+Metal3      37.27%    37.19%
 Metal4      39.92%    38.37%
-Metal5      38.16%    37.12%
+Metal5      38.16%    37.13%
 TopMetal1   28.96%    27.37%
 TopMetal2   26.16%    51.11%
 =========== ========= ==========
 
+Windows along the notch edge
+----------------------------
+
+The kit's deck marks a window whose material over the whole 800 um square falls under the limit, and its own report then gives the same window's density over its part inside the chip's boundary, with the gap to the limit. In the release run of commit 354aff8, 98 of the top's 106 markers had a gap of 0.000 in that report: they fail only because the notch counts as empty. The other eight were Activ windows along the notch's south edge (y 674.2 to 1474.2 um), of which 11.2% lies inside the L, over the egress strip and the tops of the south arm's partitions. Over that part they read 21.8 to 23.6%. The strip holds only repeaters, its rows of plain fill read 20.6 to 21.4% Activ, and Activ fill finds no room between its rows.
+
+Three attempts went at these windows:
+
+1. The fill step writes the L as prBoundary, which the deck takes for the chip's area, its windows' origin and its report. The windows themselves still come from KLayout's ``with_density``, which counts all that lies outside the boundary as empty: the deck hands it the boundary as ``tile_boundary``, which only widens the extent that the tiles cover.
+2. Fill inside the L lifts every metal window to 31.4% or more over its part inside. A window of which 45% is notch would need 46% inside it, and one of which 89% is notch more than 100%, so no fill inside the L passes them.
+3. Decap in every other row of the strip, before detailed routing (commit b776f50, *Top floorplan*, *Power grid*): 7,968 ``sg13g2_decap_8`` and 45 ``sg13g2_decap_4``. The eight Activ windows read 29.5 to 30.2% over their part inside the L.
+
+The top's whole sign-off run on the layout of commit b776f50 (2026-12-26, from 03:10) then failed drc on window rules alone, all of them open as ``tool:`` rows, with the same windows as before::
+
+    OPEN  drc          3 of 9 items passed, 2145 s
+            fail rule/AFil.g2: 18 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (3600.00, 1074.20)
+            fail rule/M1Fil.h: 18, M2Fil.h: 18, M3Fil.h: 17, M4Fil.h: 18, M5Fil.h: 18
+
+In the deck's report every one of these 107 markers now has a gap of 0.000 over its part inside the L, each window with at least 11.2% of its area there: Activ 29.54 to 36.36%, Metal1 34.46 to 37.37%, Metal2 36.87 to 62.39%, Metal3 35.74 to 38.25%, Metal4 31.36 to 39.73% and Metal5 32.45 to 38.42%, against the kit's 25%. ``make density-windows`` now judges every window that has any part inside the L, and passed on that GDS with 234 windows judged.
+
 Timing cost
 -----------
 
-We put each level's fill shapes into a copy of its final DEF as rectangles of ``VSS``. That counts every fill shape as grounded, which bounds the cost of floating fill from above. Both DEF files were extracted by OpenROAD with the platform's ``rcx_patterns.rules``, scaled by 1.12 and 0.88 as the flow scales its corners, and timed alone by ``flow/flat/level_timing.tcl`` with the level's own SDC. Without fill the figures equal the release sign-off's to the picosecond.
+First measurement, on the release 1.0 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's fill shapes went into a copy of its final DEF as rectangles of ``VSS``. That counts every fill shape as grounded, which bounds the cost of floating fill from above. Both DEF files were extracted by OpenROAD with the platform's ``rcx_patterns.rules``, scaled by 1.12 and 0.88 as the flow scales its corners, and timed alone by ``flow/flat/level_timing.tcl`` with the level's own SDC. Without fill the figures equal the release sign-off's to the picosecond.
 
 .. list-table:: Worst slack in ns, without and with fill
    :header-rows: 1
@@ -201,10 +223,71 @@ The partition's worst setup path moves from a scan input of the knot registers t
 
 The fill therefore needs 0.05 ns of setup margin inside the partition and 0.22 ns at the top, both at the slow corner, and the layouts have it. With every top tile at its densest pattern the top lost 0.25 ns.
 
+On the final layouts
+~~~~~~~~~~~~~~~~~~~~
+
+``make fill-cost`` repeats that measurement on each level's final layout and is among the project's own checks. ``flow/fill_cost/def_fill.py`` puts the fill of the level's GDS into a copy of its DEF as rectangles of ``VSS`` (179,688 on the top), both copies are extracted as the sign-off extracts them, and ``flow/flat/level_timing.tcl`` times each alone under the level's own SDC, the top with the partitions' timing views. Flat timing then runs on the filled parasitics of both levels. The check fails on any negative slack with fill, and ``tests/test_fill_cost.py`` sees it fail on a negative slack, a missing run and a line it cannot read.
+
+The first run extracted in the router. Its figures without fill read 0.850 ns of setup at the top, against the sign-off's 0.949 ns, and its extraction read a median 6% more capacitance a net than the sign-off's on the same DEF. The extraction now runs as the sign-off's does, and the figures without fill equal each level's sign-off within 2 ps. From the run on the layouts of commit b776f50 (``build/fill_cost/report.txt``):
+
+.. list-table:: Worst slack in ns, without / with grounded fill
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - partition
+     - func
+     - +0.114 / +0.051
+     - +0.313 / +0.339
+     - +0.986 / +0.945
+     - +0.083 / +0.082
+   * - partition
+     - shift
+     - +3.151 / +3.054
+     - +0.324 / +0.347
+     - +7.050 / +7.045
+     - +0.083 / +0.082
+   * - top
+     - func
+     - +0.951 / +0.836
+     - +0.335 / +0.335
+     - +2.994 / +2.973
+     - +0.082 / +0.083
+   * - top
+     - shift
+     - +2.850 / +2.685
+     - +0.335 / +0.335
+     - +5.978 / +5.926
+     - +0.082 / +0.083
+
+.. list-table:: Net capacitance, nominal extraction, without and with fill
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Median net
+     - Upper quartile
+     - Largest change
+   * - partition, 23,072 nets
+     - 392.2 pF, 403.4 pF (+2.9%)
+     - +1.9%
+     - +5.7%
+     - +91%
+   * - top, 16,238 nets
+     - 250.9 pF, 270.4 pF (+7.8%)
+     - +7.5%
+     - +13.3%
+     - +87%
+
+Flat timing on the filled parasitics of both levels gave +0.147 ns of setup and +0.082 ns of hold, TNS 0 in every run, against +0.204 and +0.083 ns without fill (``build/fill_cost/flat/summary.txt``). Grounded fill costs 0.063 ns of setup inside the partition and 0.115 ns at the top at the slow corner, and moves hold by 2 ps at the fast corner. Both levels keep that margin.
+
 Not checked
 -----------
 
-- Flat timing across both levels was not run with fill. The top's figure for ``u_ink_k/in_data[1]`` counts to the partition's timing model, so the flat margin on that path is not known.
-- The cost was measured with OpenROAD's extraction, not the sign-off's, and with the fill grounded.
-- The release run's lvs passed on the filled GDS at both levels. The top's extra rules were not run on it.
-- The ``TM1Fil.c`` fault above was fixed by the TopMetal1 keep-out, and the release run's top drc found no marker but the windows. The timing cost above was measured on the release 1.0 layouts with the first fill, which had no TopMetal2 fill in the partitions.
+- The fill is measured grounded, which bounds floating fill from above. No floating-fill extraction was run.
+- The partitions' timing views that the top reads alone leave the partition's fill out; flat timing reads it.
+- The ``TM1Fil.c`` fault above was fixed by the TopMetal1 keep-out, and the release run's top drc found no marker but the windows.
