@@ -468,10 +468,10 @@ The unit's GDS is filled to the kit's density rules, and its DEF, netlist and pa
 - Inside the outline the unit is filled on Activ and Metal1 to TopMetal1. The chip adds no fill there on any of these layers, over the partitions and the SRAMs included.
 - Inside each SRAM, Metal1 to Metal4 and Activ stay free. Metal5 and TopMetal1 over the SRAMs already carry the partition's fill.
 - TopMetal2 over the unit carries the chip's straps, a VDD and VSS pair 30 um wide every 64.89 um, and between them the partitions' own TopMetal2 fill. The straps must stay where the unit puts them, because each partition's fill is drawn for the free band between them (23.19 to 58.08 um of each period above the partition's lower edge). The chip adds no TopMetal2 fill over the unit.
-- The notch belongs to the formatter, and the unit has no shape in it, fill included. The kit's 800 um windows that reach into the notch count it as empty, so they pass only once the formatter or the chip fills the notch to the same rules. Over their part inside the L they read 30.6 to 60.3% on Metal1 to Metal5, and 21.7 to 34.8% on Activ, where 8 of the 18 windows stay under 25% even so.
+- The notch belongs to the formatter, and the unit has no shape in it, fill included. The kit's 800 um windows that reach into the notch count it as empty, so they pass only once the formatter or the chip fills the notch to the same rules. Over their part inside the L every one of them reads 25% or more: 31.4 to 62.4% on Metal1 to Metal5 and 29.5 to 36.4% on Activ, the windows along the notch's south edge included, since the strip under it carries decap (run record *Metal fill to the kit's density rules*, *Windows along the notch edge*). Fill in the notch therefore needs only the kit's own ranges over the notch for these windows to pass.
 - The unit's fill keeps 1.5 um inside the outline, 2.0 um on Activ and 4.0 um on TopMetal1, so chip fill outside needs only the kit's own spacing to the edge. None of it lies between the drop-code pins and the notch edge, where the formatter's wires come in.
 
-The fill costs 0.21 ns of setup at the slow corner on the unit's longest route into ``u_ink_k``, and 0.05 ns inside the partition, measured with the fill grounded (run record *Metal fill to the kit's density rules*). The hand-off parasitics leave it out, so a chip extraction from the GDS reads more capacitance than they do, about 10% on the top's own nets.
+Measured with the fill grounded, which bounds floating fill from above, the fill costs 0.115 ns of setup at the slow corner at the top and 0.063 ns inside the partition, and flat timing over both levels keeps +0.147 ns of setup and +0.082 ns of hold (``make fill-cost``, run record *Metal fill to the kit's density rules*). The hand-off parasitics leave it out, so a chip extraction from the GDS reads more capacitance than they do: 7.8% more in all on the top's own nets and 2.9% in a partition.
 
 Views
 -----
@@ -528,7 +528,6 @@ Open items
 
 - The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run. The top's run with them passed on the release 1.0 GDS and was not repeated on the filled GDS.
 - The kit's 800 um density windows that reach into the notch fail at the top until the chip fills the notch (*Fill*).
-- Six outputs of ``u_ink_c`` carry 26 to 43 fF against the partition budget's 20 fF (partition budget notes, *Pin transition and load*).
 - The top's IR figure is a static drop at the typical corner, fed over its 44 TopMetal2 straps as ideal supplies. No package or bump model was given.
 - Latency and throughput are the bench's figures at the RTL, and the power figure rests on the workload run without cell delays.
 - There is no scan capture mode, so scan test covers shifting alone.

@@ -67,6 +67,6 @@ The partition's figures include its spare cells, and the top's its spares, drive
 What stays open
 ---------------
 
-- Six outputs of ``u_ink_c`` (``out_valid`` and five ``out_drop`` bits) carry 26 to 43 fF against the budget's 20 fF, because their short nets to the receivers are routed round the crowded corner of the band and the bus corridor. They stand in the pending list as a known miss of the pin budget check.
+- Six outputs of ``u_ink_c`` (``out_valid`` and five ``out_drop`` bits) carry 26 to 43 fF against the budget's 20 fF, because their short nets to the receivers are routed round the crowded corner of the band and the bus corridor. They stand in the pending list as a known miss of the pin budget check. Later (commit b776f50) the cause showed: each of these nets carried a second antenna diode, which the ECO stage had added because the first had been legalized more than 20 um from its gate, and the second landed 65 um south. With the ECO keeping the diode already on a partition pin's net, no output carries more than 14.2 fF (``u_ink_c/out_valid``), ``make partition-input-slew`` passes with no pin over either bound, and the row left the pending list.
 - The ring inputs ``ring_in_data[3]`` and ``[4]`` carry 42 to 48 fF in the partition's timing views, because the partition's hold repair put a delay cell on their port nets 200 um from the pin. The top's drivers give them 0.117 ns at worst, which the budget's 0.12 ns covers.
 - The partition's repeaters are not held, since they stand on logic paths, and a later repair can still size one down.
