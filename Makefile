@@ -217,3 +217,4 @@ include mk/input_slew.mk
 include mk/pictures.mk
 include mk/congestion.mk
 include mk/fill_cost.mk
+include mk/antenna.mk
