@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the team that places ``sultana_hts`` in the press imaging controller. The unit is one hard block, an L around the head-data formatter, with the formatter in the notch at its northeast corner. It holds four placements of the partition ``hts_ink`` and routes signals up to TopMetal1. Its TopMetal2 carries nothing but the chip's supply straps.
 
-Unless a figure names another source, it was read from the final layouts of release 1.1 (commit 354aff8), each level after its ECO round (``6_eco``). Their DEF files have SHA-256 sums beginning ``7bad3e99618e9094`` (top) and ``d3ac074280d9322c`` (partition). The partition gave SIGNOFF PASS on them with the release bars, and the top passed every check but the kit's density windows that reach into the notch (*Fill*). Their outline, pins and supply straps are those of the earlier layouts that this note first described, but for the TopMetal2 straps, which now repeat every 64.89 um. Coordinates are in um, in R0, from the lower left corner of the die.
+Unless a figure names another source, it was read from the final layouts of release 1.1 (commit ec00ee7), each level after its ECO round (``6_eco``). Their DEF files have SHA-256 sums beginning ``46f057a2268bf461`` (top) and ``d3ac074280d9322c`` (partition). The partition gave SIGNOFF PASS on them with the release bars, and the top passed every check but the kit's density windows that reach into the notch (*Fill*). Their outline, pins and supply straps are those of the earlier layouts that this note first described, but for the TopMetal2 straps, which now repeat every 64.89 um. Coordinates are in um, in R0, from the lower left corner of the die.
 
 Outline and orientation
 -----------------------
@@ -82,19 +82,19 @@ The supply nets are ``VDD`` and ``VSS``. The unit's supply pins are its TopMetal
      - Centres (um)
      - Extent in x (um)
    * - VSS
-     - 24
+     - 22
      - 10 um
-     - y = 50.48 + 60.48 k, k = 0 to 23
-     - 9.12 to 5212.80 for k = 0 to 11, 9.12 to 1925.20 for k = 12 to 23
+     - y = 66.86 + 64.89 k, k = 0 to 21
+     - 9.12 to 5212.80 for k = 0 to 10, 9.12 to 1925.20 for k = 11 to 21
    * - VDD
-     - 24
+     - 22
      - 10 um
-     - y = 70.48 + 60.48 k, k = 0 to 23
+     - y = 86.86 + 64.89 k, k = 0 to 21
      - as VSS
 
-The straps run east to west in VSS and VDD pairs, 10 um apart, with a pair every 60.48 um. The twelve lower pairs cross the whole L and the twelve upper ones the west arm alone, ending 2.0 um short of the notch. One pair lies inside the egress strip at y = 715.76 and 735.76.
+The straps run east to west in VSS and VDD pairs, 10 um apart, with a pair every 64.89 um, twelve to the 778.68 um between the two rows of partitions, so that they cross every partition at the same height (*Fill*). The eleven lower pairs cross the whole L and the eleven upper ones the west arm alone, ending 2.0 um short of the notch. One pair lies inside the egress strip at y = 715.76 and 735.76.
 
-The chip must connect every one of the 48 straps, because the drop figures below hold all of them at the supply. The usual way is to continue each strap on its own track beyond the west edge and beyond the east ends, with the same net and width. TopMetal2 lines over 5 um wide that run side by side for more than 50 um need 5 um between them (the kit's TM2.bR), which the chip's joins and rings must keep as well. No other TopMetal2 of the chip may cross the unit.
+The chip must connect every one of the 44 straps, because the drop figures below hold all of them at the supply. The usual way is to continue each strap on its own track beyond the west edge and beyond the east ends, with the same net and width. TopMetal2 lines over 5 um wide that run side by side for more than 50 um need 5 um between them (the kit's TM2.bR), which the chip's joins and rings must keep as well. No other TopMetal2 of the chip may cross the unit.
 
 IR drop
 ~~~~~~~
@@ -104,11 +104,11 @@ The specification's static drop limit of 3% per rail is shared between the unit'
 ============ ======== ============== =========================================
 Level        Share    Measured       Run
 ============ ======== ============== =========================================
-partition    2.0%     0.133%         partition sign-off, layout of 3f966eb
-top          1.0%     0.070%         top sign-off, layout of 011430f
+partition    2.0%     0.141%         partition sign-off, release 1.1 (VSS)
+top          1.0%     0.095%         top sign-off, release 1.1 (VDD)
 ============ ======== ============== =========================================
 
-Together the two levels use 0.20%. Both are static drops at the typical corner and at the power of the testbench's workload, with no package or bump model.
+Together the two levels use 0.24%. Both are static drops at the typical corner and at the power of the testbench's workload, with no package or bump model.
 
 Clocks
 ------
@@ -137,14 +137,14 @@ The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip
      - Fast
    * - top's own
      - 3,523
-     - 4.021 / 4.136 / 4.222
-     - 2.492 / 2.565 / 2.623
-     - 1.652 / 1.706 / 1.750
+     - 4.021 / 4.136 / 4.221
+     - 2.492 / 2.565 / 2.622
+     - 1.652 / 1.705 / 1.750
    * - ``u_ink_c``
      - 2,516
-     - 3.514 / 3.603 / 3.905
-     - 2.178 / 2.242 / 2.439
-     - 1.439 / 1.487 / 1.622
+     - 3.509 / 3.598 / 3.901
+     - 2.176 / 2.239 / 2.437
+     - 1.438 / 1.486 / 1.620
    * - ``u_ink_m``
      - 2,516
      - 3.571 / 3.660 / 3.962
@@ -152,12 +152,12 @@ The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip
      - 1.459 / 1.507 / 1.642
    * - ``u_ink_y``
      - 2,516
-     - 3.528 / 3.617 / 3.919
+     - 3.527 / 3.617 / 3.919
      - 2.185 / 2.248 / 2.446
      - 1.442 / 1.490 / 1.624
    * - ``u_ink_k``
      - 2,516
-     - 3.556 / 3.645 / 3.947
+     - 3.555 / 3.645 / 3.947
      - 2.216 / 2.279 / 2.476
      - 1.469 / 1.517 / 1.652
 
@@ -182,7 +182,7 @@ The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip
    * - ``u_ink_m``
      - 102
      - 2.421 / 2.494 / 2.502
-     - 1.532 / 1.584 / 1.588
+     - 1.532 / 1.583 / 1.588
      - 1.040 / 1.079 / 1.082
    * - ``u_ink_y``
      - 102
@@ -195,19 +195,19 @@ The unit contains its own clock trees from ``clk`` and ``ring_clk``, so the chip
      - 1.505 / 1.556 / 1.560
      - 1.014 / 1.053 / 1.056
 
-The partitions' ``clk`` pins are reached 1.440 to 1.500 ns after the port edge at the slow corner (0.900 to 0.940 ns typical, 0.603 to 0.634 ns fast), and their ``ring_clk`` pins 1.325 to 1.374 ns (0.836 to 0.883 ns, 0.569 to 0.609 ns). From its own ``clk`` pin a partition reaches its flip-flops in 2.07 to 2.47 ns at slow (mean 2.16 ns), 1.28 to 1.54 ns at typical (1.34 ns) and 0.84 to 1.02 ns at fast (0.88 ns). This is the same in every placement to 5 ps. The partitions' flip-flops are clocked about 0.5 ns ahead of the top's own at the slow corner and 0.2 ns ahead at fast. Their SRAM clock pins (``A_CLK``) come a further 0.25 ns earlier at slow (3.313 to 3.459 ns), as the partition's early bank clock intends. The 5% derate spreads the early and late arrivals around these figures, from 3.820 to 4.433 ns for the top's own flip-flops on ``clk`` at the slow corner.
+The partitions' ``clk`` pins are reached 1.438 to 1.500 ns after the port edge at the slow corner (0.899 to 0.940 ns typical, 0.602 to 0.634 ns fast), and their ``ring_clk`` pins 1.325 to 1.373 ns (0.836 to 0.883 ns, 0.569 to 0.609 ns). From its own ``clk`` pin a partition reaches its flip-flops in 2.07 to 2.46 ns at slow (mean 2.16 ns), 1.28 to 1.54 ns at typical (1.34 ns) and 0.84 to 1.02 ns at fast (0.88 ns). This is the same in every placement to 5 ps. The partitions' flip-flops are clocked about 0.5 ns ahead of the top's own at the slow corner and 0.2 ns ahead at fast. Their SRAM clock pins (``A_CLK``) come a further 0.25 ns earlier at slow (3.308 to 3.459 ns), as the partition's early bank clock intends. The 5% derate spreads the early and late arrivals around these figures, from 3.820 to 4.432 ns for the top's own flip-flops on ``clk`` at the slow corner.
 
 
 Balancing the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every port budget counts from the mean clock arrival at the top's own flip-flops, which is 4.136 ns after the edge at ``clk`` at the slow corner, 2.565 ns at typical and 1.706 ns at fast. The chip's registers that launch into the unit's ports or capture from them (the band decompressor at the west edge, the head-data formatter at the notch) must be clocked at that mean. The chip's tree must therefore reach the unit's ``clk`` port earlier than those registers by the unit's insertion.
+Every port budget counts from the mean clock arrival at the top's own flip-flops, which is 4.136 ns after the edge at ``clk`` at the slow corner, 2.565 ns at typical and 1.705 ns at fast. The chip's registers that launch into the unit's ports or capture from them (the band decompressor at the west edge, the head-data formatter at the notch) must be clocked at that mean. The chip's tree must therefore reach the unit's ``clk`` port earlier than those registers by the unit's insertion.
 
 - The unit's ``clk`` pin is given to the chip's tree as a sink with the mean arrival as its insertion delay, and the chip's other sinks are balanced against it. Neither the latest flip-flop nor the model's range is the reference.
-- We balance at the slow corner, where the insertion is largest and setup is timed against the full budgets.
+- Balance at the slow corner, where the insertion is largest and setup is timed against the full budgets.
 - The balance must then be checked at the typical and fast corners. The unit's insertion falls by a factor of 2.42 from slow to fast, and a chip branch whose delay scales differently drifts off the reference. A branch that scales by 2.3, for example, clocks its registers 0.09 ns late at the fast corner when it is balanced at slow. That is beyond the hold allowance of a capturing register below.
 
-The unit's own registers on port paths sit near the mean, with the offsets below. The ``out_ready`` port also reaches 17 clock gate enables and ``in_valid`` one, which are timed as gating checks at the gates' own clock pins. The unit's timing counts each of them at its own arrival, so the chip adds none of this spread to its allowance. The largest offset is 0.093 ns at slow, against the sign-off's bar of 0.5 ns.
+The unit's own registers on port paths sit near the mean, with the offsets below. The ``out_ready`` port also reaches 17 clock gate enables and ``in_valid`` one, which are timed as gating checks at the gates' own clock pins. The unit's timing counts each of them at its own arrival, so the chip adds none of this spread to its allowance. The largest offset is 0.095 ns at slow, against the sign-off's bar of 0.5 ns.
 
 .. list-table:: Unit registers on port paths, offset from the mean arrival (ns)
    :header-rows: 1
@@ -219,7 +219,7 @@ The unit's own registers on port paths sit near the mean, with the offsets below
      - Fast
    * - ``in_data``, ``in_valid``
      - 180 capturing
-     - -0.093 to +0.015
+     - -0.095 to +0.015
      - -0.064 to -0.002
      - -0.049 to -0.008
    * - ``in_ready``
@@ -230,13 +230,13 @@ The unit's own registers on port paths sit near the mean, with the offsets below
    * - ``out_data``, ``out_valid``
      - 49 launching
      - -0.029 to +0.066
-     - -0.019 to +0.032
+     - -0.020 to +0.032
      - -0.008 to +0.011
    * - ``out_ready``
      - 14 capturing
      - -0.035 to -0.021
-     - -0.024 to -0.019
-     - -0.023 to -0.001
+     - -0.024 to -0.020
+     - -0.023 to -0.002
    * - ``ring_in_data``, ``ring_in_frame``
      - 50 capturing
      - -0.002 to +0.003
@@ -280,22 +280,22 @@ The unit meets its budgets with margin to spare. The flat design's worst slack t
      - Setup, slow / typical / fast
      - Hold, slow / typical / fast
    * - ``in_data``, ``in_valid``
-     - 1.441 / 2.440 / 2.993
-     - 0.341 / 0.190 / 0.112
+     - 1.443 / 2.442 / 2.994
+     - 0.335 / 0.187 / 0.111
    * - ``in_ready``
-     - 1.972 / 2.932 / 3.307
-     - 1.124 / 0.809 / 0.471
+     - 2.208 / 2.883 / 3.308
+     - 1.360 / 0.759 / 0.471
    * - ``out_data``, ``out_valid``
-     - 2.473 / 3.410 / 3.791
-     - 0.458 / 0.380 / 0.196
+     - 2.682 / 3.377 / 3.791
+     - 0.667 / 0.347 / 0.196
    * - ``out_ready``
      - 1.339 / 2.571 / 3.240
-     - 0.539 / 0.320 / 0.190
+     - 0.538 / 0.320 / 0.190
    * - ``ring_in_data``, ``ring_in_frame``
      - 15.312 / 17.020 / 17.989
      - 0.417 / 0.237 / 0.128
    * - ``ring_out_data``, ``ring_out_frame``
-     - 15.326 / 17.048 / 18.027
+     - 15.325 / 17.048 / 18.027
      - 2.691 / 1.586 / 0.983
 
 Ring clock
@@ -314,7 +314,7 @@ Run
 - There is one session for each corner in mode ``func``: slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, minimum RC).
 - The run fails when an input is missing, a session fails, a driver has no parasitics or a group of the table comes out empty or cannot be read. It is a report and holds no figure to a limit.
 
-On the layouts named above every driver with loads had parasitics (the spare cells' open outputs have none), and the three sessions took 2 to 3 s each. The mean arrivals agree with the top's sign-off run within 1 ps (4.136, 2.566 and 1.706 ns on ``clk``). Mode ``shift`` and the scan ports were not measured.
+On the layouts named above every driver with loads had parasitics (the spare cells' open outputs have none), and the three sessions took 2 to 3 s each. The mean arrivals on ``clk`` are 4.136, 2.565 and 1.705 ns. Mode ``shift`` and the scan ports were not measured.
 
 Resets
 ------
@@ -463,7 +463,7 @@ The figures belong to the final layouts of this release, with the flow's extract
 Fill
 ----
 
-The unit's GDS is filled to the kit's density rules, and its DEF, netlist and parasitics hold no fill. The fill is floating metal and Activ on the kit's fill datatype (22), drawn in the top cell of each level, and each partition carries its own. Over the L every layer meets the kit's global range (Activ 36.0%, Metal1 to Metal5 37.0 to 38.4%, TopMetal1 27.4%, TopMetal2 51.1%). The top's GDS gives the L as prBoundary, which the kit's density deck takes for the chip's area. The chip's own fill must respect the unit as follows:
+The unit's GDS is filled to the kit's density rules, and its DEF, netlist and parasitics hold no fill. The fill is floating metal and Activ on the kit's fill datatype (22), drawn in the top cell of each level, and each partition carries its own. Over the L every layer meets the kit's global range (Activ 36.5%, Metal1 to Metal5 37.0 to 38.4%, TopMetal1 27.4%, TopMetal2 51.1%). The top's GDS gives the L as prBoundary, which the kit's density deck takes for the chip's area. The chip's own fill must respect the unit as follows:
 
 - Inside the outline the unit is filled on Activ and Metal1 to TopMetal1. The chip adds no fill there on any of these layers, over the partitions and the SRAMs included.
 - Inside each SRAM, Metal1 to Metal4 and Activ stay free. Metal5 and TopMetal1 over the SRAMs already carry the partition's fill.
@@ -476,7 +476,7 @@ Measured with the fill grounded, which bounds floating fill from above, the fill
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``, with a manifest that names the level, stage, corner and contents of every file, and a README written from it. It was run on the final layouts from a clean checkout of commit 354aff8 after the release run, and the list below is what it delivered. Every layout view comes from the stage that sign-off judges, each level's ``6_eco``, and ``LEVEL`` stands for ``sultana_hts`` and ``hts_ink`` alike.
+``make handoff`` writes the views into ``build/handoff``, with a manifest that names the level, stage, corner and contents of every file, and a README written from it. It was run on the final layouts from a clean checkout of commit ec00ee7 after the release run, and the list below is what it delivered. Every layout view comes from the stage that sign-off judges, each level's ``6_eco``, and ``LEVEL`` stands for ``sultana_hts`` and ``hts_ink`` alike.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +521,7 @@ Views
      - func and shift, slow and fast
      - the flat timing tables and reports of every placement (partition budget notes, *Reports for chip integration*)
 
-The top's timing models rest on the partition's, which the top reads as a macro. Their arcs through the partitions are therefore estimates from a model, and the flat reports are the reference for them. On the final layouts ``make check-views`` passed at every corner, with every figure of the partition's models within 12.8 ps of its layout and every figure of the top's within 10.8 ps.
+The top's timing models rest on the partition's, which the top reads as a macro. Their arcs through the partitions are therefore estimates from a model, and the flat reports are the reference for them. On the final layouts ``make check-views`` passed at every corner, with every figure of the partition's models within 8.6 ps of its layout and every figure of the top's within 10.3 ps.
 
 Open items
 ----------

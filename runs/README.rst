@@ -435,4 +435,26 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - \-
      - \-
      - ``fill.rst``
+   * - release 1.1 again, make signoff SIGNOFF_FLAGS=--release from a clean checkout
+     - ec00ee7
+     - both
+     - partition SIGNOFF PASS; top fails drc on the notch windows alone; own checks and hand-off pass
+     - +0.113 / +0.949
+     - 0
+     - +0.083 / +0.082
+     - 0
+     - 0
+     - 22,922 / 16,641 cells
+     - ``release_1.1.txt``
+   * - strict antenna check, with and without the top's diodes
+     - 170a977
+     - top
+     - 0 markers in both runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``antenna_strict.rst``
 

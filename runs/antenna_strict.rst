@@ -1,0 +1,23 @@
+Strict antenna check of the top
+===============================
+
+The partitions' abstracts carry no antenna areas, so the flow puts an ``sg13g2_antennanp`` beside every partition pin and beside every top gate that a partition output drives (*Top floorplan*, *Routing*). The sign-off's antenna check reads the database, and the kit's antenna deck, run on the GDS, takes a diode anywhere on a net as protecting every gate of it, even where only a higher metal joins the two. ``make antenna-strict`` runs a copy of the kit's deck, rewritten at run time in four lines, that counts a diode at each metal level only where the net already reaches it at that level, and judges every gate by the limit without a diode. ``scripts/check_antenna.py`` checks that the copy differs from the deck in exactly those four lines, and fails on any marker of the report, on a report it cannot read and on one without the deck's last rules (``tests/test_check_antenna.py`` sees each of these fail).
+
+Runs
+----
+
+Both runs read the top's filled GDS of commit b776f50 (SHA-256 ``cd6ea712c9de8cf1...``), with the partitions merged in, which the release run of commit ec00ee7 rebuilt byte for byte. KLayout ran on one core.
+
+================================ ============ =================== =======
+GDS                              Time         Rules in the report Markers
+================================ ============ =================== =======
+as built, 516 diodes             11 min 32 s  31                  0
+the 516 diodes taken out         12 min 8 s   31                  0
+================================ ============ =================== =======
+
+Neither run found a marker. Every partition pin's net joins a ``sg13g2_buf_4`` or a clock buffer within 20 um of the pin (*Partition budgets*, *Pin transition and load*), so the metal on the top's side of each pin is a few micrometres long, and no gate on either side reaches the kit's ratio even without the diodes. The diodes therefore stay as margin.
+
+Not covered
+-----------
+
+- The second run shows that the diodes are not needed on this layout. It does not show a marker that the strict deck finds and the kit's deck misses: no such input was built. The check's own verdict is seen failing only on written reports.
