@@ -33,12 +33,17 @@ The channel keeps rows only beside ``u_ink_k``'s pins, one row beyond them at ea
 
 The core is the L of the partitions and the regions. The die adds a margin of at least 4.80 um (ten sites) on the west and east and 3.78 um (one row) on the south and north, so that rails and straps stay clear of the pins on the die edge. The west margin grows until the spine starts on the global router's 7.2 um grid, 9.12 um in the current build, and the spine's width is a whole number of gcells, so that no cell of the spine stands in a gcell that is mostly partition.
 
-The pictures below are drawn by ``make floorplan-pictures``. They leave out the routing and the supply grid. They were drawn from the final layouts of commit bf1594f.
+The pictures below are drawn by ``make floorplan-pictures``. They leave out the routing and the supply grid. They were drawn from the final layouts of release 1.1 (commit ec00ee7), and show the spare cells in blue.
 
 .. figure:: pictures/sultana_hts.png
    :width: 100%
 
    The top after its ECO round (``6_eco.def``). Logic cells are coloured by region: spine green, bus corridors dark green, ingress block yellow, band cyan, strip magenta and channel red. The pin markers show the contone pins on the west edge, the drop code pins on the notch edge and the foot pins on the south edge.
+
+.. figure:: layout.png
+   :width: 100%
+
+   The routed top of release 1.1 with its supply grid, as the flow's picture stage draws it (``flow/stages/picture.tcl``, ``build/sultana_hts/reports/6_eco.png``, copied here).
 
 .. figure:: pictures/hts_ink.png
    :width: 100%
