@@ -526,7 +526,7 @@ The top's timing models rest on the partition's, which the top reads as a macro.
 Open items
 ----------
 
-- The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run. The top's run with them passed on the release 1.0 GDS and was not repeated on the filled GDS.
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run, and a drc run of the top with them passed on the filled release 1.1 GDS (run record *Top DRC with the extra rules*).
 - The kit's 800 um density windows that reach into the notch fail at the top until the chip fills the notch (*Fill*).
 - The top's IR figure is a static drop at the typical corner, fed over its 44 TopMetal2 straps as ideal supplies. No package or bump model was given.
 - Latency and throughput are the bench's figures at the RTL, and the power figure rests on the workload run without cell delays.

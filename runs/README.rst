@@ -457,4 +457,26 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - \-
      - \-
      - ``antenna_strict.rst``
+   * - top drc with the kit's extra rules on the filled release 1.1 GDS
+     - b776f50
+     - top
+     - drc with the extra rules passes, 0 violations, 80 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``drc_extra.rst``
+   * - partition flow without spares, and without held port buffers
+     - ab268cd
+     - partition
+     - flow to the ECO round; both variants end worse than the flow as built
+     - -0.036 / +0.063 (flow)
+     - \-
+     - +0.079 / +0.086 (flow)
+     - 0
+     - \-
+     - 23,165 / 23,015 cells
+     - ``partition_margin.rst``
 

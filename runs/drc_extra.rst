@@ -36,6 +36,17 @@ The check passed with 0 violations after 2 hours 38 minutes. The extra rules dec
 
 The deck's own report holds three markers, one of rule M3.d and two of M5.d (minimum metal area), on 0.29 x 0.20 um shapes at x 1633.36 to 1633.65 um, y 463 to 501 um. These are pin shapes of ``u_ink_m`` just inside its outline at its pin edge, which the command counts with the partition's black box and not as the top's. In the partition's GDS each of them joins the partition's own routing, and the partition's own run passes the same rules. We left them as the command judged them.
 
+Run on the filled release 1.1 GDS
+---------------------------------
+
+The fourth run started at 03:13 on 2026-12-26 on the filled top GDS of commit b776f50, with the strip's decap, which the release run of commit ec00ee7 rebuilt byte for byte (SHA-256 ``cd6ea712c9de8cf1...``). The partition's whole run had passed on its own filled GDS, so the command again took each partition as a black box, and it checked the top's own cells, wiring, straps and fill, the strip's 8,013 decap cells included (``make drc-extra-sultana_hts THREADS=2``)::
+
+    PASS  drc          3 of 3 items passed, 4823 s
+            note: black boxes, not checked inside: hts_ink (passed in build/signoff/hts_ink/report.json)
+            note: density was not checked
+
+The check passed with 0 violations after 80 minutes, with the release run, a CI trial and the strict antenna runs beside it. The machine's memory in use peaked at 16.3 GB. The deck's own report holds six markers of rule M5.d (minimum metal area), on 0.29 x 0.20 um shapes at x 1632.115 to 1632.405 um, three in ``u_ink_m`` and three in ``u_ink_c``: small Metal5 shapes of the partitions 2 um inside their outline at the pin edge of the west arm, which the command counts with the partition's black box. In the partition's GDS they join its own routing, and the partition's whole run on that same GDS (SHA-256 ``6ce3bdfb92c49844...``, 2026-12-26 00:21, not a release run) passed drc with the extra rules. They are of the same kind as the three markers of the third run.
+
 Not covered
 -----------
 

@@ -91,11 +91,11 @@ make own-checks    # the project's own checks on the built layouts, among them f
 - The kit's 800 um density windows at the top (`AFil.g2`, `M1Fil.h` to `M5Fil.h`, 107 markers) fail wherever a window reaches into the notch, which the deck counts as empty although it belongs to the head-data formatter and must hold no shape of the unit. The deck's own report gives each of these windows a gap of 0.000 over its part inside the L. They stand in `signoff/pending` as `tool:` rows, so the top's release verdict is not a pass. `make density-windows` stands in and judges every window over its part inside the L: Activ 29.5 to 37.5%, Metal1 to Metal5 31.4 to 62.4%. Three attempts went at them (run record *Metal fill to the kit's density rules*, *Windows along the notch edge*): the L as prBoundary, fill inside the L, and decap in the strip. No fill inside the L can lift a window of which 89% is notch.
 - The partitions' `ring_in_data[3]` and `[4]` carry 42 to 48 fF in the timing views, because the partition's hold repair put a delay cell on their port nets. The top's drivers give them 0.117 ns, inside the budget's 0.12 ns.
 - The timing cost of fill was measured with the fill grounded, an upper bound for floating fill: 0.063 ns inside the partition and 0.115 ns at the top at the slow corner. The hand-off parasitics leave fill out.
-- The partition's setup margin is +0.113 ns at sign-off, down from +0.145 ns, with the spare cells and the held port buffers, which were not measured apart; +0.051 ns with grounded fill. Both levels' worst clock tree pins read 0.140 ns at the slow corner against 150 ps.
+- The partition's setup margin is +0.113 ns at sign-off, down from +0.145 ns in release 1.0, and +0.051 ns with grounded fill. Flow runs without the spares, or without the held port buffers, ended 0.155 and 0.056 ns worse than the flow as built, so neither addition accounts for the fall (run record *Partition setup margin with spares and held port buffers*). Both levels' worst clock tree pins read 0.140 ns at the slow corner against 150 ps.
 - The strict antenna check found no marker on the top's GDS, and none either with its 516 antenna diodes taken out, so it has not been seen to find a marker that the kit's deck misses.
 - The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them.
 - The top's timing models see the partitions through the partitions' own models.
-- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. The run with them passed on the release 1.0 GDS; its run on the release 1.1 GDS had not finished when this was written.
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A drc run with them passed on the release 1.1 GDS in 80 minutes, 0 violations (run record *Top DRC with the extra rules*).
 - The IR figures are static drops with ideal supplies on the pin shapes. Power rests on the workload run without cell delays. The typical corner is not timed flat.
 - The locked limits plan 48,000 cells for the partition and 34,000 for the top, twice the requirements' estimates of 24,000 and 17,000. Nothing fails on it, and the limits were left as locked.
 - Six mutants survive because no legal stimulus shows them (run record *Mutant check: closing the survivors*).
