@@ -11,14 +11,18 @@ ANTENNA_DIR ?= $(BUILD)/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_PENDING ?= signoff/pending
 
-.PHONY: antenna-strict antenna-strict-test
+.PHONY: antenna-strict antenna-strict-deck antenna-strict-test
 
-antenna-strict:
-	@rm -rf $(ANTENNA_DIR)
+# The deck copy alone, which the test also runs on small layouts of its own.
+antenna-strict-deck:
 	@mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	$(PYTHON) scripts/check_antenna.py deck $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc
+
+antenna-strict:
+	@rm -rf $(ANTENNA_DIR)
+	$(MAKE) antenna-strict-deck ANTENNA_DIR=$(ANTENNA_DIR)
 	start=$$(date +%s); klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(BUILD)/sultana_hts/$(sultana_hts_FINAL).gds \
 	  -rd topcell=sultana_hts -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd log=$(ANTENNA_DIR)/antenna.log \
 	  > $(ANTENNA_DIR)/run.log 2>&1 || { tail -n 20 $(ANTENNA_DIR)/run.log; exit 1; }; \

@@ -92,7 +92,7 @@ make own-checks    # the project's own checks on the built layouts, among them f
 - The partitions' `ring_in_data[3]` and `[4]` carry 42 to 48 fF in the timing views, because the partition's hold repair put a delay cell on their port nets. The top's drivers give them 0.117 ns, inside the budget's 0.12 ns.
 - The timing cost of fill was measured with the fill grounded, an upper bound for floating fill: 0.063 ns inside the partition and 0.115 ns at the top at the slow corner. The hand-off parasitics leave fill out.
 - The partition's setup margin is +0.113 ns at sign-off, down from +0.145 ns in release 1.0, and +0.051 ns with grounded fill. Flow runs without the spares, or without the held port buffers, ended 0.155 and 0.056 ns worse than the flow as built, so neither addition accounts for the fall (run record *Partition setup margin with spares and held port buffers*). Both levels' worst clock tree pins read 0.140 ns at the slow corner against 150 ps.
-- The strict antenna check found no marker on the top's GDS, and none either with its 516 antenna diodes taken out, so it has not been seen to find a marker that the kit's deck misses.
+- The strict antenna check found no marker on the top's GDS, and none either with its 516 antenna diodes taken out. It has been seen to mark a gate whose diode only a higher metal joins only on the small layouts of its test.
 - The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them.
 - The top's timing models see the partitions through the partitions' own models.
 - The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A drc run with them passed on the release 1.1 GDS in 80 minutes, 0 violations (run record *Top DRC with the extra rules*).
