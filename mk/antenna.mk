@@ -6,7 +6,9 @@
 # net. This check runs a copy of that deck, written here at run time, that counts a diode at each
 # metal level only where the net already reaches it at that level, and judges every gate by the
 # limit without a diode. It reads the top's filled GDS, partitions merged in, and fails on any
-# marker, on a substitution that did not take, and on a report it cannot read.
+# marker, on a substitution that did not take, and on a report it cannot read. The deck takes
+# relative paths from the GDS's folder, and a report it cannot write still exits 0, so every path
+# is absolute and the report's absence fails the verdict.
 ANTENNA_DIR ?= $(BUILD)/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_PENDING ?= signoff/pending
@@ -23,8 +25,9 @@ antenna-strict-deck:
 antenna-strict:
 	@rm -rf $(ANTENNA_DIR)
 	$(MAKE) antenna-strict-deck ANTENNA_DIR=$(ANTENNA_DIR)
-	start=$$(date +%s); klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(BUILD)/sultana_hts/$(sultana_hts_FINAL).gds \
-	  -rd topcell=sultana_hts -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd log=$(ANTENNA_DIR)/antenna.log \
+	start=$$(date +%s); klayout -b -r $(abspath $(ANTENNA_DIR))/strict.drc \
+	  -rd input=$(abspath $(BUILD)/sultana_hts/$(sultana_hts_FINAL).gds) -rd topcell=sultana_hts \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd log=$(abspath $(ANTENNA_DIR))/antenna.log \
 	  > $(ANTENNA_DIR)/run.log 2>&1 || { tail -n 20 $(ANTENNA_DIR)/run.log; exit 1; }; \
 	  echo "strict antenna deck: $$(( $$(date +%s) - start )) s"
 	$(PYTHON) scripts/check_antenna.py report $(ANTENNA_DIR)/antenna.lyrdb --pending $(ANTENNA_PENDING) \
