@@ -6,16 +6,17 @@ The partitions' abstracts carry no antenna areas, so the flow puts an ``sg13g2_a
 Runs
 ----
 
-Both runs read the top's filled GDS of commit b776f50 (SHA-256 ``cd6ea712c9de8cf1...``), with the partitions merged in, which the release run of commit ec00ee7 rebuilt byte for byte. KLayout ran on one core.
+All three runs read the top's filled GDS of commit b776f50 (SHA-256 ``cd6ea712c9de8cf1...``), with the partitions merged in, which the release run of commit ec00ee7 rebuilt byte for byte. The first two ran the deck copy by hand, the third ran ``make antenna-strict`` at commit e41d904. KLayout ran on one core. ``make antenna-strict`` at commit 170a977 had failed once: the deck takes a relative report path from the GDS's folder, could not write its report there and still exited 0, and the verdict failed on the missing report. The recipe now gives every path absolute.
 
-================================ ============ =================== =======
-GDS                              Time         Rules in the report Markers
-================================ ============ =================== =======
-as built, 516 diodes             11 min 32 s  31                  0
-the 516 diodes taken out         12 min 8 s   31                  0
-================================ ============ =================== =======
+==================================== ============ =================== =======
+GDS                                  Time         Rules in the report Markers
+==================================== ============ =================== =======
+as built, 516 diodes                 11 min 32 s  31                  0
+the 516 diodes taken out             12 min 8 s   31                  0
+as built, ``make antenna-strict``    11 min 12 s  31                  0
+==================================== ============ =================== =======
 
-Neither run found a marker. Every partition pin's net joins a ``sg13g2_buf_4`` or a clock buffer within 20 um of the pin (*Partition budgets*, *Pin transition and load*), so the metal on the top's side of each pin is a few micrometres long, and no gate on either side reaches the kit's ratio even without the diodes. The diodes therefore stay as margin.
+No run found a marker. Every partition pin's net joins a ``sg13g2_buf_4`` or a clock buffer within 20 um of the pin (*Partition budgets*, *Pin transition and load*), so the metal on the top's side of each pin is a few micrometres long, and no gate on either side reaches the kit's ratio even without the diodes. The diodes therefore stay as margin.
 
 Small layouts
 -------------
