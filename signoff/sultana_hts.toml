@@ -99,8 +99,8 @@ reason = "the response stays still from the acknowledge until the next request, 
 
 # DECKS
 # The top holds over 10,000 cells, so its runs leave out the kit's extra DRC rules as a release
-# run does. The partition's own runs keep them, and the partition's GDS is clean under them. The
-# kit's density rules run on the filled GDS.
+# run does. The partition's own runs keep them, and the partition's GDS is clean under them.
+# The kit's density rules are left to the chip, because their 800 um windows take the notch, which
+# only the formatter's layout fills, as empty on the unit's GDS alone.
 [decks]
 extra_rules = false
-density = true
