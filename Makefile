@@ -217,4 +217,3 @@ include mk/input_slew.mk
 include mk/pictures.mk
 include mk/congestion.mk
 include mk/fill_cost.mk
-include mk/antenna.mk

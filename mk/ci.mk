@@ -49,7 +49,7 @@ own-checks: flow
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
 	$(MAKE) clock-slew partition-input-slew clock-insertion
-	$(MAKE) check-views flat-correlation density-windows fill-cost antenna-strict
+	$(MAKE) check-views flat-correlation density-windows fill-cost
 
 # DENSITY WINDOWS INSIDE THE OUTLINE
 # The kit's deck counts the notch, which belongs to the formatter, as empty in every 800 um window

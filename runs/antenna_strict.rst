@@ -1,6 +1,8 @@
 Strict antenna check of the top
 ===============================
 
+The check was withdrawn after release 1.1. Antennas are judged by the sign-off command, and the project does not run a second judgement of a check that the command makes. The runs below found no marker on the top, also with every diode removed, so they show no fault of the command. The target, its script, its test and the deck rewriting were removed, and this record stays as the account of what was run and found.
+
 The partitions' abstracts carry no antenna areas, so the flow puts an ``sg13g2_antennanp`` beside every partition pin and beside every top gate that a partition output drives (*Top floorplan*, *Routing*). The sign-off's antenna check reads the database, and the kit's antenna deck, run on the GDS, takes a diode anywhere on a net as protecting every gate of it, even where only a higher metal joins the two. ``make antenna-strict`` runs a copy of the kit's deck, rewritten at run time in four lines, that counts a diode at each metal level only where the net already reaches it at that level, and judges every gate by the limit without a diode. ``scripts/check_antenna.py`` checks that the copy differs from the deck in exactly those four lines, and fails on any marker of the report, on a report it cannot read and on one without the deck's last rules (``tests/test_check_antenna.py`` sees each of these fail, and the deck copy mark a gate of its own, below).
 
 Runs
