@@ -47,6 +47,74 @@ The fourth run started at 03:13 on 2026-12-26 on the filled top GDS of commit b7
 
 The check passed with 0 violations after 80 minutes, with the release run, a CI trial and the strict antenna runs beside it. The machine's memory in use peaked at 16.3 GB. The deck's own report holds six markers of rule M5.d (minimum metal area), on 0.29 x 0.20 um shapes at x 1632.115 to 1632.405 um, three in ``u_ink_m`` and three in ``u_ink_c``: small Metal5 shapes of the partitions 2 um inside their outline at the pin edge of the west arm, which the command counts with the partition's black box. In the partition's GDS they join its own routing, and the partition's whole run on that same GDS (SHA-256 ``6ce3bdfb92c49844...``, 2026-12-26 00:21, not a release run) passed drc with the extra rules. They are of the same kind as the three markers of the third run.
 
+The six M5.d markers of the west arm
+------------------------------------
+
+The six M5.d markers of the fourth run lie at the same three places of the partition in ``u_ink_m`` and ``u_ink_c``, the two west-arm instances, which are mirrored (``FN`` in the top's DEF, ``m90`` at x 1634.4 um in its GDS, which puts the partition's pin edge at x 1634.4 um). Each marker is the Metal5 landing pad of a Via4 (cell ``VIA_Via4_YX``, 0.29 x 0.20 um, so 0.058 um2 against the rule's 0.144 um2), where an internal net of the partition turns from Metal5 down to Metal4 about 2 um inside the outline. None of them is a pin shape.
+
+==========  ================================  ==================  ==========  ====================
+Instance    Marker in the top (um)            Pad in the          Net         Merged Metal5
+                                              partition (um)                  in the top GDS
+==========  ================================  ==================  ==========  ====================
+u_ink_m     (1632.115, 151.94) (1632.405,     x 1.995, y 148.16   _10086_     1.469 um2
+            152.14)
+u_ink_m     (1632.115, 212.00) (1632.405,     x 1.995, y 208.22   _10086_     21.878 um2
+            212.20)
+u_ink_m     (1632.115, 457.28) (1632.405,     x 1.995, y 453.50   _03086_     48.199 um2
+            457.48)
+u_ink_c     (1632.115, 930.62) (1632.405,     x 1.995, y 148.16   _10086_     1.469 um2
+            930.82)
+u_ink_c     (1632.115, 990.68) (1632.405,     x 1.995, y 208.22   _10086_     21.878 um2
+            990.88)
+u_ink_c     (1632.115, 1235.96) (1632.405,    x 1.995, y 453.50   _03086_     48.199 um2
+            1236.16)
+==========  ================================  ==================  ==========  ====================
+
+In the merged top GDS (``build/sultana_hts/6_eco.gds``) each pad sits on the end of its own Metal5 wire, which starts 45 nm further in (x 2.04 um in the partition) and runs 7, 108 and 240 um into the partition. The merged polygons in the last column are well above the rule's area, lie on the 5 nm grid, and are the same in all four instances. No wire or via of the top touches them. At the six marked pads the nearest drawn Metal5 of the top lies more than 3.5 um away, and the nearest Metal5 of the top at all is its fill, 2.995 um away.
+
+Why the top's run marked them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command ran the deck on its checked GDS (``build/drc_extra/out/drc/checked.gds``), which has no ``hts_ink`` cell. Of each black box, only some shapes are copied flat into the top cell. We compared the 549 Metal5 shapes of the partition that reach into its outer 30 um with the checked GDS in all four instances. A shape is present when it comes within about 3 um of the top's own Metal5 (wires, pins or fill) and missing otherwise. The shapes kept lie at most 2.997 um away and those left out at least 3.04 um, with distances taken as a square enlargement. We read this off the checked GDS and not off the command.
+
+The top's Metal5 fill keeps 1.0 um off every partition outline (``BLOCK_HALO`` in ``flow/stages/fill.py``). Along the west arm's pin edge it starts at x 1635.4 um, level with all three pads, which puts the pads 2.995 um from it and their wires 3.04 um. The checked GDS therefore holds each pad without its wire, and the deck sees a lone 0.058 um2 polygon. At the same pads of the south arm, ``u_ink_y`` has no Metal5 of the top within 3 um, so neither pad nor wire is copied. In ``u_ink_k`` a wire of the top comes within 2.32 um of the pad at y 453.5 um, so pad and wire are both copied and merge, and its other two pads are 3.5 um from fill. The mirroring changes no shape. What differs is where the top's fill and wiring fall next to each pin edge. The partition's own run reads its whole GDS, where every pad merges with its wire.
+
+Clip runs
+~~~~~~~~~
+
+We cut six 30 um squares centred on the six pads from the merged top GDS and from the checked GDS with KLayout's ``Layout.clip``, flattened them into one cell ``m5d_clip``, and did the same at the same pads of the two south-arm instances. Each clip went through the deck with the command's options and absolute paths, on 2026-12-26 at commit 47cde38, on the release 1.1 layouts of the fourth run (SHA-256 ``cd6ea712c9de8cf1...`` for the top, ``6ce3bdfb92c49844...`` for the partition) and on that run's checked GDS (``a2465173c9c04231...``)::
+
+    klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+      -rd input=$PWD/merged_clip.gds -rd report=$PWD/merged_clip.lyrdb \
+      -rd top_cell=m5d_clip -rd topcell=m5d_clip -rd thr=1 -rd threads=1 \
+      -rd run_mode=flat -rd log=/dev/null -rd no_recommended=false
+
+Each run took 3 to 7 s. Clips, reports and logs are in ``build/m5d``.
+
+==============  ==========  ====================  ===================  ====================
+Pads            GDS         M5.d at the pads      M5.d on the clip     Markers of any rule
+                                                  border               0.5 um or more inside
+==============  ==========  ====================  ===================  ====================
+west arm        merged      0                     3                    0 of 1,205
+west arm        checked     6                     1                    6 of 443, all M5.d
+south arm       merged      0                     4                    0 of 1,248
+south arm       checked     0                     2                    0 of 480
+==============  ==========  ====================  ===================  ====================
+
+The checked clip gives back the fourth run's six markers, polygon for polygon. On the merged clip the same rule marks only wire ends that the clip cut, and every other marker of the deck lies on the border, where the clip cut wells, devices, wires and fill::
+
+    checked_clip  Rule M5.d: 7 error(s)   6 at the pads, 1 on the border
+    merged_clip   Rule M5.d: 3 error(s)   0 at the pads, 3 on the border
+
+The assembled GDS meets M5.d at these places, so the layout needs no change. The markers come from the black box, which copies a via's pad without the wire under it.
+
+Not checked here:
+
+- How the command chooses what it copies of a black box. The 3 um reach is read off its output.
+- Metal5 shapes of the partition more than 30 um from its pin edge, and other layers.
+- The main deck (front, back, wells) on the clips. Markers within 0.5 um of a clip's border were not judged.
+- The M3.d and M5.d markers of the third run, whose layouts were rebuilt.
+
 Not covered
 -----------
 
