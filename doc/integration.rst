@@ -468,8 +468,35 @@ The unit's GDS is filled to the kit's density rules, and its DEF, netlist and pa
 - Inside the outline the unit is filled on Activ and Metal1 to TopMetal1. The chip adds no fill there on any of these layers, over the partitions and the SRAMs included.
 - Inside each SRAM, Metal1 to Metal4 and Activ stay free. Metal5 and TopMetal1 over the SRAMs already carry the partition's fill.
 - TopMetal2 over the unit carries the chip's straps, a VDD and VSS pair 30 um wide every 64.89 um, and between them the partitions' own TopMetal2 fill. The straps must stay where the unit puts them, because each partition's fill is drawn for the free band between them (23.19 to 58.08 um of each period above the partition's lower edge). The chip adds no TopMetal2 fill over the unit.
-- The notch belongs to the formatter, and the unit has no shape in it, fill included. The kit's 800 um windows that reach into the notch count it as empty, so they pass only once the formatter or the chip fills the notch to the same rules. Over their part inside the L every one of them reads 25% or more: 31.4 to 62.4% on Metal1 to Metal5 and 29.5 to 36.4% on Activ, the windows along the notch's south edge included, since the strip under it carries decap (run record *Metal fill to the kit's density rules*, *Windows along the notch edge*). Fill in the notch therefore needs only the kit's own ranges over the notch for these windows to pass.
+- The notch belongs to the formatter, and the unit has no shape in it, fill included. The kit's 800 um windows that reach into the notch count it as empty, so they pass only once the formatter or the chip fills the notch (*Density windows at the notch* below).
 - The unit's fill keeps 1.5 um inside the outline, 2.0 um on Activ and 4.0 um on TopMetal1, so chip fill outside needs only the kit's own spacing to the edge. None of it lies between the drop-code pins and the notch edge, where the formatter's wires come in.
+
+Density windows at the notch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's density rules judge a filled chip. Their 800 um windows step by 400 um over the unit's bounding box, and 30 windows of each layer reach into the notch. On the unit's GDS alone the deck counts the notch as empty, so the top's sign-off leaves these rules to the chip, and the partition's sign-off keeps them. ``make density-windows`` reads every window over its part inside the L instead. On the release GDS every window reads 25% or more there: 31.4 to 62.4% on Metal1 to Metal5 and 29.5 to 36.4% on Activ.
+
+For each window that the unit shares with the notch, the chip's own density run needs the formatter's share of the window: with the unit's density d over the fraction f of the window inside the L, the window meets the kit's minimum of 25% once the notch part reaches (0.25 - f d) / (1 - f), and stays under the kit's maximum while it is below (max - f d) / (1 - f). The table gives the window with the highest such minimum along the notch's south edge and at its inner corner, for each layer. Windows of the south edge hold 11.2% of the L (89 um of the 800), and those at the corner 47.5%.
+
+======== ====== ================ ======== ============ ============ ============
+Layer    Edge   Window corner    Inside   Unit's       Notch needs  Notch must
+                (x, y um)        the L    density      at least     stay under
+======== ====== ================ ======== ============ ============ ============
+Activ    south  (4417.6, 674.2)  11.2%    29.54%       24.4%        69.5%
+Activ    corner (1600.0, 674.2)  47.5%    36.34%       14.7%        90.9%
+Metal1   south  (3600.0, 674.2)  11.2%    34.46%       23.8%        80.1%
+Metal1   corner (1600.0, 674.2)  47.5%    36.84%       14.3%        none
+Metal2   south  (2400.0, 674.2)  11.2%    57.44%       20.9%        77.2%
+Metal2   corner (1600.0, 674.2)  47.5%    37.42%       13.8%        none
+Metal3   south  (3600.0, 674.2)  11.2%    35.74%       23.6%        80.0%
+Metal3   corner (1600.0, 674.2)  47.5%    37.22%       13.9%        none
+Metal4   south  (2000.0, 674.2)  11.2%    31.36%       24.2%        80.5%
+Metal4   corner (1600.0, 674.2)  47.5%    32.85%       17.9%        none
+Metal5   south  (2000.0, 674.2)  11.2%    32.45%       24.1%        80.4%
+Metal5   corner (1600.0, 674.2)  47.5%    33.71%       17.1%        none
+======== ====== ================ ======== ============ ============ ============
+
+The table was made by ``make notch-share`` (``scripts/notch_share.py`` on the window table of ``make density-windows``) from the release 1.1 GDS of ec00ee7 (SHA-256 ``cd6ea712c9de8cf1...``) on 2026-12-26. So a notch filled to the kit's own minimum of 25% on every layer passes every shared window, and the formatter's own density may fall to 13.8 to 24.4% near these edges. The kit's window rules cover Activ and Metal1 to Metal5, the layers of the table.
 
 Measured with the fill grounded, which bounds floating fill from above, the fill costs 0.115 ns of setup at the slow corner at the top and 0.063 ns inside the partition, and flat timing over both levels keeps +0.147 ns of setup and +0.082 ns of hold (``make fill-cost``, run record *Metal fill to the kit's density rules*). The hand-off parasitics leave it out, so a chip extraction from the GDS reads more capacitance than they do: 7.8% more in all on the top's own nets and 2.9% in a partition.
 
@@ -527,7 +554,7 @@ Open items
 ----------
 
 - The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run, and a drc run of the top with them passed on the filled release 1.1 GDS (run record *Top DRC with the extra rules*).
-- The kit's 800 um density windows that reach into the notch fail at the top until the chip fills the notch (*Fill*).
+- The kit's density rules run on the partition and not on the top, whose 800 um windows reach into the notch. They are the chip's to run once the notch is filled (*Density windows at the notch*).
 - The top's IR figure is a static drop at the typical corner, fed over its 44 TopMetal2 straps as ideal supplies. No package or bump model was given.
 - Latency and throughput are the bench's figures at the RTL, and the power figure rests on the workload run without cell delays.
 - There is no scan capture mode, so scan test covers shifting alone.

@@ -62,6 +62,14 @@ density-windows:
 	$(PYTHON) scripts/check_density_windows.py $(BUILD)/sultana_hts/$(sultana_hts_FINAL).gds \
 	  --report $(DENSITY_WINDOWS_DIR)/sultana_hts.txt
 
+# The notch density that the chip's fill must reach in each window that the unit shares with the
+# notch, for the integration notes. The notch is read from the top's die area.
+.PHONY: notch-share
+notch-share: density-windows
+	$(PYTHON) scripts/notch_share.py $(DENSITY_WINDOWS_DIR)/sultana_hts.txt --def $(BUILD)/sultana_hts/$(sultana_hts_FINAL).def \
+	  > $(DENSITY_WINDOWS_DIR)/notch_share.txt
+	cat $(DENSITY_WINDOWS_DIR)/notch_share.txt
+
 # FLOORPLAN RULES
 check-floorplan-%:
 	$(PYTHON) scripts/check_floorplan.py $* $(BUILD)/$*/2_floorplan.def $(BUILD)/$*/3_place.def \

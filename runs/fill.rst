@@ -158,6 +158,8 @@ The top's whole sign-off run on the layout of commit b776f50 (2026-12-26, from 0
 
 In the deck's report every one of these 107 markers now has a gap of 0.000 over its part inside the L, each window with at least 11.2% of its area there: Activ 29.54 to 36.36%, Metal1 34.46 to 37.37%, Metal2 36.87 to 62.39%, Metal3 35.74 to 38.25%, Metal4 31.36 to 39.73% and Metal5 32.45 to 38.42%, against the kit's 25%. ``make density-windows`` now judges every window that has any part inside the L, and passed on that GDS with 234 windows judged.
 
+The release run of commit ec00ee7 (``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout, 2026-12-26, ``density = true`` in both configurations) streamed the same top GDS byte for byte (SHA-256 ``cd6ea712c9de8cf1...``) and failed the top's drc on the same 107 window markers, each at a gap of 0.000 over its part inside the L, whose verdict lines are kept with the release records. These rules judge a filled chip, and on the unit's GDS alone they count the formatter's notch as empty. After that run the top's sign-off configuration left ``density`` out, and the partition's keeps it, since a partition is a filled rectangle and passes. At the top ``make density-windows`` stands in over the L, and ``make notch-share`` gives each layer's worst shared window with the notch density that the chip's fill must reach there (integration notes, *Density windows at the notch*). On the release GDS it passed with 234 windows judged, in 6 min 12 s.
+
 Timing cost
 -----------
 
