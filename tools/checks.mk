@@ -75,13 +75,15 @@ xcheck: $(CHECKS)/sultana_hts/netlist.v $(CHECKS)/hts_ink/netlist.v
 
 # SCAN SHIFT
 # Chain lengths are traced in the netlist, and every chain must pass its own bits at that length.
+# SCAN_LENGTHS_LEVEL, where given, lists the lengths that the chains must have.
 scan-flush: $(addprefix scan-flush-,$(LEVELS))
 
 $(addprefix scan-flush-,$(LEVELS)): scan-flush-%: $(CHECKS)/%/netlist.v $(CHECKS)/hts_ink/netlist.v
 	@test -n "$(call stitched,$*)" -a -n "$(call stitched,hts_ink)" || \
 	  { echo "scan-flush-$*: no placed netlist, so no stitched chains to shift"; exit 1; }
 	mkdir -p $(CHECKS)/scan/$*
-	$(PYTHON) tests/scan/chains.py $^ --top $* --plusargs $(CHECKS)/scan/$*/chains.f
+	$(PYTHON) tests/scan/chains.py $^ --top $* --plusargs $(CHECKS)/scan/$*/chains.f \
+	  $(if $(SCAN_LENGTHS_$*),--expect $(SCAN_LENGTHS_$*))
 	printf '%s\n' +define+FUNCTIONAL +define+SCAN_DUT=$* $(KIT_MODELS) $^ tests/scan/scan_flush_tb.sv \
 	  "-f $(CHECKS)/scan/$*/chains.f" > $(CHECKS)/scan/$*/files.f
 	$(SIM) sim -f $(CHECKS)/scan/$*/files.f --top scan_flush_tb --seed $(CHECK_SEED) -nospecify \
