@@ -8,9 +8,9 @@ ROOT = Path(__file__).resolve().parents[1]
 CASE = ROOT / "tests" / "cases" / "scan_spare.v"
 
 
-def trace(netlist):
-    return subprocess.run([sys.executable, str(ROOT / "tests" / "scan" / "chains.py"), str(netlist), "--top", "scan_spare"],
-                          capture_output=True, text=True)
+def trace(netlist, *options):
+    return subprocess.run([sys.executable, str(ROOT / "tests" / "scan" / "chains.py"), str(netlist), "--top", "scan_spare",
+                           *options], capture_output=True, text=True)
 
 
 class SpareFlipFlop(unittest.TestCase):
@@ -20,6 +20,13 @@ class SpareFlipFlop(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("chain 0: 2 flip-flops", result.stdout)
         self.assertIn("scan_spare: 1 spare flip-flops with the scan enable tied low, on no chain", result.stdout)
+
+    # An ECO that adds a flip-flop to a chain states the chain's new length.
+    def test_expected_length(self):
+        self.assertEqual(trace(CASE, "--expect", "2").returncode, 0)
+        result = trace(CASE, "--expect", "3")
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("chains: lengths 2, expected 3", result.stderr)
 
     # The same flip-flop on scan_en is a register that the chains miss.
     def test_unstitched_rejected(self):

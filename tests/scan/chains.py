@@ -350,6 +350,7 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--plusargs", help="file for the simulator's chain lengths")
+    parser.add_argument("--expect", help="the lengths that the chains must have, in order, separated by commas")
     args = parser.parse_args()
 
     modules = {}
@@ -374,6 +375,11 @@ def main():
         print(f"chain {index}: {length} flip-flops{', inverted' if inverted else ''}")
         lines.append(f"+chain{index}_length={length}")
         lines.append(f"+chain{index}_inverted={inverted}")
+    if args.expect is not None:
+        expected = [int(length) for length in args.expect.split(",")]
+        found = [chains[index][0] for index in sorted(chains)]
+        if found != expected:
+            sys.exit(f"chains: lengths {','.join(map(str, found))}, expected {args.expect}")
     if args.plusargs:
         with open(args.plusargs, "w") as output:
             output.write("\n".join(lines) + "\n")
