@@ -218,10 +218,15 @@ Address      Name          Bits Reset   Function
 0x01         LINE_WIDTH    15:2 1024    pixels per line
 0x02         PAGE_LENGTH   15:0 1024    lines per page
 0x03         STATUS        0    0       sticky: a restart ignored while running, write 1 to clear
+0x03         STATUS        1    0       EGRESS_HELD, sticky: egress held, write 1 to clear (release 1.2 on)
 0x40 + n     COUNT         15:0 0       drop counter shadow, part of counter n
 ============ ============= ==== ======= ============================================
 
 A write to ``CONTROL`` sets ``RUN`` from bit 0. A restart is taken only when ``RUN`` was 0 before the write and bit 0 of the write is 0; otherwise it is ignored and sets ``STATUS`` bit 0. The snapshot is taken by any write with bit 2 set.
+
+``STATUS`` bit 1, ``EGRESS_HELD``, records that the formatter has held the unit's egress since the bit was last cleared. It is set at every rising edge of ``clk`` at which ``out_valid`` is high and ``out_ready`` low, and stays set until a write to ``STATUS`` with bit 1 set or a core reset clears it. A ring reset alone leaves it. A hold and a clearing write at the same edge leave it set. A write with bits 1 and 0 both set clears both. The bit exists from release 1.2 on. In release 1.1 it reads 0 and ignores writes.
+
+The core side of the top's node starts a transfer at edge c, the third rising edge of ``clk`` after the node raises its request (the fourth if the request misses the synchronizer's setup time at the first). A write to a top register takes effect at edge c+1. A read of ``STATUS`` returns both bits as they stand after edge c+1, and the node holds them from edge c+2. A read therefore shows a hold at edge c+1 but not one at edge c+2, and every read that follows a clearing write shows the clear unless the egress was held again since.
 
 Counter shadow ``COUNT`` at address 0x40 + 3 (6 ink + size - 1) + part holds bits 15:0 (part 0), 31:16 (part 1) and 39:32 (part 2, in bits 7:0) of the counter of ink (0 cyan, 1 magenta, 2 yellow, 3 black) and drop size 1 to 6. The addresses run from 0x40 to 0x87.
 
