@@ -44,6 +44,39 @@ sultana_hts_FINAL := 6_eco
 sultana_hts_PICTURE_FROM := 6_eco
 sultana_hts_VIEWS_FROM := 6_eco
 
+# RELEASE 1.2
+# Release 1.2 is release 1.1 with the top changed by a metal-only ECO on its spare cells
+# (mk/eco.mk). RELEASE=1.2 points sign-off, the own checks and the hand-off at that top and its
+# own sign-off configuration, and keeps their results apart from release 1.1's. The flow itself
+# always builds release 1.1.
+RELEASE ?= 1.1
+hts_ink_SIGNOFF := signoff/hts_ink.toml
+sultana_hts_SIGNOFF := signoff/sultana_hts.toml
+ifeq ($(RELEASE),1.2)
+override sultana_hts_FINAL := 7_spare
+override sultana_hts_PICTURE_FROM := 7_spare
+override sultana_hts_VIEWS_FROM := 7_spare
+override sultana_hts_SIGNOFF := signoff/sultana_hts_eco.toml
+override sultana_hts_SIGNOFF_NEEDS := eco-synth eco-layout
+override FLAT_SIGNOFF_sultana_hts := $(BUILD)/signoff/sultana_hts_eco
+override CHECKS := $(BUILD)/eco/checks
+override FLAT_DIR := $(BUILD)/eco/flat
+override VIEWS_CHECK := $(BUILD)/eco/views_check
+override DENSITY_WINDOWS_DIR := $(BUILD)/eco/density_windows
+override FILL_COST_DIR := $(BUILD)/eco/fill_cost
+override CLOCK_SLEW_DIR := $(BUILD)/eco/clock_slew
+override INPUT_SLEW_DIR := $(BUILD)/eco/input_slew
+override CLOCK_INSERTION_DIR := $(BUILD)/eco/clock_insertion
+override HANDOFF := $(BUILD)/eco/handoff
+override HANDOFF_SDC_CHECK := $(BUILD)/eco/handoff_sdc
+# Release 1.1's chains hold 3359, 3359, 3359, 3360 and 462 flip-flops, partitions included. The
+# flag's flip-flop joins chain 0.
+override SCAN_LENGTHS_sultana_hts := 3360,3359,3359,3360,462
+override OWN_CHECKS_RELEASE := eco-mutants eco-model
+else ifneq ($(RELEASE),1.1)
+$(error RELEASE is '$(RELEASE)', not 1.1 or 1.2)
+endif
+
 INK_VIEWS := $(BUILD)/hts_ink/views
 sultana_hts_MACRO_LEFS := $(INK_VIEWS)/hts_ink.lef
 sultana_hts_MACRO_LIBS_SLOW := $(INK_VIEWS)/hts_ink_slow.lib
@@ -80,7 +113,7 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" FLOW_
   FLOW_MACRO_LEFS="$$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" \
   FLOW_MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" \
   FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)"
-$(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) $(TOOL_FILES) $$($(1)_MODES)
+$(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl flow/$(1)/spare_eco.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) $(TOOL_FILES) $$($(1)_MODES)
 $(1)_VIEWS_FROM ?= 3_place
 $(1)_PICTURE_FROM ?= 3_place
 $(1)_FINAL ?= 6_final
@@ -217,3 +250,4 @@ include mk/input_slew.mk
 include mk/pictures.mk
 include mk/congestion.mk
 include mk/fill_cost.mk
+include mk/eco.mk

@@ -2,10 +2,10 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-layout signoff signoff-hts_ink signoff-sultana_hts own-checks handoff
+.PHONY: ci ci-model ci-function ci-layout ci-eco signoff signoff-hts_ink signoff-sultana_hts own-checks handoff
 
 # CI
-ci: ci-model ci-function ci-layout
+ci: ci-model ci-function ci-layout ci-eco
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
@@ -31,6 +31,13 @@ ci-layout: flow
 	$(MAKE) unconstrained-test
 	$(MAKE) check-views-test
 
+# Release 1.2's ECO on the routed top, its function checks on the patched sources, the frozen
+# layout and the change's own mutants and model tests.
+ci-eco: ci-layout
+	$(MAKE) eco-synth $(BUILD)/sultana_hts/7_spare.odb
+	$(SIGNOFF) run signoff/sultana_hts_eco.toml --only lock,design,bench,frozen -j $(THREADS) --out $(CI_DIR)/sultana_hts_eco.function
+	$(MAKE) eco-mutants eco-model
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the
 # project's own checks of what the command does not measure. SIGNOFF_FLAGS=--release makes it
@@ -39,17 +46,17 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-hts_ink signoff-sultana_hts own-checks
 
 signoff-hts_ink: flow
-	$(SIGNOFF) run signoff/hts_ink.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(hts_ink_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-sultana_hts: signoff-hts_ink
-	$(SIGNOFF) run signoff/sultana_hts.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-sultana_hts: signoff-hts_ink $(sultana_hts_SIGNOFF_NEEDS)
+	$(SIGNOFF) run $(sultana_hts_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks: flow
 	$(MAKE) scan-flush xcheck flat-timing
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
 	$(MAKE) clock-slew partition-input-slew clock-insertion
-	$(MAKE) check-views flat-correlation density-windows fill-cost
+	$(MAKE) check-views flat-correlation density-windows fill-cost $(OWN_CHECKS_RELEASE)
 
 # DENSITY WINDOWS INSIDE THE OUTLINE
 # The kit's deck counts the notch, which belongs to the formatter, as empty in every 800 um window

@@ -1,7 +1,7 @@
 # FLAT TIMING
 # Both levels' layouts are timed as one design, with the partition's netlist and parasitics linked
 # under each of its placements, in one session for each mode and corner. Each level's layout is
-# the one that its sign-off judges, unless FLAT_STAGE names a stage of both.
+# the one that its sign-off configuration judges, unless FLAT_STAGE names a stage of both.
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_STAGE ?=
 FLAT_MODES ?= func shift
@@ -49,7 +49,7 @@ FLAT_PARASITICS ?= signoff
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
 flat_signoff_slow := slow_1p08V_125C
 flat_signoff_fast := fast_1p32V_m40C
-flat_layout = $(if $(FLAT_STAGE),$(BUILD)/$(1)/$(FLAT_STAGE),$(basename $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(1).toml)))
+flat_layout = $(if $(FLAT_STAGE),$(BUILD)/$(1)/$(FLAT_STAGE),$(basename $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $($(1)_SIGNOFF))))
 flat_from_signoff = $(filter signoff,$(FLAT_PARASITICS))
 
 ifeq ($(filter $(FLAT_PARASITICS),signoff flow),)
