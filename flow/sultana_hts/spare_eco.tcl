@@ -135,7 +135,7 @@ if {$response eq "NULL"} {
 set read_old [[$response findITerm D] getNet]
 set response_point [centre [$response getBBox]]
 
-foreach function {address_status register_write write_data_1 register_read egress_held} {
+foreach function {address_status register_write write_data_1 register_read egress_not_held} {
   if {[llength $net_functions($function)] != 1} {
     puts $report "$function: [llength $net_functions($function)] nets carry it, the nearest joinable is taken"
   }
@@ -219,25 +219,36 @@ proc best_link {point} {
 }
 
 # CHOICE OF THE SPARES
-# The flag's cluster needs a free flip-flop and the five gates of its next state, a buffer for
-# the address decode, and the multiplexer that places the bit in the read data. Each micrometre of new wire slows the net
-# that it joins, and its transition, in proportion to the net's driver. So each net's distance is
-# weighed by the inverse of its setup slack (at least half a nanosecond) and of its transition
+# The flag's cluster needs a free flip-flop and the four gates of its next state, a buffer for
+# the address decode, and the multiplexer that places the bit in the read data. No gate input
+# is tied, because sign-off's timing takes the transition of an arc from a tied input into a pin's
+# least transition, and the project's flat timing does not. Each micrometre of new wire slows the
+# net that it joins, and its transition, in proportion to the net's driver. So each net's distance
+# is weighed by the inverse of its setup slack (at least half a nanosecond) and of its transition
 # margin (at least 50 ps), both at the slow corner. Several of these nets have single drivers.
-set flag_masters {sg13g2_sdfrbp_1 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_inv_2 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_a21oi_2 sg13g2_mux2_2}
-set joined_nets [dict create read_old $read_old]
-foreach function {address_status register_write write_data_1 register_read egress_held} {
-  dict set joined_nets $function [$block findNet [lindex $net_functions($function) 0]]
-}
+set flag_masters {sg13g2_sdfrbp_1 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_inv_2 sg13g2_nor2_2 sg13g2_o21ai_1 sg13g2_mux2_2}
+set joined_functions {read_old address_status register_write write_data_1 register_read egress_not_held}
 set weights [dict create]
-puts $report "Joined nets at the slow corner (worst setup slack, worst transition, loads, weight per um):"
-dict for {function net} $joined_nets {
-  set slack [net_slack $net]
-  set slew [net_slew $net]
-  dict set weights $function [expr {1.0 / max(0.5, $slack) + 1.0 / max(0.05, $data_max_slew - $slew)}]
-  puts $report [format "  %-16s %-34s %6.3f ns %6.3f ns %2d  %5.2f" $function [$net getName] $slack $slew \
-    [load_count $net] [dict get $weights $function]]
+
+proc joined_net {function point} {
+  if {$function eq "read_old"} {
+    return $::read_old
+  }
+  return [nearest_net $function $point]
 }
+
+proc net_weight {net} {
+  set name [$net getName]
+  if {![dict exists $::weights $name]} {
+    set slack [net_slack $net]
+    set slew [net_slew $net]
+    dict set ::weights $name [expr {1.0 / max(0.5, $slack) + 1.0 / max(0.05, $::data_max_slew - $slew)}]
+    puts $::report [format "  %-34s %6.3f ns %6.3f ns %2d  %5.2f" $name $slack $slew [load_count $net] \
+      [dict get $::weights $name]]
+  }
+  return [dict get $::weights $name]
+}
+puts $report "Joined nets at the slow corner (worst setup slack, worst transition, loads, weight per um):"
 
 set candidates {}
 dict for {cluster cells} $clusters {
@@ -253,9 +264,10 @@ dict for {cluster cells} $clusters {
   set point [cluster_point $cells]
   set cost 0.0
   set parts {}
-  dict for {function net} $joined_nets {
+  foreach function $joined_functions {
+    set net [joined_net $function $point]
     set length [net_distance $net $point]
-    set cost [expr {$cost + $length * [dict get $weights $function]}]
+    set cost [expr {$cost + $length * [net_weight $net]}]
     lappend parts "$function [um $length]"
   }
   lassign [best_link $point] link link_cost
@@ -325,11 +337,10 @@ set flop [cluster_cell $flag_cells sg13g2_sdfrbp_1]
 set address_buffer [cluster_cell $flag_cells sg13g2_buf_4]
 set write_gate [cluster_cell $flag_cells sg13g2_nand2_2]
 set data_gate [cluster_cell $flag_cells sg13g2_inv_2]
-set keep_gate [cluster_cell $flag_cells sg13g2_o21ai_1]
-set set_gate [cluster_cell $flag_cells sg13g2_xor2_1]
-set next_gate [cluster_cell $flag_cells sg13g2_a21oi_2]
+set clear_gate [cluster_cell $flag_cells sg13g2_nor2_2]
+set next_gate [cluster_cell $flag_cells sg13g2_o21ai_1]
 set read_mux [cluster_cell $flag_cells sg13g2_mux2_2]
-set used [list $flop $address_buffer $write_gate $data_gate $keep_gate $set_gate $next_gate $read_mux $select_mux]
+set used [list $flop $address_buffer $write_gate $data_gate $clear_gate $next_gate $read_mux $select_mux]
 # Spares and their tie nets are held from timing repair. Those that take the change are released.
 foreach inst $used {
   $inst setDoNotTouch 0
@@ -340,23 +351,12 @@ foreach inst $used {
   }
 }
 
-# A tie-high net of the flag's cluster feeds the inverting input of the set term.
-set tie_high NULL
-foreach inst [$block getInsts] {
-  if {[string match ${flag_cluster}_tie_high_* [$inst getName]]} {
-    set tie_high [[$inst findITerm L_HI] getNet]
-  }
-}
-if {$tie_high eq "NULL"} {
-  error "spare eco: $flag_cluster has no tie-high cell"
-}
-
 set held [new_net eco_egress_held_q]
+set held_n [new_net eco_egress_held_q_n]
 set address_status [new_net eco_address_status]
 set write_status_n [new_net eco_write_status_n]
 set write_data_n [new_net eco_write_data_1_n]
-set keep_n [new_net eco_egress_keep_n]
-set set_n [new_net eco_egress_set_n]
+set clear [new_net eco_egress_clear]
 set next [new_net eco_egress_held_next]
 set status_bit [new_net eco_status_bit_1]
 set read_new [new_net eco_read_data_1]
@@ -367,21 +367,18 @@ set read_new [new_net eco_read_data_1]
 join_pin $address_buffer A [nearest_net address_status [centre [$address_buffer getBBox]]]
 join_pin $address_buffer X $address_status
 
-# FLAG: next = set | held & !(write & address_status & data[1])
+# FLAG: next = !((!held | clear) & !set), with clear = write & address_status & data[1]
 join_pin $write_gate A $address_status
 join_pin $write_gate B [nearest_net register_write [centre [$write_gate getBBox]]]
 join_pin $write_gate Y $write_status_n
 join_pin $data_gate A [nearest_net write_data_1 [centre [$data_gate getBBox]]]
 join_pin $data_gate Y $write_data_n
-join_pin $keep_gate A1 $write_status_n
-join_pin $keep_gate A2 $write_data_n
-join_pin $keep_gate B1 $held
-join_pin $keep_gate Y $keep_n
-join_pin $set_gate A [nearest_net egress_held [centre [$set_gate getBBox]]]
-join_pin $set_gate B $tie_high
-join_pin $set_gate X $set_n
-join_pin $next_gate A1 $keep_n
-join_pin $next_gate A2 $set_n
+join_pin $clear_gate A $write_status_n
+join_pin $clear_gate B $write_data_n
+join_pin $clear_gate Y $clear
+join_pin $next_gate A1 $held_n
+join_pin $next_gate A2 $clear
+join_pin $next_gate B1 [nearest_net egress_not_held [centre [$next_gate getBBox]]]
 join_pin $next_gate Y $next
 
 # FLIP-FLOP
@@ -395,6 +392,7 @@ lassign $link link_from link_to
 set link_net [$link_to getNet]
 join_pin $flop SCD $link_net
 join_pin $flop Q $held
+join_pin $flop Q_N $held_n
 $link_to disconnect
 $link_to connect $held
 puts $report "\nScan: [[$link_from getInst] getName] -> [$flop getName] -> [[$link_to getInst] getName], [um $link_cost] um longer"
