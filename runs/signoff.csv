@@ -29,3 +29,18 @@ sultana_hts,setup_slack_ns,0.949313
 sultana_hts,synth_cells,8740
 sultana_hts,timed_endpoints,19542
 sultana_hts,wire_length_um,1.49399e+06
+sultana_hts_eco,bench_latency_cycles,9
+sultana_hts_eco,bench_pixels_per_lane_clock,1
+sultana_hts_eco,cell_area_um2,365402
+sultana_hts_eco,core_area_um2,7.63193e+06
+sultana_hts_eco,die_area_um2,7.69179e+06
+sultana_hts_eco,excepted_endpoints,682
+sultana_hts_eco,exceptions,13
+sultana_hts_eco,hold_slack_ns,0.082241
+sultana_hts_eco,max_delays_ns,7.84
+sultana_hts_eco,period_ns,7.84
+sultana_hts_eco,power_mw,49.2569
+sultana_hts_eco,setup_slack_ns,0.938004
+sultana_hts_eco,synth_cells,8790
+sultana_hts_eco,timed_endpoints,19548
+sultana_hts_eco,wire_length_um,1.49584e+06
