@@ -480,3 +480,47 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 23,165 / 23,015 cells
      - ``partition_margin.rst``
 
+   * - release 1.0 and 1.1 partitions, worst 20 setup paths and the ECO round's hold repair
+     - bf1594f, ec00ee7
+     - partition
+     - sign-off slack of 1.0 rebuilt (+0.145 / +0.070); the ECO round's hold repair decides both figures
+     - +0.145 / +0.113
+     - 0
+     - +0.070 / +0.083
+     - \-
+     - \-
+     - 22,189 / 22,922 cells
+     - ``partition_margin.rst``
+   * - the top's six M5.d markers, clips of the merged and of the checked GDS
+     - 47cde38
+     - top
+     - merged GDS clean at all six pads; the checked GDS copies the pads without their wires
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 at the pads
+     - \-
+     - ``drc_extra.rst``
+   * - release 1.2 ECO on the top's spare cells, with tied inputs, sign-off of every layout and timing check
+     - 7581f1c
+     - top
+     - 23 checks pass; the own flat correlation fails by 6 ps at the flag's D pin
+     - +0.948
+     - 0
+     - +0.082
+     - \-
+     - 0
+     - 16,641 cells
+     - ``eco_egress_held.rst``
+   * - release 1.2 ECO without tied inputs, whole sign-off with the release bars and own checks
+     - bc9746e
+     - top
+     - SIGNOFF PASS, 32 checks, frozen 0 changes, 0 cells added, removed or moved, 25 nets rerouted
+     - +0.938
+     - 0
+     - +0.082
+     - \-
+     - 0
+     - 16,641 cells
+     - ``eco_egress_held.rst``
