@@ -57,6 +57,11 @@ The flag joins scan chain 0 between ``u_beat.x_q[11]`` and ``u_beat.x_q[9]``, th
 
 Spares left in the spine after the ECO: 19 flip-flops, 9 each of ``buf_4``, ``inv_2``, ``nand2_2``, ``nor2_2`` and ``o21ai_1``, 10 each of ``a21oi_2`` and ``xor2_1``, and 8 ``mux2_2``. The ingress, band, strip and channel clusters are untouched.
 
+.. figure:: ../doc/pictures/eco_egress_held.png
+   :width: 100%
+
+   The used spares (green) and the nets on their pins (yellow), from x 1667 to 1890 um and y 231 to 480 um of the top. ``make eco-picture`` draws it from the ECO's DEF.
+
 Rerouted nets
 ~~~~~~~~~~~~~
 
@@ -85,6 +90,8 @@ frozen: base_layers, pins, pin_order, outline   \-          0 changes each
 =============================================== =========== ===========
 
 The top's worst setup path is now ``out_ready`` into the gate of an egress entry's clock gate (+0.938 ns), which shares the inverse of the egress hold with the flag. The ECO added 523 um of wire and one load to that net, whose worst path had 1.26 ns before.
+
+The ECO's sign-off configuration keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline`` from release 1.1's final DEF, and lists no ``except``. The spares keep their masters and places, so ``base_layers`` finds no change in them, and a run with the eight spares listed failed the check with "8 frozen.except names that match no change".
 
 Not covered here
 ----------------
