@@ -3,9 +3,9 @@ Integration notes
 
 These notes are for the team that places ``sultana_hts`` in the press imaging controller. The unit is one hard block, an L around the head-data formatter, with the formatter in the notch at its northeast corner. It holds four placements of the partition ``hts_ink`` and routes signals up to TopMetal1. Its TopMetal2 carries nothing but the chip's supply straps.
 
-Unless a figure names another source, it was read from the final layouts of release 1.1 (commit ec00ee7), each level after its ECO round (``6_eco``). Their DEF files have SHA-256 sums beginning ``46f057a2268bf461`` (top) and ``d3ac074280d9322c`` (partition). A release run from a clean checkout of commit 6f29e7b rebuilt them byte for byte and gave SIGNOFF PASS at both levels with the release bars, with the kit's density rules at the partition (*Density windows at the notch*). Their outline, pins and supply straps are those of the earlier layouts that this note first described, but for the TopMetal2 straps, which now repeat every 64.89 um. Coordinates are in um, in R0, from the lower left corner of the die.
+Unless a figure names another source, it was read from the final layouts of release 1.1 (commit ec00ee7), each level after its ECO round (``6_eco``). Their DEF files have SHA-256 sums beginning ``46f057a2268bf461`` (top) and ``d3ac074280d9322c`` (partition). A release run from a clean checkout of commit 647341c rebuilt them byte for byte and gave SIGNOFF PASS at both levels with the release bars, with the kit's density rules at the partition (*Density windows at the notch*). Their outline, pins and supply straps are those of the earlier layouts that this note first described, but for the TopMetal2 straps, which now repeat every 64.89 um. Coordinates are in um, in R0, from the lower left corner of the die.
 
-Release 1.2 changes the top alone. A metal-only ECO on its spare cells adds bit 1 of the top's ``STATUS`` register (*Interface*, *Top registers*) and wires the new flip-flop into scan chain 0, which grows to 3,360 flip-flops. Its cells, their places, the base layers, the outline, the pins and the pin order are those of release 1.1, and the partition is release 1.1's, so every figure of these notes holds for it unless this paragraph gives its own. The ECO's top DEF and GDS have SHA-256 sums beginning ``348b935dad9b35d5`` and ``676810f168652f3f``, and ``make handoff RELEASE=1.2`` delivers them with the partition's release 1.1 files (run record *Release 1.2: EGRESS_HELD by a metal-only ECO*).
+Release 1.2 changes the top alone. A metal-only ECO on its spare cells adds bit 1 of the top's ``STATUS`` register (*Interface*, *Top registers*) and wires the new flip-flop into scan chain 0, which grows to 3,360 flip-flops. Its cells, their places, the base layers, the outline, the pins and the pin order are those of release 1.1, and the partition is release 1.1's, so every figure of these notes holds for it unless this paragraph gives its own. The ECO's top DEF and GDS have SHA-256 sums beginning ``348b935dad9b35d5`` and ``676810f168652f3f``, and ``make handoff RELEASE=1.2`` delivers them with the partition's release 1.1 files. The same checkout gave SIGNOFF PASS for this top with the release bars (run record *Release 1.2: EGRESS_HELD by a metal-only ECO*).
 
 Outline and orientation
 -----------------------

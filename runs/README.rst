@@ -524,3 +524,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 16,641 cells
      - ``eco_egress_held.rst``
+   * - releases 1.1 and 1.2, make signoff and make eco with SIGNOFF_FLAGS=--release from one clean checkout
+     - 647341c
+     - both
+     - SIGNOFF PASS hts_ink (30), sultana_hts (31), sultana_hts_eco (32); own checks and both hand-offs pass
+     - +0.113 / +0.949 / +0.938
+     - 0
+     - +0.083 / +0.082 / +0.082
+     - 0
+     - 0
+     - 22,922 / 16,641 cells
+     - ``release_1.1.txt``, ``release_1.2.txt``

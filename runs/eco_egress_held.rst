@@ -70,7 +70,7 @@ The script destroyed the wires of the 24 nets whose pins changed: the nine new n
 Figures
 -------
 
-From the ECO top's whole sign-off run with the release bars, ``signoff run signoff/sultana_hts_eco.toml -j 8 --release`` at commit 7581f1c with the mapping above in the working tree, 2026-12-26, 682 s: SIGNOFF PASS, 32 checks passed. Release 1.1's column is its release run of a clean checkout of commit 6f29e7b on the same day. Slack in ns, func mode. The endpoint figures are the sign-off's own endpoint tables (``timing/func/CORNER/sta.tsv``).
+From the ECO top's whole sign-off run with the release bars in ``make eco SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout of commit 647341c, 2026-12-26: SIGNOFF PASS, 32 checks passed, and every own check passed on the ECO's top. The same checkout's release 1.1 run gives the other column. The ECO's layout equals that of the working build at commit bc9746e byte for byte (DEF SHA-256 ``348b935dad9b35d5...``). Slack in ns, func mode. The endpoint figures are the sign-off's own endpoint tables (``timing/func/CORNER/sta.tsv``).
 
 =============================================== =========== ===========
 Figure                                          Release 1.1 Release 1.2

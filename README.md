@@ -8,7 +8,7 @@ The picture is the routed top after its ECO round, with its logic cells coloured
 
 ## Status: release 1.2
 
-Release 1.2 adds bit 1 of the top's `STATUS` register, `EGRESS_HELD`, a sticky record that the head-data formatter has held the unit's egress (`out_valid` high, `out_ready` low) since the bit was last cleared by a write of 1 or a core reset. It exists from release 1.2 on (*Interface*, *Top registers*). The change went into release 1.1's routed top as a metal-only ECO on its spare cells, and the partition is release 1.1's. `make eco SIGNOFF_FLAGS=--release THREADS=8` gave **SIGNOFF PASS for `sultana_hts_eco` with the release bars (32 checks passed, `frozen` included)**, and every own check passed on the ECO's top (run record *Release 1.2: EGRESS_HELD by a metal-only ECO*).
+Release 1.2 adds bit 1 of the top's `STATUS` register, `EGRESS_HELD`, a sticky record that the head-data formatter has held the unit's egress (`out_valid` high, `out_ready` low) since the bit was last cleared by a write of 1 or a core reset. It exists from release 1.2 on (*Interface*, *Top registers*). The change went into release 1.1's routed top as a metal-only ECO on its spare cells, and the partition is release 1.1's. From a clean checkout of commit 647341c, `make eco SIGNOFF_FLAGS=--release THREADS=8` gave **SIGNOFF PASS for `sultana_hts_eco` with the release bars (32 checks passed, `frozen` included)**, the partition's SIGNOFF PASS again, and every own check passed on the ECO's top, in 32 minutes after release 1.1's run (2026-12-26). `make handoff RELEASE=1.2` then passed. The verdict lines are in `runs/release_1.2.txt`, and the run record is *Release 1.2: EGRESS_HELD by a metal-only ECO*. The ECO's top DEF has the SHA-256 sum `348b935dad9b35d5...` and its GDS `676810f168652f3f...`.
 
 - **How.** The RTL, model and testbench changes are patches in `eco/egress_held`, applied to copies in `build/eco/src`. The patched RTL is synthesized on its own for equivalence. `scripts/net_functions.py` finds the nets of the routed top that already carry each function that the change joins. `flow/sultana_hts/spare_eco.tcl` then maps the flag onto spares on release 1.1's final database, rewires their pins, reroutes the changed nets incrementally, and the GDS step fills the metal again.
 - **Spares used.** Eight cells, chosen by the distance to the nets that they join, weighed by each net's setup slack and transition margin. Cluster `spare_spine_2` gives the flip-flop, a `buf_4` for the address decode, `nand2_2`, `inv_2`, `nor2_2` and `o21ai_1` for the next state, and the `mux2_2` into read data bit 1. `spare_spine_7` gives the second `mux2_2`. The flip-flop joins scan chain 0, which grows to 3,360 flip-flops.
@@ -22,7 +22,7 @@ Release 1.2 adds bit 1 of the top's `STATUS` register, `EGRESS_HELD`, a sticky r
 
 ## Release 1.1
 
-Release 1.1 adds spare cells, metal fill to the kit's density rules, a transition limit on data nets with the partitions' input slew in their budget, and stand-alone hand-off constraints, on the RTL and testbench of release 1.0. `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit 6f29e7b rebuilt both levels to filled GDS in 35 minutes, byte for byte the layouts of the first cut at ec00ee7, and gave **SIGNOFF PASS for `hts_ink` (30 checks passed) and for `sultana_hts` (31 checks passed)** with the release bars. The own checks passed in the same run. The verdict lines are in `runs/release_1.1.txt`, and `runs/signoff.csv` holds the figures recorded on these layouts.
+Release 1.1 adds spare cells, metal fill to the kit's density rules, a transition limit on data nets with the partitions' input slew in their budget, and stand-alone hand-off constraints, on the RTL and testbench of release 1.0. `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of commit 647341c rebuilt both levels to filled GDS in 34 minutes, byte for byte the layouts of the first cut at ec00ee7, and gave **SIGNOFF PASS for `hts_ink` (30 checks passed) and for `sultana_hts` (31 checks passed)** with the release bars (2026-12-26). The own checks passed in the same run, and `make handoff` in the same checkout. The verdict lines are in `runs/release_1.1.txt`, and `runs/signoff.csv` holds the figures recorded on these layouts.
 
 What changed since the first cut at ec00ee7, where the top failed `drc` on the kit's density windows:
 
