@@ -70,9 +70,9 @@ Figures are from the whole sign-off runs with the release bars on the release 1.
 | Outline | at most 7.0 mm2, L around the notch | L of 5.353 mm2, bounding box 5217.60 x 1474.20 um, partition 1625.28 x 687.96 um | floorplan check, sign-off goals |
 | Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.141%, top 0.095% | sign-off, each level |
 | Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.140 ns, top 0.140 ns (slow), on the sign-off's parasitics | `make clock-slew` |
-| DRC, LVS | clean, no waiver | 0 markers at both levels and in 1.2's top, with the kit's density rules at the partition; LVS clean | sign-off, each level |
+| DRC, LVS | clean, no waiver | 0 markers at both levels and in 1.2's top; the kit's density rules run at the partition only (next row); LVS clean | sign-off, each level |
 | Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal2 26.2%) | fill step, sign-off drc of the partition |
-| Density, 800 um windows | the kit's ranges | partition: passes the kit's rules; top, over each window's part inside the L: Activ 29.5 to 37.5%, Metal1 to Metal5 31.4 to 62.4%, 234 windows; the notch's share is in the integration notes | sign-off drc of the partition, `make density-windows`, `make notch-share` |
+| Density, 800 um windows | the kit's ranges | partition: the kit's rules run in its sign-off and pass; top: the kit's rules are not run, because its windows reach into the notch, which only the chip fills and the deck counts as empty; `make density-windows` stands in, over each window's part inside the L: Activ 29.5 to 37.5%, Metal1 to Metal5 31.4 to 62.4%, 234 windows; the notch's share is in the integration notes | sign-off drc of the partition, `make density-windows`, `make notch-share` |
 | Timing cost of fill | margin kept | grounded fill: partition setup +0.114 to +0.051 ns, top +0.951 to +0.836 ns at slow, hold within 2 ps | `make fill-cost` |
 | Mutants | 26 of 30 and 14 of 20 | 27/30 and 20/20 at both levels and in 1.2's top; the 18 hand-written mutants of the ECO's lines all caught | sign-off, each level, `make eco-mutants` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, each level |
