@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 # REPAIRS
 # Setup is repaired only where it fails, because a repair run on a met corner also resizes for area
 # and moves every path it touches. Hold counts as failing below the ECO's own margin.
-set setup_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] < 0}]
+set setup_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] < $eco_setup_floor}]
 set hold_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -scene $scene}]] < $eco_hold_margin}]
 
 # CLOCK EDGES
@@ -67,12 +67,15 @@ foreach inst [lsort -unique $slow_clock_drivers] {
     $inst swapMaster [[ord::get_db] findMaster $larger]
   }
 }
+if {$slow_driver_limit > 0} {
+  puts "eco: [size_slow_drivers $slow_driver_limit] drivers sized up"
+}
 repair_wires
 if {$setup_fails} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_fails} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin $eco_hold_setup_margin 6_eco
 }
 
 # Only new and resized cells move while they are made legal.

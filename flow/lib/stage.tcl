@@ -8,6 +8,8 @@ source $flow_root/flow/lib/kit.tcl
 source $flow_root/flow/lib/report.tcl
 source $flow_root/flow/lib/scan.tcl
 source $flow_root/flow/lib/clock.tcl
+source $flow_root/flow/lib/hold.tcl
+source $flow_root/flow/lib/drivers.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -24,7 +26,26 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 }
 
 # LEVEL SETTINGS
+# The repairs that a level does not name run as the router has them.
+set hold_repair router
+set port_buffer_cells {}
+set slow_driver_limit 0
+set load_placed_registers {}
+set place_setup_margin {}
+set eco_setup_floor 0.0
 source $flow_root/flow/$level/setup.tcl
+
+# A variant of the level, such as a later release's layout of the same netlist, sets its own
+# values over the level's in flow/LEVEL/VARIANT.tcl.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $flow_root/flow/$level/$::env(FLOW_VARIANT).tcl
+}
+if {![info exists hold_setup_margin]} {
+  set hold_setup_margin $setup_margin
+}
+if {![info exists eco_hold_setup_margin]} {
+  set eco_hold_setup_margin $hold_setup_margin
+}
 
 proc read_constraints {} {
   foreach sdc $::env(FLOW_SDC) {

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # Every mode is repaired at both corners, so scan shift gets its own hold buffers.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_setup_margin 4_cts
 set swapped [sharpen_clock_edges $clock_ports $clock_max_slew]
 detailed_placement
 check_placement -verbose

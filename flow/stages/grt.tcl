@@ -29,11 +29,22 @@ global_route -congestion_report_file $reports_dir/5_1_grt.congestion.rpt -allow_
 # The design is routed again in whole after the repair, since routing only the nets that it touched
 # left a few of them over the banks.
 estimate_parasitics -global_routing
+if {$port_buffer_cells ne {}} {
+  set port_buffers [port_buffers]
+  size_port_buffers $port_buffers $port_buffer_cells
+  set_placement_status $port_buffers PLACED
+}
+if {$slow_driver_limit > 0} {
+  puts "5_1_grt: [size_slow_drivers $slow_driver_limit] drivers sized up"
+}
 repair_wires
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_setup_margin 5_1_grt
 sharpen_clock_edges $clock_ports $clock_max_slew
 detailed_placement
+if {$port_buffer_cells ne {}} {
+  set_placement_status $port_buffers FIRM
+}
 file delete $reports_dir/5_1_grt.congestion.rpt
 global_route -congestion_report_file $reports_dir/5_1_grt.congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $congestion_iterations

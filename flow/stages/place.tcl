@@ -12,7 +12,13 @@ scan_stitch $scan_chains $scan_stripe_um
 global_connect
 
 # PLACEMENT
+if {$load_placed_registers ne {}} {
+  set registers_at_loads [place_registers_at_loads $load_placed_registers]
+}
 global_placement -timing_driven -density $place_density
+if {$load_placed_registers ne {}} {
+  set_placement_status $registers_at_loads PLACED
+}
 
 # SPARE CELLS
 # Spares go in after the chains are stitched, so that no chain runs through them, and after the
@@ -59,9 +65,16 @@ if {[file exists $flow_root/flow/$level/place.tcl]} {
 }
 
 estimate_parasitics -placement
+if {$port_buffer_cells ne {}} {
+  puts "3_place: [size_port_buffers $port_buffers $port_buffer_cells] port buffers resized"
+  set_placement_status $port_buffers PLACED
+}
 repair_wires
-repair_timing -setup
+repair_timing -setup {*}$place_setup_margin
 detailed_placement
+if {$port_buffer_cells ne {}} {
+  set_placement_status $port_buffers FIRM
+}
 improve_placement
 check_placement -verbose
 

@@ -1,0 +1,34 @@
+# HOLD REPAIR
+# Hold is repaired by the scenes' own slack, one delay cell at a time, shortest first.
+set hold_repair scenes
+set hold_delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# PORT BUFFERS
+# The port buffers stay at their pins and take the size that their input paths need.
+set port_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# SLEW REPAIR
+# Drivers of nets past the wire repair's own aim (the flow's 0.6 ns less its 20% margin) are sized
+# up before any buffer goes in.
+set slow_driver_limit 0.48
+
+# SETUP MARGIN
+# Every repair aims 50 ps past the release's setup goal of 0.25 ns, the placement's too. The hold
+# repair keeps the flow's own 50 ps of setup, since estimates before routing read setup up to
+# 0.6 ns worse than the routed layout.
+set setup_margin 0.30
+set place_setup_margin {-setup_margin 0.30}
+set hold_setup_margin 0.05
+set eco_setup_floor 0.30
+set eco_hold_setup_margin 0.30
+
+# ECO HOLD MARGIN
+# The input and output budgets count from the register nearest the mean clock arrival, and the
+# round's clock edge repair and routing moved that arrival by 40 ps at the fast corner, which took
+# the input paths from +0.083 ns to +0.043 ns. The round therefore repairs hold to 0.12 ns.
+set eco_hold_margin 0.12
+
+# INPUT REGISTERS
+# The tag registers feed one lane each, two of them across the band, while their input paths from
+# the pins keep over 1 ns. Each stands at the centre of the registers that it feeds.
+set load_placed_registers {tag_q*}

@@ -1,0 +1,176 @@
+# DRIVER SIZES
+proc worst_setup_through {pin} {
+  set worst 1e9
+  set scenes [expr {[info exists ::scenes] ? $::scenes : {{}}}]
+  foreach scene $scenes {
+    set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    foreach path [find_timing_paths -path_delay max -through $pin {*}$options] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Each port buffer takes the size that leaves its input path the most setup slack, the smaller
+# one where two sizes come within 5 ps. The buffers stay where they stand and keep out of the
+# repairs afterwards.
+proc size_port_buffers {buffers cells} {
+  set resized 0
+  foreach inst $buffers {
+    set name [$inst getName]
+    set output [get_pins $name/X]
+    set before [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+    set best ""
+    foreach cell $cells {
+      replace_cell [get_cells $name] $cell
+      set slack [worst_setup_through $output]
+      if {$best eq "" || $slack > [lindex $best 1] + 0.005} {
+        set best [list $cell $slack]
+      }
+    }
+    replace_cell [get_cells $name] [lindex $best 0]
+    $inst setDoNotTouch 1
+    if {[lindex $best 0] ne $before} {
+      incr resized
+    }
+  }
+  return $resized
+}
+
+proc port_buffers {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::clock_ports || $net eq "NULL"
+        || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      lappend buffers [[lindex $loads 0] getInst]
+    }
+  }
+  return $buffers
+}
+
+proc set_placement_status {insts status} {
+  foreach inst $insts {
+    $inst setPlacementStatus $status
+  }
+}
+
+# A net whose slowest edge at a load is over the limit has its driver take the next size of the
+# same cell first, so that the wire repair buffers only what a larger driver cannot mend. Drivers
+# held out of the repairs, clock cells, latches and macros keep their size.
+proc next_drive_size {master_name} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name whole base size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
+      return ${base}_$larger
+    }
+  }
+  return ""
+}
+
+proc size_slow_drivers {limit} {
+  set swapped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver ""
+    set slow 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [pin_slew $iterm] > $limit} {
+        set slow 1
+      }
+    }
+    if {!$slow || $driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match clk* [$driver getName]] || [regexp {^sg13g2_(s?lgcp|tie|dl|antenna)} $master]} {
+      continue
+    }
+    set larger [next_drive_size $master]
+    if {$larger ne ""} {
+      $driver swapMaster [[ord::get_db] findMaster $larger]
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+# REGISTERS AT THEIR LOADS
+# The registers reached from an instance's outputs through logic alone, up to depth levels.
+proc fanout_registers {inst depth} {
+  set found {}
+  set visited [dict create [$inst getName] 1]
+  set front [list $inst]
+  for {set level 0} {$level < $depth && $front ne {}} {incr level} {
+    set next {}
+    foreach driver $front {
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {[dict exists $visited [$cell getName]] || ![$load isInputSignal]} {
+            continue
+          }
+          dict set visited [$cell getName] 1
+          if {[[$cell getMaster] isBlock] || [regexp {^sg13g2_s?df} [[$cell getMaster] getName]]} {
+            lappend found $cell
+          } else {
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# Each register that the patterns name stands at the centre of the registers that it feeds, and
+# is held there while the rest is placed. Returns the registers moved.
+proc place_registers_at_loads {patterns} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    set loads [fanout_registers $inst 40]
+    if {$loads eq {}} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    lassign [$inst getLocation] old_x old_y
+    puts [format "place: %s from (%.1f, %.1f) to (%.1f, %.1f) um, the centre of %d registers" [$inst getName] \
+      [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $loads]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend moved $inst
+  }
+  return $moved
+}
