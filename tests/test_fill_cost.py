@@ -45,9 +45,9 @@ def write_runs(folder, fill_setup=0.2, fill_hold=0.05, skip=None, bad_line=False
             (out / "annotation.rpt").write_text("Found 2 unannotated drivers.\nFound 0 partially unannotated drivers.\n")
 
 
-def verdict(folder):
+def verdict(folder, *extra):
     return subprocess.run([sys.executable, str(SUMMARY), str(folder), "--levels", "L", "--modes", "func",
-                           "--corners", "slow", "fast", "--report", str(folder / "report.txt")],
+                           "--corners", "slow", "fast", "--report", str(folder / "report.txt"), *extra],
                           capture_output=True, text=True)
 
 
@@ -65,6 +65,14 @@ class FillCostVerdict(unittest.TestCase):
             result = verdict(Path(name))
             self.assertEqual(result.returncode, 1)
             self.assertIn("setup slack with fill -0.010", result.stdout)
+
+    def test_setup_under_least_fails(self):
+        with tempfile.TemporaryDirectory() as name:
+            write_runs(Path(name), fill_setup=0.19)
+            result = verdict(Path(name), "--least-setup", "L=0.20")
+            self.assertEqual(result.returncode, 1)
+            self.assertIn("setup slack with fill +0.190 ns, under +0.200 ns", result.stdout)
+            self.assertEqual(verdict(Path(name), "--least-setup", "other=0.20").returncode, 0)
 
     def test_negative_hold_with_fill_fails(self):
         with tempfile.TemporaryDirectory() as name:

@@ -4,7 +4,8 @@
 Reads the overall.txt and annotation.rpt that flow/flat/level_timing.tcl wrote for each level,
 mode, corner and variant, and the nominal SPEF of both variants. Fails where a run is missing or
 cannot be read, where a driver is left unannotated, where the two variants differ in their nets,
-or where any setup or hold slack with fill is negative.
+or where any setup or hold slack with fill is negative, or a level's setup slack with fill is under
+the least that --least-setup gives it.
 """
 
 import argparse
@@ -32,7 +33,13 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--least-setup", action="append", default=[], metavar="LEVEL=NS",
+                        help="setup slack with fill that a level must keep at every run")
     options = parser.parse_args()
+    least_setup = {}
+    for item in options.least_setup:
+        level, _, value = item.partition("=")
+        least_setup[level] = float(value)
 
     lines = ["Worst slack in ns without / with fill (grounded), each level alone under its own SDC", ""]
     lines.append(f"{'level':12s} {'mode':6s} {'corner':6s} {'setup':>17s} {'hold':>17s}")
@@ -56,6 +63,9 @@ def main():
                         cells.append(f"{before:+8.3f} / {after:+.3f}")
                         if after < 0:
                             faults.append(f"{level} {mode} {corner}: {check} slack with fill {after:+.3f} ns")
+                        elif check == "setup" and after < least_setup.get(level, 0.0):
+                            faults.append(f"{level} {mode} {corner}: setup slack with fill {after:+.3f} ns, "
+                                          f"under {least_setup[level]:+.3f} ns")
                     lines.append(f"{level:12s} {mode:6s} {corner:6s} {cells[0]:>17s} {cells[1]:>17s}")
         lines += ["", "Net capacitance, nominal extraction, without / with fill"]
         for level in options.levels:
