@@ -1,5 +1,12 @@
 THREADS ?= 4
 BUILD ?= build
+RELEASE ?= 1.1
+
+# Release 1.3 builds in a folder of its own beside releases 1.1 and 1.2, whose results it starts from.
+MAIN_BUILD := $(BUILD)
+ifeq ($(RELEASE),1.3)
+override BUILD := $(MAIN_BUILD)/r13
+endif
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -49,7 +56,6 @@ sultana_hts_VIEWS_FROM := 6_eco
 # (mk/eco.mk). RELEASE=1.2 points sign-off, the own checks and the hand-off at that top and its
 # own sign-off configuration, and keeps their results apart from release 1.1's. The flow itself
 # always builds release 1.1.
-RELEASE ?= 1.1
 hts_ink_SIGNOFF := signoff/hts_ink.toml
 sultana_hts_SIGNOFF := signoff/sultana_hts.toml
 ifeq ($(RELEASE),1.2)
@@ -73,8 +79,29 @@ override HANDOFF_SDC_CHECK := $(BUILD)/eco/handoff_sdc
 # flag's flip-flop joins chain 0.
 override SCAN_LENGTHS_sultana_hts := 3360,3359,3359,3360,462
 override OWN_CHECKS_RELEASE := eco-mutants eco-model
+
+# RELEASE 1.3
+# Release 1.3 lays out release 1.1's synthesized partition again (flow/hts_ink/release_1.3.tcl)
+# under release 1.2's top, whose own layout stays as it is. Only the top's GDS is streamed again,
+# with the new partition's. Everything else of the top is a copy of release 1.2's (mk/release.mk).
+else ifeq ($(RELEASE),1.3)
+hts_ink_VARIANT := release_1.3
+hts_ink_SYNTH_FROM := $(MAIN_BUILD)/hts_ink
+FROZEN_LEVELS := sultana_hts
+override sultana_hts_FINAL := 7_spare
+override sultana_hts_PICTURE_FROM := 7_spare
+override sultana_hts_VIEWS_FROM := 7_spare
+override hts_ink_SIGNOFF := signoff/hts_ink_r13.toml
+override sultana_hts_SIGNOFF := signoff/sultana_hts_r13.toml
+override FLAT_SIGNOFF_DIR := $(MAIN_BUILD)/signoff
+override FLAT_SIGNOFF_hts_ink := $(MAIN_BUILD)/signoff/hts_ink_r13
+override FLAT_SIGNOFF_sultana_hts := $(MAIN_BUILD)/signoff/sultana_hts_r13
+override SCAN_LENGTHS_sultana_hts := 3360,3359,3359,3360,462
+# The partition keeps 0.20 ns of setup slack with its fill grounded.
+FILL_COST_LEAST_SETUP := hts_ink=0.20
+OWN_CHECKS_RELEASE := compare-lef
 else ifneq ($(RELEASE),1.1)
-$(error RELEASE is '$(RELEASE)', not 1.1 or 1.2)
+$(error RELEASE is '$(RELEASE)', not 1.1, 1.2 or 1.3)
 endif
 
 INK_VIEWS := $(BUILD)/hts_ink/views
@@ -112,8 +139,9 @@ $(1)_MACROS := $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_T
 $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" FLOW_MODES="$$($(1)_MODES)" \
   FLOW_MACRO_LEFS="$$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" \
   FLOW_MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" \
-  FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)"
-$(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl flow/$(1)/spare_eco.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) $(TOOL_FILES) $$($(1)_MODES)
+  FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" $$(if $$($(1)_VARIANT),FLOW_VARIANT=$$($(1)_VARIANT))
+$(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl flow/$(1)/spare_eco.tcl flow/$(1)/release_%.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) \
+  $(TOOL_FILES) $$($(1)_MODES) $$(if $$($(1)_VARIANT),flow/$(1)/$$($(1)_VARIANT).tcl)
 $(1)_VIEWS_FROM ?= 3_place
 $(1)_PICTURE_FROM ?= 3_place
 $(1)_FINAL ?= 6_final
@@ -133,7 +161,18 @@ $(1)-views: $$($(1)_DIR)/views/$(1).lef
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 
+# A frozen level keeps the layout that it was given and only streams and views it again.
+ifeq ($(filter $(1),$(FROZEN_LEVELS)),)
+
 # SYNTHESIS
+# A level laid out again from an earlier build copies that build's netlist.
+ifneq ($$($(1)_SYNTH_FROM),)
+$$($(1)_DIR)/1_synth.v: $$($(1)_SYNTH_FROM)/1_synth.v
+	@mkdir -p $$($(1)_DIR)
+	rm -rf $$($(1)_DIR)/1_synth_stages
+	cp -r $$($(1)_SYNTH_FROM)/1_synth.sdc $$($(1)_SYNTH_FROM)/1_synth_stages $$($(1)_DIR)/
+	cp $$< $$@
+else
 $$($(1)_DIR)/stamps/synth: $$($(1)_MACROS) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACROS) $(TOOL_FILES) \
 	  --set platform=$(PLATFORM_DIR) --set blackboxes="$$($(1)_BLACKBOXES)"
@@ -141,6 +180,7 @@ $$($(1)_DIR)/stamps/synth: $$($(1)_MACROS) FORCE
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 	$(call run_step,$(1),1_synth,$$($(1)_ENV) FLOW_RTL="$$($(1)_RTL)" FLOW_SYNTH_OUT=$$@ $(SYNTH_RUN))
 	cp $$($(1)_SDC) $$($(1)_DIR)/1_synth.sdc
+endif
 
 # FLOORPLAN
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v FORCE
@@ -186,6 +226,7 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 	$(call run_step,$(1),6_final,$$($(1)_ENV) $(PNR_RUN) flow/stages/final.tcl)
 
 $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb ;
+endif
 
 # GDS
 # Fill goes into the streamed GDS alone, never into the database. The top merges the partition's
@@ -200,6 +241,7 @@ $$($(1)_DIR)/$$($(1)_FINAL).gds: $$($(1)_DIR)/$$($(1)_FINAL)_nofill.gds flow/sta
 	  --threads $(THREADS) $(addprefix --macro-lef ,$$($(1)_MACRO_LEFS)) $$($(1)_FILL_ARGS))
 
 # ECO
+ifeq ($(filter $(1),$(FROZEN_LEVELS)),)
 # A round of repairs on the routed database, for a layout that the sign-off run found short.
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$< flow/$(1)/eco.tcl flow/stages/final.tcl $$($(1)_LAYOUT)
@@ -209,6 +251,7 @@ $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/stamps/eco
 	$(call run_step,$(1),6_eco,$$($(1)_ENV) FLOW_FINAL_FROM=6_eco_route FLOW_FINAL_TO=6_eco $(PNR_RUN) flow/stages/final.tcl)
 
 $$($(1)_DIR)/6_eco.def $$($(1)_DIR)/6_eco.v $$($(1)_DIR)/6_eco.spef: $$($(1)_DIR)/6_eco.odb ;
+endif
 
 # PICTURE
 $$($(1)_DIR)/reports/$$($(1)_PICTURE_FROM).png: $$($(1)_DIR)/$$($(1)_PICTURE_FROM).odb flow/stages/picture.tcl
@@ -251,3 +294,4 @@ include mk/pictures.mk
 include mk/congestion.mk
 include mk/fill_cost.mk
 include mk/eco.mk
+include mk/release.mk

@@ -100,8 +100,8 @@ DRC_PATIENCE ?= 8
 .PHONY: drc-extra-sultana_hts
 drc-extra-sultana_hts: sultana_hts-gds
 	@mkdir -p $(DRC_EXTRA)
-	{ echo 'name = "sultana_hts"'; echo 'patience = $(DRC_PATIENCE)'; \
-	  sed -e '/^\[decks\]/,$$d' signoff/sultana_hts.toml; } > $(DRC_EXTRA)/sultana_hts.toml
+	{ echo 'name = "$(notdir $(basename $(sultana_hts_SIGNOFF)))"'; echo 'patience = $(DRC_PATIENCE)'; \
+	  sed -e '/^name = /d' -e '/^\[decks\]/,$$d' $(sultana_hts_SIGNOFF); } > $(DRC_EXTRA)/sultana_hts.toml
 	{ while sleep 30; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ {print $$3}') MB"; done; } > $(DRC_EXTRA)/memory.log & \
 	  sampler=$$!; start=$$(date +%s); \
 	  $(SIGNOFF) run $(DRC_EXTRA)/sultana_hts.toml --only drc -j $(THREADS) --out $(DRC_EXTRA)/out; status=$$?; \

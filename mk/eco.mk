@@ -65,6 +65,8 @@ eco-layout: $(ECO_TOP)/$(ECO_FINAL).odb
 eco:
 	$(MAKE) --no-print-directory RELEASE=1.2 signoff
 
+# Release 1.3 copies this top and never lays it out again.
+ifneq ($(RELEASE),1.3)
 $(ECO_TOP)/stamps/spare: $(ECO_TOP)/6_eco.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(ECO_TOP)/6_eco.v flow/sultana_hts/spare_eco.tcl $(ECO_NETS) \
 	  scripts/net_functions.py flow/stages/final.tcl $(sultana_hts_LAYOUT)
@@ -78,6 +80,7 @@ $(ECO_TOP)/$(ECO_FINAL).odb: $(ECO_TOP)/stamps/spare
 	  $(PNR_RUN) flow/stages/final.tcl)
 
 $(ECO_TOP)/$(ECO_FINAL).def $(ECO_TOP)/$(ECO_FINAL).v $(ECO_TOP)/$(ECO_FINAL).spef: $(ECO_TOP)/$(ECO_FINAL).odb ;
+endif
 
 # OWN CHECKS OF THE CHANGE
 # Hand-written mutants of the lines that the change adds to the top's registers, each run against

@@ -56,7 +56,7 @@ $(foreach level,$(LEVELS),$(eval $(call fill_cost_level,$(level))))
 
 $(FILL_COST_DIR)/report.txt: $(foreach level,$(LEVELS),$(FILL_COST_DIR)/$(level)/done) FORCE
 	$(PYTHON) flow/fill_cost/summary.py $(FILL_COST_DIR) --levels $(LEVELS) --modes $(FLAT_MODES) \
-	  --corners $(FLAT_CORNERS) --report $@
+	  --corners $(FLAT_CORNERS) --report $@ $(addprefix --least-setup ,$(FILL_COST_LEAST_SETUP))
 
 # TEST
 # The verdict must fail on a negative slack with fill, a missing run, and an unreadable report.

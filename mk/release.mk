@@ -1,0 +1,73 @@
+# RELEASE 1.3
+# One target builds releases 1.1 and 1.2 as far as release 1.3 starts from them, copies release
+# 1.2's top into release 1.3's folder, and runs release 1.3's sign-off and own checks there.
+.PHONY: release-1.3 release-top
+
+release-1.3:
+	$(MAKE) --no-print-directory RELEASE=1.2 eco-synth eco-layout
+	$(MAKE) --no-print-directory RELEASE=1.3 release-top
+	$(MAKE) --no-print-directory RELEASE=1.3 signoff
+
+# The copy leaves out the top's GDS and views, which release 1.3 makes again around its own
+# partition. Files keep their dates, and only changed ones are copied.
+ifeq ($(RELEASE),1.3)
+release-top:
+	@test -f $(MAIN_BUILD)/sultana_hts/$(sultana_hts_FINAL).odb || \
+	  { echo "release-top: no release 1.2 top in $(MAIN_BUILD)/sultana_hts"; exit 1; }
+	@mkdir -p $(BUILD)/sultana_hts
+	rsync -a --checksum --exclude views --exclude stamps --exclude '*.gds' \
+	  $(MAIN_BUILD)/sultana_hts/ $(BUILD)/sultana_hts/
+else
+release-top:
+	$(MAKE) --no-print-directory RELEASE=1.3 release-top
+endif
+
+# TRIALS OF RELEASE 1.3'S FIXES
+# Each trial is release 1.3's partition flow with one fix taken back (flow/hts_ink/trials), in a
+# build folder of its own. The table gives the flow's own worst slack of the paths that the fixes
+# aim at, at placement, global route, detailed route and after the ECO round, beside release
+# 1.1's and release 1.3's builds. A trial that stops before the ECO round is listed as far as it got.
+TRIALS_DIR := $(MAIN_BUILD)/trials
+RELEASE_TRIALS := $(sort $(basename $(notdir $(wildcard flow/hts_ink/trials/*.tcl))))
+PATH_STAGES := 3_place 5_1_grt 6_final 6_eco
+
+.PHONY: release-1.3-trials path-slack-table
+
+release-1.3-trials:
+	@mkdir -p $(TRIALS_DIR)
+	@for trial in $(RELEASE_TRIALS); do \
+	  echo "trial $$trial"; \
+	  $(MAKE) --no-print-directory RELEASE=1.3 BUILD=$(TRIALS_DIR)/$$trial hts_ink_VARIANT=trials/$$trial \
+	    hts_ink_SYNTH_FROM=$(MAIN_BUILD)/hts_ink hts_ink-eco > $(TRIALS_DIR)/$$trial.log 2>&1 \
+	    || echo "trial $$trial stopped: $$(grep -m1 -h '^Error' $(TRIALS_DIR)/$$trial/r13/hts_ink/logs/*.log)"; \
+	done
+	$(MAKE) --no-print-directory path-slack-table \
+	  PATH_BUILDS="1.1=$(MAIN_BUILD)/hts_ink 1.3=$(MAIN_BUILD)/r13/hts_ink $(foreach trial,$(RELEASE_TRIALS),$(trial)=$(TRIALS_DIR)/$(trial)/r13/hts_ink)"
+
+# PATH_BUILDS lists NAME=FOLDER of partition builds.
+path-slack-table:
+	@mkdir -p $(TRIALS_DIR)
+	@rm -f $(TRIALS_DIR)/path_slack.txt
+	@for build in $(PATH_BUILDS); do \
+	  name=$${build%%=*}; folder=$${build#*=}; \
+	  for stage in $(PATH_STAGES); do \
+	    test -f $$folder/$$stage.odb || continue; \
+	    $(hts_ink_ENV) FLOW_BUILD=$$folder PATH_STAGE=$$stage $(PNR_RUN) flow/checks/path_slack.tcl \
+	      > $(TRIALS_DIR)/path_slack.log 2>&1 || { tail -n 20 $(TRIALS_DIR)/path_slack.log; exit 1; }; \
+	    grep '^path_slack' $(TRIALS_DIR)/path_slack.log | sed "s/^/$$name /" >> $(TRIALS_DIR)/path_slack.txt; \
+	  done; \
+	done
+	cat $(TRIALS_DIR)/path_slack.txt
+
+# ABSTRACT AGAINST RELEASE 1.1'S
+# The partition's new abstract must keep release 1.1's pins and obstructions. A compare-lef row in
+# signoff/pending excuses the obstructions alone, with its reason, and the report still lists them.
+LEF_COMPARISON := $(CHECKS)/compare_lef.txt
+lef_obs_pending = $(shell grep -s '^compare-lef ' signoff/pending)
+
+.PHONY: compare-lef
+compare-lef:
+	@mkdir -p $(CHECKS)
+	$(if $(lef_obs_pending),@echo "compare-lef: obstructions excused by signoff/pending: $(lef_obs_pending)")
+	$(PYTHON) scripts/compare_lef.py $(MAIN_BUILD)/hts_ink/views/hts_ink.lef $(BUILD)/hts_ink/views/hts_ink.lef \
+	  --must-match header,pins,pin_geometry$(if $(lef_obs_pending),,$(routing_map_comma)obs) --report $(LEF_COMPARISON)

@@ -1,0 +1,127 @@
+include = "signoff/hts_ink.limits.toml"
+design = "designs/hts_ink.json"
+
+[files]
+synth = "build/r13/hts_ink/1_synth.v"
+def = "build/r13/hts_ink/6_eco.def"
+gds = "build/r13/hts_ink/6_eco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hts_ink.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hts_ink.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# DATA TRANSITION
+# The constraints of both modes hold every data net to 0.75 ns.
+[timing]
+max_slew_ns = 0.75
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["ring_in_*", "scan_in[4]"]
+modes = ["func"]
+input_ns = [-0.2, 30.0]
+
+[[timing.port]]
+name = ["ring_out_*", "scan_out[4]"]
+modes = ["func"]
+output_ns = [-0.1, 30.0]
+
+[[timing.port]]
+name = ["in_valid", "in_data", "in_tag", "in_x", "in_y", "run", "scan_in"]
+modes = ["func"]
+input_ns = [-0.2, 5.0]
+
+[[timing.port]]
+name = ["out_valid", "out_drop", "scan_out"]
+modes = ["func"]
+output_ns = [-0.1, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.2, 30.0]
+output_ns = [-0.1, 30.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "raw core reset, asserted at once and released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "raw ring reset, asserted at once and released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_q"]
+reason = "four-phase request from the ring clock into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack_q"]
+reason = "four-phase acknowledge from the core clock back into the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_op_q", "u_ring_node.hold_addr_q", "u_ring_node.hold_wdata_q"]
+reason = "operation, address and data stay still from the request until the acknowledge falls, and the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.resp_rdata_q", "u_ring_node.resp_refused_q", "u_ring_node.resp_served_q"]
+reason = "the response stays still from the acknowledge until the next request, and the ring reads it only after the synchronized acknowledge"
+
+# DECKS
+# The kit's density rules run on the filled GDS.
+[decks]
+density = true
+
+# FROZEN INTERFACE
+# Release 1.3 lays out release 1.1's synthesized netlist again under the same constraints, so
+# that the top takes it without change. Its start is release 1.1's final partition as its DEF.
+[frozen]
+start = "build/hts_ink/6_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 recovers the partition's setup margin by layout alone, behind release 1.1's interface"
+
+# GOALS
+# Setup and hold margins to recover, and release 1.1's power and cell area as ceilings.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.25
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "power_mw"
+max = 10.77
+
+[[goal]]
+figure = "cell_area_um2"
+max = 372435
