@@ -5,7 +5,7 @@ source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 # on their estimates as the flow times them, routed ones on the flow's extraction.
 set stage $::env(PATH_STAGE)
 set folder $build_dir
-set routed [expr {$stage in {5_2_route 6_final 6_eco}}]
+set routed [expr {$stage in {5_2_route 6_final 6_eco 6_fix}}]
 set placed [expr {$stage eq "3_place"}]
 
 # TIMING SESSION

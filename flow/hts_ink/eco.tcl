@@ -71,11 +71,17 @@ if {$slow_driver_limit > 0} {
   puts "eco: [size_slow_drivers $slow_driver_limit] drivers sized up"
 }
 repair_wires
+if {$eco_setup_after_wires} {
+  set setup_fails [expr {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] < $eco_setup_floor}]
+}
 if {$setup_fails} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_fails} {
   repair_hold $eco_hold_margin $eco_hold_setup_margin 6_eco
+  if {$eco_size_after_hold && $slow_driver_limit > 0} {
+    puts "eco: [size_slow_drivers $slow_driver_limit] drivers sized up after the hold repair"
+  }
 }
 
 # Only new and resized cells move while they are made legal.

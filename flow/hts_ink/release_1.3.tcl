@@ -22,6 +22,15 @@ set hold_setup_margin 0.05
 set eco_setup_floor 0.30
 set eco_hold_setup_margin 0.30
 
+# The ECO round judges setup after its wire repair, which took a tag path from +0.316 ns to
+# -0.106 ns on one layout where the round had found nothing to repair before it.
+set eco_setup_after_wires 1
+
+# REPEATERS
+# The wire repair may not use the smallest inverters either. One ECO round put an inv_1 on 0.089 pF
+# of wire into out_drop[8], at 0.425 ns and a 0.561 ns edge, which took that output to -0.067 ns.
+set weak_repeater_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+
 # ECO HOLD MARGIN
 # The input and output budgets count from the register nearest the mean clock arrival, and the
 # round's clock edge repair and routing moved that arrival by 40 ps at the fast corner, which took

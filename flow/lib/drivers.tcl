@@ -174,3 +174,48 @@ proc place_registers_at_loads {patterns} {
   }
   return $moved
 }
+
+# ROUTING BLOCKAGES
+# Each line of the file gives a layer and a rectangle in um that the routes keep out of.
+proc block_routing {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {round($x1 * $dbu)}] \
+      [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    incr count
+  }
+  close $handle
+  return $count
+}
+
+# The blockages come out again before the abstract is written, since the level above reads every
+# obstruction of the abstract as metal.
+proc unblock_routing {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set listed [dict create]
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer x1 y1 x2 y2
+    dict set listed [list $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]] 1
+  }
+  close $handle
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $listed $key]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != [dict size $listed]} {
+    error "unblock_routing: removed $removed of the [dict size $listed] blockages in $file"
+  }
+  return $removed
+}

@@ -18,6 +18,13 @@ if {[file exists $flow_root/flow/$level/grt.tcl]} {
   source $flow_root/flow/$level/grt.tcl
 }
 
+# PIN EDGE
+# A level whose routing must keep to an earlier abstract's obstructions along its pin edge, where
+# the level above runs its wires to the pins, gets the rest of that strip as routing blockages.
+if {[info exists ::env(FLOW_ROUTING_BLOCKAGES)]} {
+  puts "5_1_grt: [block_routing $::env(FLOW_ROUTING_BLOCKAGES)] routing blockages"
+}
+
 # GLOBAL ROUTE
 # The route may end congested so that its report is written, and the stage then fails on it. A clean
 # route writes no report, so the last run's is removed first.

@@ -41,6 +41,9 @@ write_timing_model -library_name ${level}_$corner $views_dir/${level}_$corner.li
 
 # ABSTRACT, OUTLINE AND PIN ORDER
 if {$corner eq "slow"} {
+  if {[info exists ::env(FLOW_ROUTING_BLOCKAGES)]} {
+    puts "views: [unblock_routing $::env(FLOW_ROUTING_BLOCKAGES)] routing blockages taken out"
+  }
   write_abstract_lef $views_dir/$level.abstract.lef
 
   set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,91 @@
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+
+# A last round of wire and hold repair on the routed ECO layout, for the nets that the round's hold
+# repair made, timed on the extracted wires. Only the nets on new, moved or resized cells are
+# routed again.
+load_stage 6_eco $clock_corners
+extract_stage 6_fix_before
+set block [ord::get_db_block]
+
+# FILL OUT
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# BEFORE
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# WIRE REPAIR
+# The ECO round's hold cells come after its wire repair, so their nets are repaired here, on the
+# extracted wires. Drivers are sized first, as in the round.
+global_route -start_incremental
+puts "fix: [size_slow_drivers $slow_driver_limit] drivers sized up"
+repair_wires
+
+# The larger drivers speed some early paths, which get their hold cells back to the round's margin.
+repair_hold $eco_hold_margin $eco_hold_setup_margin 6_fix
+
+# Only new and resized cells move while they are made legal.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# TOUCHED NETS
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "fix: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ROUTE
+detailed_route -output_drc $reports_dir/6_fix_route.drc.rpt -verbose 1
+save_stage 6_fix_route
