@@ -87,6 +87,17 @@ override OWN_CHECKS_RELEASE := eco-mutants eco-model
 else ifeq ($(RELEASE),1.3)
 hts_ink_VARIANT := release_1.3
 hts_ink_SYNTH_FROM := $(MAIN_BUILD)/hts_ink
+override hts_ink_FINAL := 6_fix
+override hts_ink_VIEWS_FROM := 6_fix
+override hts_ink_PICTURE_FROM := 6_fix
+# The top runs its wires to the partition's pins across the 9.6 um margin on the pin edge, where
+# release 1.1's abstract leaves room. Release 1.3 routes that strip only inside release 1.1's
+# obstructions, so that the top's wires keep their spacing to the new partition (mk/release.mk).
+hts_ink_BLOCKAGES := $(BUILD)/hts_ink/pin_edge_blockages.txt
+PIN_EDGE_ABSTRACT := $(MAIN_BUILD)/hts_ink/views/hts_ink.lef
+PIN_EDGE_STRIP := 9.6
+PIN_EDGE_MARGIN ?= 1.0
+PIN_EDGE_LAYERS := Metal2 Metal3 Metal4 Metal5
 FROZEN_LEVELS := sultana_hts
 override sultana_hts_FINAL := 7_spare
 override sultana_hts_PICTURE_FROM := 7_spare
@@ -99,7 +110,7 @@ override FLAT_SIGNOFF_sultana_hts := $(MAIN_BUILD)/signoff/sultana_hts_r13
 override SCAN_LENGTHS_sultana_hts := 3360,3359,3359,3360,462
 # The partition keeps 0.20 ns of setup slack with its fill grounded.
 FILL_COST_LEAST_SETUP := hts_ink=0.20
-OWN_CHECKS_RELEASE := compare-lef
+OWN_CHECKS_RELEASE := compare-lef pin-edge
 else ifneq ($(RELEASE),1.1)
 $(error RELEASE is '$(RELEASE)', not 1.1, 1.2 or 1.3)
 endif
@@ -139,9 +150,10 @@ $(1)_MACROS := $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_T
 $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" FLOW_MODES="$$($(1)_MODES)" \
   FLOW_MACRO_LEFS="$$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" \
   FLOW_MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" \
-  FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" $$(if $$($(1)_VARIANT),FLOW_VARIANT=$$($(1)_VARIANT))
+  FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" $$(if $$($(1)_VARIANT),FLOW_VARIANT=$$($(1)_VARIANT)) \
+  $$(if $$($(1)_BLOCKAGES),FLOW_ROUTING_BLOCKAGES=$$($(1)_BLOCKAGES))
 $(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl flow/$(1)/spare_eco.tcl flow/$(1)/release_%.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) \
-  $(TOOL_FILES) $$($(1)_MODES) $$(if $$($(1)_VARIANT),flow/$(1)/$$($(1)_VARIANT).tcl)
+  $(TOOL_FILES) $$($(1)_MODES) $$(if $$($(1)_VARIANT),flow/$(1)/$$($(1)_VARIANT).tcl) $$($(1)_BLOCKAGES)
 $(1)_VIEWS_FROM ?= 3_place
 $(1)_PICTURE_FROM ?= 3_place
 $(1)_FINAL ?= 6_final
@@ -183,7 +195,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 endif
 
 # FLOORPLAN
-$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v FORCE
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_BLOCKAGES) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/floorplan.tcl $$($(1)_LAYOUT) $$($(1)_MACROS) \
 	  --set platform=$(PLATFORM_DIR)
 

@@ -2,10 +2,10 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-layout ci-eco signoff signoff-hts_ink signoff-sultana_hts own-checks handoff
+.PHONY: ci ci-model ci-function ci-layout ci-eco ci-release13 signoff signoff-hts_ink signoff-sultana_hts own-checks handoff
 
 # CI
-ci: ci-model ci-function ci-layout ci-eco
+ci: ci-model ci-function ci-layout ci-eco ci-release13
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
@@ -37,6 +37,14 @@ ci-eco: ci-layout
 	$(MAKE) eco-synth $(BUILD)/sultana_hts/7_spare.odb
 	$(SIGNOFF) run signoff/sultana_hts_eco.toml --only lock,design,bench,frozen -j $(THREADS) --out $(CI_DIR)/sultana_hts_eco.function
 	$(MAKE) eco-mutants eco-model
+
+# Release 1.3's partition from release 1.1's netlist, at the thread count of its sign-off build,
+# with the flow's own faults, its frozen interface and equivalence with the RTL.
+ci-release13: ci-layout
+	$(MAKE) RELEASE=1.3 THREADS=8 hts_ink-fix
+	$(PYTHON) scripts/check_flow.py hts_ink $(MAIN_BUILD)/r13/hts_ink/reports/6_fix.summary
+	$(SIGNOFF) run signoff/hts_ink_r13.toml --only lock,design,frozen -j $(THREADS) --out $(CI_DIR)/hts_ink_r13.function
+	$(MAKE) RELEASE=1.3 THREADS=8 equiv-hts_ink
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the

@@ -29,7 +29,7 @@ endif
 # 1.1's and release 1.3's builds. A trial that stops before the ECO round is listed as far as it got.
 TRIALS_DIR := $(MAIN_BUILD)/trials
 RELEASE_TRIALS := $(sort $(basename $(notdir $(wildcard flow/hts_ink/trials/*.tcl))))
-PATH_STAGES := 3_place 5_1_grt 6_final 6_eco
+PATH_STAGES := 3_place 5_1_grt 6_final 6_eco 6_fix
 
 .PHONY: release-1.3-trials path-slack-table
 
@@ -38,7 +38,7 @@ release-1.3-trials:
 	@for trial in $(RELEASE_TRIALS); do \
 	  echo "trial $$trial"; \
 	  $(MAKE) --no-print-directory RELEASE=1.3 BUILD=$(TRIALS_DIR)/$$trial hts_ink_VARIANT=trials/$$trial \
-	    hts_ink_SYNTH_FROM=$(MAIN_BUILD)/hts_ink hts_ink-eco > $(TRIALS_DIR)/$$trial.log 2>&1 \
+	    hts_ink_SYNTH_FROM=$(MAIN_BUILD)/hts_ink hts_ink-fix > $(TRIALS_DIR)/$$trial.log 2>&1 \
 	    || echo "trial $$trial stopped: $$(grep -m1 -h '^Error' $(TRIALS_DIR)/$$trial/r13/hts_ink/logs/*.log)"; \
 	done
 	$(MAKE) --no-print-directory path-slack-table \
@@ -71,3 +71,55 @@ compare-lef:
 	$(if $(lef_obs_pending),@echo "compare-lef: obstructions excused by signoff/pending: $(lef_obs_pending)")
 	$(PYTHON) scripts/compare_lef.py $(MAIN_BUILD)/hts_ink/views/hts_ink.lef $(BUILD)/hts_ink/views/hts_ink.lef \
 	  --must-match header,pins,pin_geometry$(if $(lef_obs_pending),,$(routing_map_comma)obs) --report $(LEF_COMPARISON)
+
+# PICTURE OF RELEASE 1.3'S PARTITION
+# The flow's picture of the final layout, copied where the run record shows it.
+.PHONY: release-pictures
+release-pictures: hts_ink-picture
+	cp $(hts_ink_DIR)/reports/$(hts_ink_PICTURE_FROM).png doc/pictures/hts_ink_r13.png
+
+# PIN EDGE
+# Blockages over the pin edge's strip outside release 1.1's obstructions, drawn back by the
+# layers' 0.21 um spacing so that the router may use the obstructions up to their edges, and kept
+# 1 um off each pin, where the router needs room for pin access. The check holds the routed
+# partition's GDS, without fill, to the same obstructions over that strip, and the same 1 um
+# around each pin.
+ifeq ($(RELEASE),1.3)
+$(hts_ink_BLOCKAGES): $(PIN_EDGE_ABSTRACT) scripts/frozen_abstract.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/frozen_abstract.py blockages $< --layers $(PIN_EDGE_LAYERS) --strip $(PIN_EDGE_STRIP) \
+	  --spacing 0.21 --pin-margin $(PIN_EDGE_MARGIN) -o $@
+endif
+
+.PHONY: pin-edge
+pin-edge:
+	$(PYTHON) scripts/frozen_abstract.py check $(PIN_EDGE_ABSTRACT) --gds $(hts_ink_DIR)/$(hts_ink_FINAL)_nofill.gds \
+	  --layers $(PIN_EDGE_LAYERS) --strip $(PIN_EDGE_STRIP) --pin-margin $(PIN_EDGE_MARGIN)
+
+# LAST SLEW FIX
+# A round on release 1.3's routed ECO layout for the data pins that are still over the limit
+# (flow/hts_ink/slew_fix.tcl). The final stage checks and extracts it as 6_fix.
+.PHONY: hts_ink-fix
+
+# $(1) log and report name, $(2) command
+define fix_step
+	@start=$$(date +%s); \
+	$(2) > $(hts_ink_DIR)/logs/$(1).log 2>&1 || { tail -n 40 $(hts_ink_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(hts_ink_DIR)/reports/runtimes.txt
+endef
+
+ifeq ($(RELEASE),1.3)
+hts_ink-fix: $(hts_ink_DIR)/6_fix.odb
+
+$(hts_ink_DIR)/stamps/fix: $(hts_ink_DIR)/6_eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/hts_ink/slew_fix.tcl flow/stages/final.tcl $(hts_ink_LAYOUT)
+
+$(hts_ink_DIR)/6_fix.odb: $(hts_ink_DIR)/stamps/fix
+	$(call fix_step,6_fix_route,$(hts_ink_ENV) $(PNR_RUN) flow/hts_ink/slew_fix.tcl)
+	$(call fix_step,6_fix,$(hts_ink_ENV) FLOW_FINAL_FROM=6_fix_route FLOW_FINAL_TO=6_fix $(PNR_RUN) flow/stages/final.tcl)
+
+$(hts_ink_DIR)/6_fix.def $(hts_ink_DIR)/6_fix.v $(hts_ink_DIR)/6_fix.spef: $(hts_ink_DIR)/6_fix.odb ;
+else
+hts_ink-fix:
+	$(MAKE) --no-print-directory RELEASE=1.3 hts_ink-fix
+endif

@@ -1,10 +1,14 @@
 include = "signoff/hts_ink.limits.toml"
 design = "designs/hts_ink.json"
 
+# A trial of the fixes is judged from its own build folder with -D build=FOLDER.
+[vars]
+build = "build/r13"
+
 [files]
-synth = "build/r13/hts_ink/1_synth.v"
-def = "build/r13/hts_ink/6_eco.def"
-gds = "build/r13/hts_ink/6_eco.gds"
+synth = "$build/hts_ink/1_synth.v"
+def = "$build/hts_ink/6_fix.def"
+gds = "$build/hts_ink/6_fix.gds"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ design = "designs/sultana_hts_eco.json"
 
 [files]
 synth = "build/eco/synth/1_synth.v"
-def = "build/sultana_hts/7_spare.def"
+def = "build/r13/sultana_hts/7_spare.def"
 gds = "build/r13/sultana_hts/7_spare.gds"
 
 [[mode]]
@@ -21,7 +21,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "hts_ink"
 lef = "build/r13/hts_ink/views/hts_ink.lef"
-gds = "build/r13/hts_ink/6_eco.gds"
+gds = "build/r13/hts_ink/6_fix.gds"
 lib = { slow = "build/r13/hts_ink/views/hts_ink_slow.lib", typical = "build/r13/hts_ink/views/hts_ink_typ.lib", fast = "build/r13/hts_ink/views/hts_ink_fast.lib" }
 
 # DATA TRANSITION
@@ -99,8 +99,9 @@ from = ["u_ring_node.resp_rdata_q", "u_ring_node.resp_refused_q", "u_ring_node.r
 reason = "the response stays still from the acknowledge until the next request, and the ring reads it only after the synchronized acknowledge"
 
 # FROZEN LAYOUT
-# Release 1.3 changes only the partition. The top's layout is release 1.2's final database, read
-# in place, and its GDS is streamed again around release 1.3's partition.
+# Release 1.3 changes only the partition. The top's layout is a copy of release 1.2's final
+# database, since the command takes no start that is the final layout itself, and its GDS is
+# streamed again around release 1.3's partition.
 [frozen]
 start = "build/sultana_hts/7_spare.def"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
