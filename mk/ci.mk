@@ -38,13 +38,14 @@ ci-eco: ci-layout
 	$(SIGNOFF) run signoff/sultana_hts_eco.toml --only lock,design,bench,frozen -j $(THREADS) --out $(CI_DIR)/sultana_hts_eco.function
 	$(MAKE) eco-mutants eco-model
 
-# Release 1.3's partition from release 1.1's netlist, at the thread count of its sign-off build,
-# with the flow's own faults, its frozen interface and equivalence with the RTL.
+# Release 1.3's partition from release 1.1's netlist, with the flow's own faults, its frozen
+# interface and equivalence with the RTL. CI runs at the thread count of the release builds, so
+# that this is the released layout.
 ci-release13: ci-layout
-	$(MAKE) RELEASE=1.3 THREADS=8 hts_ink-fix
+	$(MAKE) RELEASE=1.3 hts_ink-fix
 	$(PYTHON) scripts/check_flow.py hts_ink $(MAIN_BUILD)/r13/hts_ink/reports/6_fix.summary
 	$(SIGNOFF) run signoff/hts_ink_r13.toml --only lock,design,frozen -j $(THREADS) --out $(CI_DIR)/hts_ink_r13.function
-	$(MAKE) RELEASE=1.3 THREADS=8 equiv-hts_ink
+	$(MAKE) RELEASE=1.3 equiv-hts_ink
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the
@@ -109,7 +110,7 @@ DRC_PATIENCE ?= 8
 drc-extra-sultana_hts: sultana_hts-gds
 	@mkdir -p $(DRC_EXTRA)
 	{ echo 'name = "$(notdir $(basename $(sultana_hts_SIGNOFF)))"'; echo 'patience = $(DRC_PATIENCE)'; \
-	  sed -e '/^name = /d' -e '/^\[decks\]/,$$d' $(sultana_hts_SIGNOFF); } > $(DRC_EXTRA)/sultana_hts.toml
+	  sed -e '1,/^\[/{/^name = /d}' -e '/^\[decks\]/,$$d' $(sultana_hts_SIGNOFF); } > $(DRC_EXTRA)/sultana_hts.toml
 	{ while sleep 30; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ {print $$3}') MB"; done; } > $(DRC_EXTRA)/memory.log & \
 	  sampler=$$!; start=$$(date +%s); \
 	  $(SIGNOFF) run $(DRC_EXTRA)/sultana_hts.toml --only drc -j $(THREADS) --out $(DRC_EXTRA)/out; status=$$?; \

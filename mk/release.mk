@@ -9,14 +9,22 @@ release-1.3:
 	$(MAKE) --no-print-directory RELEASE=1.3 signoff
 
 # The copy leaves out the top's GDS and views, which release 1.3 makes again around its own
-# partition. Files keep their dates, and only changed ones are copied.
+# partition, and its final DEF. Files keep their dates, and only changed ones are copied.
 ifeq ($(RELEASE),1.3)
 release-top:
 	@test -f $(MAIN_BUILD)/sultana_hts/$(sultana_hts_FINAL).odb || \
 	  { echo "release-top: no release 1.2 top in $(MAIN_BUILD)/sultana_hts"; exit 1; }
 	@mkdir -p $(BUILD)/sultana_hts
-	rsync -a --checksum --exclude views --exclude stamps --exclude '*.gds' \
+	rsync -a --checksum --exclude views --exclude stamps --exclude '*.gds' --exclude '$(sultana_hts_FINAL).def' \
 	  $(MAIN_BUILD)/sultana_hts/ $(BUILD)/sultana_hts/
+
+# The top's final DEF is release 1.2's database written again by OpenROAD, so that the frozen check
+# has a final layout that is not its start file, which the command refuses.
+$(BUILD)/sultana_hts/$(sultana_hts_FINAL).def: $(MAIN_BUILD)/sultana_hts/$(sultana_hts_FINAL).def flow/stages/rewrite_def.tcl
+	@mkdir -p $(dir $@)
+	REWRITE_IN=$< REWRITE_OUT=$@ REWRITE_LEFS="$(hts_ink_MACRO_LEFS) $(MAIN_BUILD)/hts_ink/views/hts_ink.lef" \
+	  $(OPENROAD) -no_init -exit flow/stages/rewrite_def.tcl > $(dir $@)/rewrite_def.log 2>&1 \
+	  || { tail -n 20 $(dir $@)/rewrite_def.log; exit 1; }
 else
 release-top:
 	$(MAKE) --no-print-directory RELEASE=1.3 release-top
@@ -38,7 +46,8 @@ release-1.3-trials:
 	@for trial in $(RELEASE_TRIALS); do \
 	  echo "trial $$trial"; \
 	  $(MAKE) --no-print-directory RELEASE=1.3 BUILD=$(TRIALS_DIR)/$$trial hts_ink_VARIANT=trials/$$trial \
-	    hts_ink_SYNTH_FROM=$(MAIN_BUILD)/hts_ink hts_ink-fix > $(TRIALS_DIR)/$$trial.log 2>&1 \
+	    hts_ink_SYNTH_FROM=$(MAIN_BUILD)/hts_ink PIN_EDGE_ABSTRACT=$(MAIN_BUILD)/hts_ink/views/hts_ink.lef \
+	    hts_ink-fix > $(TRIALS_DIR)/$$trial.log 2>&1 \
 	    || echo "trial $$trial stopped: $$(grep -m1 -h '^Error' $(TRIALS_DIR)/$$trial/r13/hts_ink/logs/*.log)"; \
 	done
 	$(MAKE) --no-print-directory path-slack-table \

@@ -99,9 +99,9 @@ from = ["u_ring_node.resp_rdata_q", "u_ring_node.resp_refused_q", "u_ring_node.r
 reason = "the response stays still from the acknowledge until the next request, and the ring reads it only after the synchronized acknowledge"
 
 # FROZEN LAYOUT
-# Release 1.3 changes only the partition. The top's layout is a copy of release 1.2's final
-# database, since the command takes no start that is the final layout itself, and its GDS is
-# streamed again around release 1.3's partition.
+# Release 1.3 changes only the partition. The top's layout is release 1.2's final database,
+# written again to DEF by OpenROAD, since the command takes no start that is the final layout
+# itself, and its GDS is streamed again around release 1.3's partition.
 [frozen]
 start = "build/sultana_hts/7_spare.def"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
