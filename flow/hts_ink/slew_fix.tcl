@@ -38,11 +38,43 @@ foreach net [$block getNets] {
 # The ECO round's hold cells come after its wire repair, so their nets are repaired here, on the
 # extracted wires. Drivers are sized first, as in the round.
 global_route -start_incremental
-puts "fix: [size_slow_drivers $slow_driver_limit] drivers sized up"
+if {$slow_driver_limit > 0} {
+  puts "fix: [size_slow_drivers $slow_driver_limit] drivers sized up"
+}
 repair_wires
 
 # The larger drivers speed some early paths, which get their hold cells back to the round's margin.
 repair_hold $eco_hold_margin $eco_hold_setup_margin 6_fix
+
+# CLOCK GATE OUTPUTS
+# A clock gate has one size, so where its output edge comes within 10 ps of the clock limit, the
+# tree buffers that it drives take the next size down. The clock tree stage had sized one of them
+# up for its own output edge, which left four gate outputs at 0.154 ns at the slow corner.
+set smaller_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+foreach port $clock_ports {
+  foreach net [lindex [clock_network $port] 0] {
+    set driver ""
+    set slow 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [pin_slew $iterm] > $clock_max_slew - 0.010} {
+        set slow 1
+      }
+    }
+    if {!$slow || $driver eq "" || ![regexp {^sg13g2_s?lgcp} [[$driver getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[$iterm isInputSignal] && [dict exists $smaller_buffers $master] && ![$load isDoNotTouch]} {
+        puts "fix: [$load getName] ($master) on the clock gate [$driver getName] takes [dict get $smaller_buffers $master]"
+        replace_cell [get_cells [$load getName]] [dict get $smaller_buffers $master]
+      }
+    }
+  }
+}
 
 # Only new and resized cells move while they are made legal.
 set held {}
