@@ -49,7 +49,7 @@ FLAT_PARASITICS ?= signoff
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
 flat_signoff_slow := slow_1p08V_125C
 flat_signoff_fast := fast_1p32V_m40C
-flat_layout = $(if $(FLAT_STAGE),$(BUILD)/$(1)/$(FLAT_STAGE),$(basename $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $($(1)_SIGNOFF))))
+flat_layout = $(if $(FLAT_STAGE),$(BUILD)/$(1)/$(FLAT_STAGE),$(basename $(shell $(PYTHON) scripts/signoff_file.py $($(1)_SIGNOFF) def)))
 flat_from_signoff = $(filter signoff,$(FLAT_PARASITICS))
 
 ifeq ($(filter $(FLAT_PARASITICS),signoff flow),)
