@@ -535,3 +535,58 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 22,922 / 16,641 cells
      - ``release_1.1.txt``, ``release_1.2.txt``
+   * - release 1.3 partition, first settings: hold by scene, port buffers sized, slow drivers sized, tags at their lanes
+     - 1379167
+     - partition
+     - SIGNOFF PASS, 31 checks, goals included; the top's sign-off with it fails routing (23) and LVS (3) at the pin edges
+     - +0.419
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 22,844 cells
+     - ``recovery_1.3.rst``
+   * - release 1.3 partition routed inside release 1.1's obstructions over the whole die, two runs
+     - 860edec, blockage script not kept
+     - partition
+     - detailed route left 468 and then 99 violations, mostly shorts to the blockages
+     - \-
+     - \-
+     - \-
+     - 0
+     - 468 / 99
+     - \-
+     - ``recovery_1.3.rst``
+   * - release 1.3 with a setup margin of 0.05 ns
+     - 1379167
+     - partition
+     - sign-off electrical fails at one pin, 0.751 ns against 0.75 ns
+     - +0.426
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - \-
+     - ``recovery_1.3.rst``
+   * - release 1.3 partition with the pin-edge strip, the ECO round's new settings and the last round
+     - 0a8d232
+     - partition
+     - SIGNOFF PASS, 30 checks, frozen and goals included; make pin-edge passes
+     - +0.341
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 22,735 cells
+     - ``recovery_1.3.rst``
+   * - release 1.3 trials, one fix taken back each
+     - 7dd8151
+     - partition
+     - two stop at global route (1 gcell edge over); two fail electrical; the others pass slack and electrical
+     - +0.074 to +0.366
+     - 0
+     - +0.075 to +0.117
+     - 1 / 0
+     - 0
+     - 445 to 723 hold cells
+     - ``recovery_1.3.rst``

@@ -61,9 +61,9 @@ Partition
 .. figure:: ../doc/pictures/hts_ink_routing.png
    :width: 100%
 
-   ``hts_ink`` after its ECO round: the most used layer in each gcell, with the banks outlined. Box 1 is the global router's tightest area.
+   ``hts_ink`` of release 1.3 after its ECO round: the most used layer in each gcell, with the banks outlined. The figures below the picture are release 1.1's, where box 1 marked the global router's tightest area (section *Release 1.3*).
 
-The partition's band is full in its west half, between the pin edge and the middle gap, where the wires of the tone knots and the read-data crossbar cross it east to west on Metal3 and Metal5. Single gcells reach 100% on Metal5 across that half, and the fullest 28.8 um windows are at 95.6% on Metal5, (720.0, 266.4) to (748.8, 295.2), and at 94.6% on Metal3, (734.4, 453.6) to (763.2, 482.4). The east half stays under 70%.
+In release 1.1 the partition's band is full in its west half, between the pin edge and the middle gap, where the wires of the tone knots and the read-data crossbar cross it east to west on Metal3 and Metal5. Single gcells reach 100% on Metal5 across that half, and the fullest 28.8 um windows are at 95.6% on Metal5, (720.0, 266.4) to (748.8, 295.2), and at 94.6% on Metal3, (734.4, 453.6) to (763.2, 482.4). The east half stays under 70%.
 
 ::
 
@@ -100,6 +100,11 @@ Final layouts
 -------------
 
 We ran ``make routing-maps`` again on the final layouts of commit bf1594f, after the partition's clock tree gained its branch stages and the top's ingress block grew to 660 sites, and redrew both maps from them. The fullest cut across the partition's band uses 1,183.5 of 1,327.9 wires (144.4 free, 10.9%), and the fullest cut across the top's channel 128.0 of 172.4 (44.4 free). The margins are as above.
+
+Release 1.3
+-----------
+
+The partition's picture is now drawn from release 1.3's layout (``make RELEASE=1.3 routing-map-hts_ink`` on ``build/r13/hts_ink/6_fix.def``, which release 1.3's sign-off judged). The band is still full in its west half and up to the middle gap, and the east half stays under 70% on most gcells. The fullest cut across the band now uses 1,170.7 of 1,326.7 wires (156.0 free, 11.8%), against 1,193.4 of 1,327.9 (134.5 free) in release 1.1, and the capture rows under banks 0 and 1 keep 6.4 and 3.5 free wires. The fullest 28.8 um windows are at 95.4% on Metal5, (676.8, 280.8) to (705.6, 309.6), and 91.9% on Metal3. 25 gcells read just over 100%, 20 of them on Metal5, and the layout routed with no router violation. The top's picture is unchanged, since release 1.3 keeps release 1.2's top.
 
 What was not checked
 --------------------

@@ -115,6 +115,20 @@ Not checked here:
 - The main deck (front, back, wells) on the clips. Markers within 0.5 um of a clip's border were not judged.
 - The M3.d and M5.d markers of the third run, whose layouts were rebuilt.
 
+Run on release 1.3's merged GDS
+-------------------------------
+
+Release 1.2's top was never run with the extra rules. Release 1.3 keeps release 1.2's top layout and streams its GDS again around release 1.3's partition, so one run covers both tops' own shapes. It started at 14:37 on 2026-12-26 (``make RELEASE=1.3 drc-extra-sultana_hts THREADS=2``, configuration ``signoff/sultana_hts_r13.toml`` without its ``[decks]`` table) on the merged GDS of that time (SHA-256 ``beccfe308995bb52...``). Its partition was release 1.3's layout before the last round's clock gate step (DEF ``44ef4d7ccf0777a0``), whose own whole run had passed, so the command took the partitions as black boxes::
+
+    PASS  drc          3 of 3 items passed, 5303 s
+            note: black boxes, not checked inside: hts_ink (passed in build/signoff/hts_ink_r13/report.json)
+            note: density was not checked
+    drc with extra rules: exit 0 after 5304 s, peak 15:38:37 17743 MB
+
+The deck ran its 862 rules and its reports (front, back and extra) hold no marker. The three pin-shape markers that the deck's report held in the third run above do not appear. Why was not traced. The memory figure is the machine's, with two sign-off runs, a CI trial and the trials of release 1.3 beside it.
+
+The final release 1.3 partition differs from the one checked here by the last round's clock gate step, seven clock buffers inside the partition, which its own passing run covers. The top's own shapes are the same in both merged GDS files, and the extra rules were not run again on the final one.
+
 Not covered
 -----------
 

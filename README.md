@@ -6,7 +6,37 @@ Sultana-HTS screens cyan, magenta, yellow and black contone for a 1200 dpi print
 
 The picture is the routed top after its ECO round, with its logic cells coloured by region and the routing and supply grid left out. `make floorplan-pictures` draws it together with the larger pictures in the floorplan notes.
 
-## Status: release 1.2
+## Status: release 1.3
+
+Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. The partition's sign-off setup slack goes from +0.113 ns to +0.341 ns at the slow corner, and hold from +0.083 ns to +0.111 ns, with 703 hold cells where release 1.1 held 1,037. The run record is *Release 1.3: the partition's setup margin recovered*.
+
+The release 1.3 runs were made in the working tree at commit 0a8d232 on 2026-12-26, at 8 threads, and their verdict lines are in `runs/release_1.3.txt`:
+
+- `signoff run signoff/hts_ink_r13.toml --release`: **SIGNOFF PASS for `hts_ink_r13` with the release bars (31 checks passed, `frozen` and the goals included)**. Setup +0.341 ns, hold +0.111 ns, power 10.585 mW, cell area 372,206 um2, against goals of at least +0.25 ns and +0.05 ns, at most 10.77 mW and 372,435 um2. DEF SHA-256 `2daba47c5ed07483...`, GDS `e1c070ba47d8bf56...`.
+- `signoff run signoff/sultana_hts_r13.toml --release`: **SIGNOFF PASS for `sultana_hts_r13` with the release bars (32 checks passed)**. The top's layout is release 1.2's, with 0 changes in its 19 frozen items and 0 cells added, removed or moved and 0 nets rerouted. Setup +0.938 ns, hold +0.082 ns. GDS `b7417b18cab5cbfb...`.
+- `make RELEASE=1.3 own-checks` passed: flat timing in all four placements at +0.341 ns setup and +0.111 ns hold in and at each partition (+0.082 ns hold at the top's own paths), grounded fill leaving the partition +0.217 ns, the pin-edge check, the abstract check with its pending row, and the rest as in release 1.1. `make handoff RELEASE=1.3` passed.
+- A drc run of the top with the kit's extra rules passed with no marker, on the merged GDS of the partition before the last round's clock gate step (run record *Top DRC with the extra rules*).
+- Releases 1.1 and 1.2 rebuilt byte for byte with the release 1.3 flow in place (`make BUILD=build/v11 flow` and `RELEASE=1.2 eco-layout`, before the pin-edge and last-round changes). `make release-1.3` from a clean checkout, and `make signoff` and `make eco` in it, were not run in this session, so release 1.3's verdicts rest on the working tree.
+
+What changed in the partition's flow, each from a cause that a report showed (`flow/hts_ink/release_1.3.tcl`):
+
+- Hold is repaired by the scenes' own slack (`flow/lib/hold.tcl`). With both corners loaded, the router's repair counted 398 endpoints under 80 ps on release 1.1's routed layout, worst -0.390 ns at an SRAM data pin that the fast scene reads at +0.149 ns. The scenes showed 5.
+- Port buffers take the size that their input paths need, held at their pins. Drivers of slow nets are sized before the wire repair buffers them. The wire repair may not use the smallest inverters.
+- The tag registers stand at the centre of the lane that each feeds, where release 1.1's placement left two of them 1,000 um away, at the pins.
+- The ECO round repairs hold to 0.12 ns, since its clock and routing changes move the budgets' reference arrival by 40 ps, and judges setup again after its wire repair. Every repair aims 50 ps past the 0.25 ns goal.
+- A last round on the extracted ECO layout (`6_fix`, `flow/hts_ink/slew_fix.tcl`) repairs the nets of the round's own hold cells and the clock gates' output edges.
+- Over the 9.6 um strip along the pin edge, where the top runs its wires to the pins, the partition routes only inside release 1.1's obstructions (`make RELEASE=1.3 pin-edge`). The top's first sign-off with a release 1.3 partition had failed routing and LVS there.
+- The new abstract keeps release 1.1's header, pins and pin shapes, and its antenna figures and obstructions differ (`make RELEASE=1.3 compare-lef`). The obstructions follow the new routing inside the band, which the `compare-lef` row of `signoff/pending` lists.
+
+To build release 1.3, with releases 1.1 and 1.2 as far as it starts from them:
+
+```
+make release-1.3 SIGNOFF_FLAGS=--release THREADS=8   # release 1.3: partition, top GDS, sign-off, own checks
+make handoff RELEASE=1.3 THREADS=8                   # release 1.3 hand-off into build/r13/handoff
+make release-1.3-trials THREADS=8                    # each of release 1.3's fixes taken back, and a path table
+```
+
+## Release 1.2
 
 Release 1.2 adds bit 1 of the top's `STATUS` register, `EGRESS_HELD`, a sticky record that the head-data formatter has held the unit's egress (`out_valid` high, `out_ready` low) since the bit was last cleared by a write of 1 or a core reset. It exists from release 1.2 on (*Interface*, *Top registers*). The change went into release 1.1's routed top as a metal-only ECO on its spare cells, and the partition is release 1.1's. From a clean checkout of commit 647341c, `make eco SIGNOFF_FLAGS=--release THREADS=8` gave **SIGNOFF PASS for `sultana_hts_eco` with the release bars (32 checks passed, `frozen` included)**, the partition's SIGNOFF PASS again, and every own check passed on the ECO's top, in 32 minutes after release 1.1's run (2026-12-26). `make handoff RELEASE=1.2` then passed. The verdict lines are in `runs/release_1.2.txt`, and the run record is *Release 1.2: EGRESS_HELD by a metal-only ECO*. The ECO's top DEF has the SHA-256 sum `348b935dad9b35d5...` and its GDS `676810f168652f3f...`.
 
@@ -49,17 +79,17 @@ make handoff RELEASE=1.2                         # release 1.2 hand-off into bui
 
 ## Targets and results
 
-Figures are from the whole sign-off runs with the release bars on the release 1.1 layouts and on release 1.2's top (`runs/release_1.1.txt`, `runs/release_1.2.txt`, `runs/signoff.csv`) and from the own checks in the same runs, unless the row says otherwise. Where the releases differ, the row gives both.
+Figures are from the whole sign-off runs with the release bars on the release 1.1 layouts, on release 1.2's top and on release 1.3's partition and top (`runs/release_1.1.txt`, `runs/release_1.2.txt`, `runs/release_1.3.txt`, `runs/signoff.csv`) and from the own checks on the same layouts, unless the row says otherwise. Where the releases differ, the row gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.84 ns, slack >= 0 | partition +0.113 ns, top +0.949 ns (1.1), +0.938 ns (1.2) | sign-off, each level |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | partition +0.083 ns, top +0.082 ns | sign-off, each level |
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.84 ns, slack >= 0 | partition +0.113 ns (1.1, 1.2), +0.341 ns (1.3); top +0.949 ns (1.1), +0.938 ns (1.2, 1.3) | sign-off, each level |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | partition +0.083 ns (1.1, 1.2), +0.111 ns (1.3); top +0.082 ns | sign-off, each level |
 | Ring clock and scan shift | 25 MHz, ring asynchronous to the core | 40 ns clocks in both SDCs, setup +3.150 ns (partition, shift, slow) | sign-off, each level |
 | Modes, scan and clock gating | func and shift, full scan and clock gating in every partition | 5 chains per level pass a 256-bit flush; in 1.2 top chain 0 holds 3,360 flip-flops, the flag included | `make scan-flush` |
-| One netlist and constraint set in all four contexts | setup and hold met | flat setup +0.204 ns, hold +0.082 ns, reset release +2.300 ns, TNS 0, in both releases; with grounded fill +0.147 ns and +0.082 ns | `make flat-timing`, `make fill-cost` |
+| One netlist and constraint set in all four contexts | setup and hold met | flat setup +0.204 ns, hold +0.082 ns, reset release +2.300 ns, TNS 0 (1.1, 1.2); +0.341 ns, +0.082 ns, +2.627 ns (1.3), each placement +0.341 ns and +0.111 ns inside and at its ports; with grounded fill +0.147 ns and +0.082 ns (1.1), +0.304 ns and +0.083 ns (1.3) | `make flat-timing`, `make fill-cost` |
 | Data transition | none set; 0.75 ns derived | no data pin over 0.75 ns at any corner or mode (worst 0.739 ns at slow) | sign-off electrical, each level |
-| Partition input slew and output load | 0.12 ns and 20 fF (budget) | inputs 0.117 ns worst (`u_ink_c/ring_in_data[3]`), outputs 14.2 fF worst (`u_ink_c/out_valid`) | `make partition-input-slew` |
+| Partition input slew and output load | 0.12 ns and 20 fF (budget) | inputs 0.117 ns worst (`u_ink_c/ring_in_data[3]`, 1.1 and 1.2), 0.082 ns (`u_ink_c/run`, 1.3); outputs 14.2 fF worst (`u_ink_c/out_valid`) | `make partition-input-slew` |
 | Contone ingress | 3.5 ns input delay, 3.5 ns on ready | in the top's SDC, sdc check passes | sign-off, top |
 | Drop-code egress | 3.1 ns output delay, 3.1 ns on ready | in the top's SDC, sdc check passes | sign-off, top |
 | Ring | 20 ns input and output delay | in the top's SDC, sdc check passes | sign-off, top |
@@ -69,16 +99,19 @@ Figures are from the whole sign-off runs with the release bars on the release 1.
 | Plain channel between partitions | at most 40 um | 39.84 um | floorplan check |
 | Outline | at most 7.0 mm2, L around the notch | L of 5.353 mm2, bounding box 5217.60 x 1474.20 um, partition 1625.28 x 687.96 um | floorplan check, sign-off goals |
 | Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.141%, top 0.095% | sign-off, each level |
-| Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.140 ns, top 0.140 ns (slow), on the sign-off's parasitics | `make clock-slew` |
+| Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.140 ns (1.1), 0.136 ns (1.3), top 0.140 ns (slow), on the sign-off's parasitics | `make clock-slew` |
 | DRC, LVS | clean, no waiver | 0 markers at both levels and in 1.2's top; the kit's density rules run at the partition only (next row); LVS clean | sign-off, each level |
 | Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal2 26.2%) | fill step, sign-off drc of the partition |
 | Density, 800 um windows | the kit's ranges | partition: the kit's rules run in its sign-off and pass; top: the kit's rules are not run, because its windows reach into the notch, which only the chip fills and the deck counts as empty; `make density-windows` stands in, over each window's part inside the L: Activ 29.5 to 37.5%, Metal1 to Metal5 31.4 to 62.4%, 234 windows; the notch's share is in the integration notes | sign-off drc of the partition, `make density-windows`, `make notch-share` |
-| Timing cost of fill | margin kept | grounded fill: partition setup +0.114 to +0.051 ns, top +0.951 to +0.836 ns at slow, hold within 2 ps | `make fill-cost` |
+| Timing cost of fill | margin kept; release 1.3's partition at least +0.20 ns with fill | grounded fill: partition setup +0.114 to +0.051 ns (1.1), +0.240 to +0.217 ns (1.3), top +0.951 to +0.836 ns (1.1), +0.937 to +0.739 ns (1.3) at slow, hold within 7 ps | `make fill-cost` |
 | Mutants | 26 of 30 and 14 of 20 | 27/30 and 20/20 at both levels and in 1.2's top; the 18 hand-written mutants of the ECO's lines all caught | sign-off, each level, `make eco-mutants` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, each level |
-| Power at 7.84 ns, typical | none set | 49.3 mW for the unit, 10.8 mW a partition | sign-off, each level |
+| Power at 7.84 ns, typical | none set; release 1.3's partition at most 10.77 mW | 49.3 mW for the unit, 10.8 mW a partition (1.1); 48.5 mW and 10.585 mW (1.3) | sign-off, each level |
 | Cells | planned 69,935 at `LANES` = 4 | 67,620 logic cells over both levels (4 x 14,794 + 8,444), besides spares, pin buffers and repeaters | sign-off |
 | Release 1.2 ECO | metal only: no cell added, removed or moved; base layers, pins, pin order and outline frozen | 0, 0, 0 cells; 0 changes in each frozen item; 25 nets rerouted; 8 spares used | sign-off of 1.2's top, `frozen` and goals |
+| Release 1.3 partition | setup at least +0.25 ns, hold at least +0.05 ns, power at most 10.77 mW, cell area at most 372,435 um2; ports, pins, pin order and outline of release 1.1 | +0.341 ns, +0.111 ns, 10.585 mW, 372,206 um2; 0 changes in each frozen item; 703 hold cells against 1,037 | sign-off of 1.3's partition, `frozen` and goals |
+| Release 1.3 top | release 1.2's layout: netlist, placement, base layers, pins, pin order, outline and every routing layer frozen, 0 cells added, removed or moved, 0 nets rerouted | 0 changes in each of the 19 frozen items, 0 on each goal | sign-off of 1.3's top, `frozen` and goals |
+| Release 1.3 abstract | pins and obstructions of release 1.1 | header, 131 pins and their shapes the same; obstructions differ inside the band (pending); the pin-edge strip keeps release 1.1's | `make compare-lef`, `make pin-edge` |
 
 ## Running
 
@@ -87,6 +120,7 @@ make flow          # both levels to GDS: synthesis, floorplan, placement, clock 
 make ci            # what CI runs (.ci/run): model and lane tests, function checks, flow, checks, the ECO
 make signoff       # every level from a clean checkout to GDS, the sign-off command, own checks
 make eco           # release 1.2: make signoff RELEASE=1.2, with the ECO on the spare cells
+make release-1.3   # release 1.3: releases 1.1 and 1.2 as far as needed, then release 1.3's sign-off and own checks
 make handoff       # both levels' GDS, netlists, SPEF, SDC, LEF, Liberty, pin order, budgets, flat reports
 make own-checks    # the project's own checks on the built layouts, among them flat timing, density windows
                    # and fill cost (about 15 minutes at 8 threads)
@@ -105,7 +139,7 @@ make own-checks    # the project's own checks on the built layouts, among them f
 | `tests/` | model tests, vector cases, partition lane comparison, tests of the project's checks |
 | `constraints/` | SDC per level and mode, and the partition's first budget set |
 | `flow/` | floorplan, power grid, clock, routing and ECO scripts per level, views, checks and flat timing |
-| `signoff/` | sign-off configurations (the top's ECO has its own), the locked limits and the pending list |
+| `signoff/` | sign-off configurations (the top's ECO and release 1.3 have their own), the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, constraints, budgets, floorplan, integration notes, design review, pictures |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -113,17 +147,21 @@ make own-checks    # the project's own checks on the built layouts, among them f
 
 ## Open items
 
-`signoff/pending` is empty. These stand open or were noticed and left:
+`signoff/pending` holds one row of the project's own, `compare-lef`. These stand open or were noticed and left:
 
-- The partition's setup margin is +0.113 ns at sign-off, and +0.051 ns with grounded fill. The ECO round's hold repair in a session with both corners loaded repairs hold misses that neither corner alone shows, and cost the routed layout 0.329 ns. Running that round with one corner loaded would move every other figure of the partition, so it was left (run record *Partition setup margin with spares and held port buffers*).
+- Release 1.3's abstract differs from release 1.1's in its obstructions inside the band, which follow the new routing (2,102 rectangles; up to 41,673 um2 of Metal5 outside release 1.1's). Pins, pin shapes and the pin-edge strip match, and the top's sign-off passes with the new abstract. Three layouts tried to keep every obstruction, and the two that held the whole die did not route clean (run record *Release 1.3: the partition's setup margin recovered*, section *The abstract*).
+- Release 1.3's sign-off runs were made in the working tree, not from a clean checkout, and `make signoff` and `make eco` were not run again after the flow's last changes. A clean-checkout run of `make release-1.3 SIGNOFF_FLAGS=--release` is the next work.
+- Release 1.3's worst setup paths are tone slopes from input registers that stand away from the lane that they feed, as the tag registers did (`contone_q[17]` into lane 1, +0.341 ns). Placing the contone registers at their lanes was not tried.
+- The trials of release 1.3's fixes ran once each, before the last round's clock gate step, and the spread of the figures over small changes of placement was not measured. Two fixes, port buffer sizing and the 0.30 ns setup margin, cost 33 and 12 ps of setup at sign-off on that layout and were kept.
+- The router puts the hold cells where it chooses, sometimes far from their endpoints, and the last round repairs the slow nets that this leaves. Two runs that placed them at their endpoints lost setup and were not kept.
 - The kit's density rules are not run on the top. Windows that reach into the notch pass once the chip fills it to the kit's 25%, and the integration notes give the notch density each shared window needs.
-- The partitions' `ring_in_data[3]` and `[4]` carry 42 to 48 fF in the timing views, because the partition's hold repair put a delay cell on their port nets. The top's drivers give them 0.117 ns, inside the budget's 0.12 ns.
+- In releases 1.1 and 1.2 the partitions' `ring_in_data[3]` and `[4]` carry 42 to 48 fF in the timing views, because the partition's hold repair put a delay cell on their port nets. The top's drivers give them 0.117 ns, inside the budget's 0.12 ns. In release 1.3 the worst partition input is at 0.082 ns.
 - The timing cost of fill was measured with the fill grounded, an upper bound for floating fill: 0.063 ns inside the partition and 0.115 ns at the top at the slow corner. The hand-off parasitics leave fill out.
 - Release 1.2's flag joins the existing inverse of the egress hold, which also gates the egress entries' clock gates. That path is now the top's worst, at +0.938 ns.
 - The sign-off's timer takes the transition of an arc from a tied gate input as the pin's least transition, and the project's flat timing does not. An ECO mapping with tied inputs failed the own flat correlation check by 6 ps, so the ECO ties no gate input.
 - The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them.
 - The top's timing models see the partitions through the partitions' own models.
-- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A drc run with them passed on the release 1.1 GDS in 80 minutes, and its six M5.d markers are clean in the merged GDS (run record *Top DRC with the extra rules*). Release 1.2's top was not run with them.
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A drc run with them passed on the release 1.1 GDS in 80 minutes, and its six M5.d markers are clean in the merged GDS. Another passed with no marker in 88 minutes on release 1.3's merged GDS, whose top is release 1.2's, with the partition as it stood before the last round's clock gate step; it was not run again on the final GDS (run record *Top DRC with the extra rules*).
 - The IR figures are static drops with ideal supplies on the pin shapes. Power rests on the workload run without cell delays. The typical corner is not timed flat.
 - The locked limits plan 48,000 cells for the partition and 34,000 for the top, twice the requirements' estimates of 24,000 and 17,000. Nothing fails on it, and the limits were left as locked.
 - Six mutants survive because no legal stimulus shows them (run record *Mutant check: closing the survivors*).
