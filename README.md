@@ -8,7 +8,7 @@ The picture is the routed top after its ECO round, with its logic cells coloured
 
 ## Status: release 1.3
 
-Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. The partition's sign-off setup slack goes from +0.113 ns to +0.341 ns at the slow corner, and hold from +0.083 ns to +0.111 ns, with 703 hold cells where release 1.1 held 1,037. The run record is *Release 1.3: the partition's setup margin recovered*.
+Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. The partition's sign-off setup slack goes from +0.113 ns to +0.341 ns at the slow corner, and hold from +0.083 ns to +0.111 ns, with 703 hold cells where release 1.1 held 1,037. The run record is *Release 1.3: the partition's setup margin recovered*. Release 1.3 stays open on one item: the new abstract's obstructions inside the band differ from release 1.1's, where the change request asks for none. Three layouts tried to keep them, and it stands in `signoff/pending` as the `compare-lef` row.
 
 The release 1.3 runs were made in the working tree at commit 0a8d232 on 2026-12-26, at 8 threads, and their verdict lines are in `runs/release_1.3.txt`:
 
