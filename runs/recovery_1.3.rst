@@ -178,7 +178,7 @@ Tried and lost
 Not checked
 -----------
 
-- The sign-off runs of release 1.3 ran in the working tree at commit 0a8d232 (``runs/release_1.3.txt``), not from a clean checkout, and ``make signoff`` and ``make eco`` were not run again after the flow's last changes. Releases 1.1 and 1.2 rebuilt byte for byte with the release 1.3 settings in place, before the pin-edge strip and the last round were added.
+- ``make release-1.3 SIGNOFF_FLAGS=--release THREADS=8`` in a clean checkout of commit 1ddbce9 passed in 42 min 34 s and rebuilt releases 1.1 and 1.2 byte for byte (``runs/release_1.3.txt``), but ``make signoff`` and ``make eco`` were not run again there, and the checkout had no shared folder beside it, so its lock check was not applicable.
 - Each trial ran once at 8 threads, before the last round's clock gate step, and the trials were signed off for slack and electrical only. The spread of the figures over other small changes of placement was not measured, and the gains above are single differences.
 - The contone registers, which now start the worst paths, were not placed at their lanes.
 - Why the router's repair reads an SRAM's hold time from the slow library with both corners loaded was not traced inside the router. We read its counts and worst endpoints against the scenes'.

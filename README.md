@@ -10,13 +10,14 @@ The picture is the routed top after its ECO round, with its logic cells coloured
 
 Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. The partition's sign-off setup slack goes from +0.113 ns to +0.341 ns at the slow corner, and hold from +0.083 ns to +0.111 ns, with 703 hold cells where release 1.1 held 1,037. The run record is *Release 1.3: the partition's setup margin recovered*. Release 1.3 stays open on one item: the new abstract's obstructions inside the band differ from release 1.1's, where the change request asks for none. Three layouts tried to keep them, and it stands in `signoff/pending` as the `compare-lef` row.
 
-The release 1.3 runs were made in the working tree at commit 0a8d232 on 2026-12-26, at 8 threads, and their verdict lines are in `runs/release_1.3.txt`:
+`make release-1.3 SIGNOFF_FLAGS=--release THREADS=8` in a clean checkout of commit 1ddbce9 (2026-12-26, 42 min 34 s, exit 0) rebuilt releases 1.1 and 1.2 byte for byte as far as release 1.3 needs them, and gave (`runs/release_1.3.txt`):
 
-- `signoff run signoff/hts_ink_r13.toml --release`: **SIGNOFF PASS for `hts_ink_r13` with the release bars (31 checks passed, `frozen` and the goals included)**. Setup +0.341 ns, hold +0.111 ns, power 10.585 mW, cell area 372,206 um2, against goals of at least +0.25 ns and +0.05 ns, at most 10.77 mW and 372,435 um2. DEF SHA-256 `2daba47c5ed07483...`, GDS `e1c070ba47d8bf56...`.
-- `signoff run signoff/sultana_hts_r13.toml --release`: **SIGNOFF PASS for `sultana_hts_r13` with the release bars (32 checks passed)**. The top's layout is release 1.2's, with 0 changes in its 19 frozen items and 0 cells added, removed or moved and 0 nets rerouted. Setup +0.938 ns, hold +0.082 ns. GDS `b7417b18cab5cbfb...`.
-- `make RELEASE=1.3 own-checks` passed: flat timing in all four placements at +0.341 ns setup and +0.111 ns hold in and at each partition (+0.082 ns hold at the top's own paths), grounded fill leaving the partition +0.217 ns, the pin-edge check, the abstract check with its pending row, and the rest as in release 1.1. `make handoff RELEASE=1.3` passed.
+- **SIGNOFF PASS for `hts_ink_r13` with the release bars (30 checks passed, `frozen` and the goals included)**. Setup +0.341 ns, hold +0.111 ns, power 10.585 mW, cell area 372,206 um2, against goals of at least +0.25 ns and +0.05 ns, at most 10.77 mW and 372,435 um2. DEF SHA-256 `2daba47c5ed07483...`, GDS `e1c070ba47d8bf56...`.
+- **SIGNOFF PASS for `sultana_hts_r13` with the release bars (31 checks passed)**. The top's layout is release 1.2's, with 0 changes in its 19 frozen items, 0 cells added, removed or moved and 0 nets rerouted. Setup +0.938 ns, hold +0.082 ns. GDS `b7417b18cab5cbfb...`.
+- Every own check passed: flat timing in all four placements at +0.341 ns setup and +0.111 ns hold in and at each partition (+0.082 ns hold at the top's own paths), grounded fill leaving the partition +0.217 ns, the pin-edge check, the abstract check with its pending row, and the rest as in release 1.1.
+- The checkout had no shared folder beside it, so the lock check was not applicable there. In the working tree at 0a8d232 the same sign-offs passed with it (31 and 32 checks), and `make handoff RELEASE=1.3` passed.
 - A drc run of the top with the kit's extra rules passed with no marker, on the merged GDS of the partition before the last round's clock gate step (run record *Top DRC with the extra rules*).
-- Releases 1.1 and 1.2 rebuilt byte for byte with the release 1.3 flow in place (`make BUILD=build/v11 flow` and `RELEASE=1.2 eco-layout`, before the pin-edge and last-round changes). `make release-1.3` from a clean checkout, and `make signoff` and `make eco` in it, were not run in this session, so release 1.3's verdicts rest on the working tree.
+- `make signoff` and `make eco` were not run again in that checkout. Their layouts came out byte for byte those of releases 1.1 and 1.2.
 
 What changed in the partition's flow, each from a cause that a report showed (`flow/hts_ink/release_1.3.tcl`):
 
@@ -150,7 +151,7 @@ make own-checks    # the project's own checks on the built layouts, among them f
 `signoff/pending` holds one row of the project's own, `compare-lef`. These stand open or were noticed and left:
 
 - Release 1.3's abstract differs from release 1.1's in its obstructions inside the band, which follow the new routing (2,102 rectangles; up to 41,673 um2 of Metal5 outside release 1.1's). Pins, pin shapes and the pin-edge strip match, and the top's sign-off passes with the new abstract. Three layouts tried to keep every obstruction, and the two that held the whole die did not route clean (run record *Release 1.3: the partition's setup margin recovered*, section *The abstract*).
-- Release 1.3's sign-off runs were made in the working tree, not from a clean checkout, and `make signoff` and `make eco` were not run again after the flow's last changes. A clean-checkout run of `make release-1.3 SIGNOFF_FLAGS=--release` is the next work.
+- `make signoff` and `make eco` were not run again after the flow's last changes, though their layouts rebuild byte for byte. The clean checkout of release 1.3 ran without the shared folder beside it, so its lock check was not applicable.
 - Release 1.3's worst setup paths are tone slopes from input registers that stand away from the lane that they feed, as the tag registers did (`contone_q[17]` into lane 1, +0.341 ns). Placing the contone registers at their lanes was not tried.
 - The trials of release 1.3's fixes ran once each, before the last round's clock gate step, and the spread of the figures over small changes of placement was not measured. Two fixes, port buffer sizing and the 0.30 ns setup margin, cost 33 and 12 ps of setup at sign-off on that layout and were kept.
 - The router puts the hold cells where it chooses, sometimes far from their endpoints, and the last round repairs the slow nets that this leaves. Two runs that placed them at their endpoints lost setup and were not kept.
