@@ -95,7 +95,19 @@ override hts_ink_PICTURE_FROM := 6_fix
 # obstructions, so that the top's wires keep their spacing to the new partition (mk/release.mk).
 hts_ink_BLOCKAGES := $(BUILD)/hts_ink/pin_edge_blockages.txt
 PIN_EDGE_ABSTRACT := $(MAIN_BUILD)/hts_ink/views/hts_ink.lef
+# FROZEN_OBS = die is a trial: the whole partition is held to those obstructions, its cells are
+# kept out from under the blockages of Metal2 and Metal3, and its abstract takes release 1.1's
+# obstructions. The release keeps the 9.6 um strip.
+FROZEN_OBS ?= strip
+ifeq ($(FROZEN_OBS),die)
+PIN_EDGE_STRIP := die
+hts_ink_PLACE_BLOCKAGES := $(BUILD)/hts_ink/placement_blockages.txt
+# The core's box in um, as flow/hts_ink/floorplan.tcl makes it.
+hts_ink_CORE := 9.6 3.78 1620.48 684.18
+hts_ink_OBS_FROM := $(PIN_EDGE_ABSTRACT)
+else
 PIN_EDGE_STRIP := 9.6
+endif
 PIN_EDGE_MARGIN ?= 1.0
 PIN_EDGE_LAYERS := Metal2 Metal3 Metal4 Metal5
 FROZEN_LEVELS := sultana_hts
@@ -151,9 +163,10 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" FLOW_
   FLOW_MACRO_LEFS="$$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" \
   FLOW_MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" \
   FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" $$(if $$($(1)_VARIANT),FLOW_VARIANT=$$($(1)_VARIANT)) \
-  $$(if $$($(1)_BLOCKAGES),FLOW_ROUTING_BLOCKAGES=$$($(1)_BLOCKAGES))
+  $$(if $$($(1)_BLOCKAGES),FLOW_ROUTING_BLOCKAGES=$$($(1)_BLOCKAGES)) \
+  $$(if $$($(1)_PLACE_BLOCKAGES),FLOW_PLACEMENT_BLOCKAGES=$$($(1)_PLACE_BLOCKAGES))
 $(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl flow/$(1)/spare_eco.tcl flow/$(1)/release_%.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) \
-  $(TOOL_FILES) $$($(1)_MODES) $$(if $$($(1)_VARIANT),flow/$(1)/$$($(1)_VARIANT).tcl) $$($(1)_BLOCKAGES)
+  $(TOOL_FILES) $$($(1)_MODES) $$(if $$($(1)_VARIANT),flow/$(1)/$$($(1)_VARIANT).tcl) $$($(1)_BLOCKAGES) $$($(1)_PLACE_BLOCKAGES)
 $(1)_VIEWS_FROM ?= 3_place
 $(1)_PICTURE_FROM ?= 3_place
 $(1)_FINAL ?= 6_final
@@ -195,7 +208,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 endif
 
 # FLOORPLAN
-$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_BLOCKAGES) FORCE
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_BLOCKAGES) $$($(1)_PLACE_BLOCKAGES) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/floorplan.tcl $$($(1)_LAYOUT) $$($(1)_MACROS) \
 	  --set platform=$(PLATFORM_DIR)
 
@@ -274,7 +287,8 @@ $$($(1)_DIR)/reports/$$($(1)_PICTURE_FROM).png: $$($(1)_DIR)/$$($(1)_PICTURE_FRO
 # which would count into every arc of the timing model. The top's views rest on the partition's,
 # which it reads as a macro. The abstract then takes the die's outline, which matters for the L.
 $$($(1)_DIR)/stamps/views: $$($(1)_DIR)/$$($(1)_VIEWS_FROM).odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/views.tcl flow/views/parasitics.tcl flow/views/abstract_outline.py $$($(1)_LAYOUT) $$($(1)_MACROS)
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/views.tcl flow/views/parasitics.tcl flow/views/abstract_outline.py $$($(1)_LAYOUT) $$($(1)_MACROS) \
+	  $$(if $$($(1)_OBS_FROM),scripts/frozen_abstract.py $$($(1)_OBS_FROM))
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/stamps/views
 	@mkdir -p $$($(1)_DIR)/views
@@ -283,6 +297,7 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/stamps/views
 	$(call run_step,$(1),4_views_typ,$$($(1)_ENV) FLOW_VIEWS_FROM=$$($(1)_VIEWS_FROM) FLOW_CORNER=typ $(PNR_RUN) flow/stages/views.tcl)
 	$(call run_step,$(1),4_views_slow,$$($(1)_ENV) FLOW_VIEWS_FROM=$$($(1)_VIEWS_FROM) FLOW_CORNER=slow $(PNR_RUN) flow/stages/views.tcl)
 	$(PYTHON) flow/views/abstract_outline.py $$($(1)_DIR)/views/$(1).abstract.lef $$($(1)_DIR)/views/$(1).outline $$@
+	$$(if $$($(1)_OBS_FROM),$(PYTHON) scripts/frozen_abstract.py obstructions $$($(1)_OBS_FROM) $$@ -o $$@)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -98,6 +98,15 @@ $(hts_ink_BLOCKAGES): $(PIN_EDGE_ABSTRACT) scripts/frozen_abstract.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/frozen_abstract.py blockages $< --layers $(PIN_EDGE_LAYERS) --strip $(PIN_EDGE_STRIP) \
 	  --spacing 0.21 --pin-margin $(PIN_EDGE_MARGIN) -o $@
+
+# Cells stay out from under the Metal2 and Metal3 blockages in the core, 1.5 um round, since the
+# router reaches their pins through those layers.
+ifneq ($(hts_ink_PLACE_BLOCKAGES),)
+$(hts_ink_PLACE_BLOCKAGES): $(PIN_EDGE_ABSTRACT) scripts/frozen_abstract.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/frozen_abstract.py placement $< --layers Metal2 Metal3 --strip $(PIN_EDGE_STRIP) \
+	  --core $(hts_ink_CORE) --margin 1.5 --spacing 0.21 --pin-margin $(PIN_EDGE_MARGIN) -o $@
+endif
 endif
 
 .PHONY: pin-edge

@@ -14,6 +14,11 @@ def micron(text):
     return int(round(float(text) * DBU))
 
 
+def strip_width(text, size):
+    """The strip's width: a number in um, or 'die' for the whole width."""
+    return size[0] if text == "die" else micron(text)
+
+
 def read_lef(path):
     """The macro's size, its pin shapes and its obstruction shapes per layer, and its text."""
     with open(path) as handle:
@@ -63,7 +68,7 @@ def read_lef(path):
 # ROUTING BLOCKAGES
 def blockages(args):
     size, pins, obstructions, _, _ = read_lef(args.lef)
-    die = db.Region(db.Box(0, 0, micron(args.strip), size[1]))
+    die = db.Region(db.Box(0, 0, strip_width(args.strip, size), size[1]))
     with open(args.output, "w") as output:
         for layer in args.layers:
             free = die - obstructions.get(layer, db.Region()).sized(micron(args.spacing))
@@ -77,10 +82,46 @@ def blockages(args):
     return 0
 
 
+# PLACEMENT BLOCKAGES
+# Cells reach their pins through Metal2 and Metal3. Where the routing blockages of those layers
+# stand over the rows, cells are kept out, grown by a margin, so that no pin needs access there.
+def placement(args):
+    size, pins, obstructions, _, _ = read_lef(args.lef)
+    die = db.Region(db.Box(0, 0, strip_width(args.strip, size), size[1]))
+    rows = db.Region(db.Box(*(micron(value) for value in args.core)))
+    kept = db.Region()
+    for layer in args.layers:
+        free = die - obstructions.get(layer, db.Region()).sized(micron(args.spacing))
+        free -= pins.get(layer, db.Region()).sized(micron(args.pin_margin))
+        for piece in (free & rows).each():
+            kept.insert(piece.bbox().enlarged(micron(args.margin), micron(args.margin)))
+    kept = (kept & rows).merged()
+    with open(args.output, "w") as output:
+        for piece in kept.decompose_trapezoids_to_region().each():
+            bbox = piece.bbox()
+            output.write(f"{bbox.left / DBU:.3f} {bbox.bottom / DBU:.3f} {bbox.right / DBU:.3f} {bbox.top / DBU:.3f}\n")
+    print(f"placement blockages: {kept.area() / DBU ** 2:.1f} um2 of the core")
+    return 0
+
+
+# OBSTRUCTIONS OF THE EARLIER ABSTRACT
+# The new abstract takes the earlier one's obstruction section in place of its own. This is only
+# sound where the new layout lies inside those obstructions, which the check below shows.
+def obstructions(args):
+    old_size, _, _, old_lines, old_span = read_lef(args.old)
+    new_size, _, _, new_lines, new_span = read_lef(args.new)
+    if old_size != new_size:
+        raise ValueError(f"{args.old} and {args.new} differ in size")
+    lines = new_lines[:new_span[0]] + old_lines[old_span[0]:old_span[1] + 1] + new_lines[new_span[1] + 1:]
+    with open(args.output, "w") as output:
+        output.writelines(lines)
+    return 0
+
+
 # LAYOUT INSIDE THE STRIP
 def check(args):
     size, old_pins, old_obstructions, _, _ = read_lef(args.old)
-    strip = db.Region(db.Box(0, 0, micron(args.strip), size[1]))
+    strip = db.Region(db.Box(0, 0, strip_width(args.strip, size), size[1]))
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.top_cell()
@@ -101,7 +142,8 @@ def check(args):
             print(f"  {polygon.bbox().to_dtype(1.0 / DBU)}")
         if not outside.is_empty():
             failed = True
-    print(f"{'FAIL' if failed else 'PASS'} pin edge: the layout within {args.strip} um of the pin edge "
+    where = "over the whole die" if args.strip == "die" else f"within {args.strip} um of the pin edge"
+    print(f"{'FAIL' if failed else 'PASS'} pin edge: the layout {where} "
           f"{'leaves' if failed else 'keeps to'} the earlier abstract's obstructions")
     return 1 if failed else 0
 
@@ -114,17 +156,32 @@ def main():
     block.add_argument("--layers", nargs="+", required=True)
     block.add_argument("--pin-margin", type=float, default=0.5, help="um kept free around each pin shape")
     block.add_argument("--spacing", type=float, default=0.21, help="um that the router keeps from a blockage")
-    block.add_argument("--strip", type=float, required=True, help="width in um of the strip along the pin edge (x = 0)")
+    block.add_argument("--strip", required=True, help="width in um of the strip along the pin edge (x = 0), or die")
     block.add_argument("-o", "--output", required=True)
     strip = commands.add_parser("check", help="the layout's shapes along the pin edge inside the earlier obstructions")
     strip.add_argument("old", help="the earlier abstract")
     strip.add_argument("--gds", required=True, help="the new layout without fill")
     strip.add_argument("--layers", nargs="+", required=True)
-    strip.add_argument("--strip", type=float, required=True, help="width in um of the strip along the pin edge (x = 0)")
+    strip.add_argument("--strip", required=True, help="width in um of the strip along the pin edge (x = 0), or die")
     strip.add_argument("--pin-margin", type=float, default=0.0, help="um around each pin that the layout may use")
+    place = commands.add_parser("placement", help="placement blockages under the routing blockages of the pin layers")
+    place.add_argument("lef")
+    place.add_argument("--layers", nargs="+", required=True)
+    place.add_argument("--core", nargs=4, type=float, required=True, metavar=("X1", "Y1", "X2", "Y2"),
+                       help="um, the core's box")
+    place.add_argument("--margin", type=float, required=True, help="um by which each blockage grows")
+    place.add_argument("--pin-margin", type=float, default=0.5, help="um kept free around each pin shape")
+    place.add_argument("--spacing", type=float, default=0.21, help="um that the router keeps from a blockage")
+    place.add_argument("--strip", required=True, help="width in um of the strip along the pin edge (x = 0), or die")
+    place.add_argument("-o", "--output", required=True)
+    replace = commands.add_parser("obstructions", help="a new abstract with the earlier abstract's obstructions")
+    replace.add_argument("old", help="the earlier abstract")
+    replace.add_argument("new", help="the new abstract")
+    replace.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+    commands = {"blockages": blockages, "check": check, "placement": placement, "obstructions": obstructions}
     try:
-        return blockages(args) if args.command == "blockages" else check(args)
+        return commands[args.command](args)
     except (OSError, ValueError, RuntimeError) as error:
         print(f"frozen abstract: {error}", file=sys.stderr)
         return 2

@@ -125,5 +125,89 @@ class Blockages(unittest.TestCase):
         self.assertTrue((region ^ expected).is_empty())
 
 
+class WholeDie(unittest.TestCase):
+    def check(self, boxes):
+        with tempfile.TemporaryDirectory() as folder:
+            lef = Path(folder) / "old.lef"
+            lef.write_text(LEF)
+            gds = Path(folder) / "new.gds"
+            write_gds(gds, boxes + [((10, 0), (1.0, 1.0, 1.2, 15.0))])
+            return run("check", str(lef), "--gds", str(gds), "--layers", "Metal2", "Metal3", "--strip", "die")
+
+    def test_inside_passes(self):
+        code, output = self.check([((30, 0), (0.5, 4.5, 9.0, 4.7))])
+        self.assertEqual(code, 0, output)
+        self.assertIn("over the whole die keeps to", output)
+
+    def test_far_from_the_pin_edge_fails(self):
+        code, output = self.check([((30, 0), (15.0, 7.0, 16.0, 7.2))])
+        self.assertEqual(code, 1, output)
+        self.assertIn("Metal3: 1 shapes in the strip, 0.200 um2 in 1 pieces outside", output)
+
+
+class Placement(unittest.TestCase):
+    def test_cells_kept_from_under_the_blockages(self):
+        with tempfile.TemporaryDirectory() as folder:
+            lef = Path(folder) / "old.lef"
+            lef.write_text(LEF)
+            output = Path(folder) / "placement.txt"
+            code, text = run("placement", str(lef), "--layers", "Metal3", "--strip", "die", "--core", "2", "2", "18", "18",
+                             "--margin", "0.5", "--spacing", "0.2", "--pin-margin", "0.0", "-o", str(output))
+            self.assertEqual(code, 0, text)
+            region = db.Region()
+            for line in output.read_text().splitlines():
+                x1, y1, x2, y2 = (round(float(value) * 1000) for value in line.split())
+                region.insert(db.Box(x1, y1, x2, y2))
+            region.merge()
+        # Metal3 is free everywhere in the core but the obstruction grown by 0.2 um (y 3.8 to 6.2 up to
+        # x 10.2). The free pieces' boxes, grown by 0.5 um and clipped to the core, cover the core.
+        self.assertTrue((region ^ db.Region(db.Box(2000, 2000, 18000, 18000))).is_empty())
+
+    def test_a_gap_in_the_obstructions(self):
+        lef_text = LEF.replace("RECT 0.3 0.3 19.7 19.7 ;", "RECT 0.3 0.3 19.7 9 ;\n      RECT 0.3 11 19.7 19.7 ;")
+        with tempfile.TemporaryDirectory() as folder:
+            lef = Path(folder) / "old.lef"
+            lef.write_text(lef_text)
+            output = Path(folder) / "placement.txt"
+            code, text = run("placement", str(lef), "--layers", "Metal2", "--strip", "die", "--core", "2", "2", "18", "18",
+                             "--margin", "0.5", "--spacing", "0.2", "--pin-margin", "0.0", "-o", str(output))
+            self.assertEqual(code, 0, text)
+            self.assertEqual(output.read_text().split(), ["2.000", "8.700", "18.000", "11.300"])
+
+    def test_a_covered_core_has_none(self):
+        with tempfile.TemporaryDirectory() as folder:
+            lef = Path(folder) / "old.lef"
+            lef.write_text(LEF)
+            output = Path(folder) / "placement.txt"
+            code, text = run("placement", str(lef), "--layers", "Metal2", "--strip", "die", "--core", "2", "2", "18", "18",
+                             "--margin", "0.5", "--spacing", "0.2", "--pin-margin", "0.0", "-o", str(output))
+            self.assertEqual(code, 0, text)
+            self.assertEqual(output.read_text(), "")
+
+
+class Obstructions(unittest.TestCase):
+    def test_earlier_obstructions_replace_the_new(self):
+        new_lef = LEF.replace("RECT 0.3 4 10 6 ;", "RECT 0.3 4 8 6 ;\n      RECT 12 12 13 13 ;")
+        with tempfile.TemporaryDirectory() as folder:
+            old = Path(folder) / "old.lef"
+            old.write_text(LEF)
+            new = Path(folder) / "new.lef"
+            new.write_text(new_lef)
+            output = Path(folder) / "out.lef"
+            code, text = run("obstructions", str(old), str(new), "-o", str(output))
+            self.assertEqual(code, 0, text)
+            self.assertEqual(output.read_text(), LEF)
+
+    def test_sizes_must_agree(self):
+        with tempfile.TemporaryDirectory() as folder:
+            old = Path(folder) / "old.lef"
+            old.write_text(LEF)
+            new = Path(folder) / "new.lef"
+            new.write_text(LEF.replace("SIZE 20 BY 20", "SIZE 20 BY 21"))
+            code, text = run("obstructions", str(old), str(new), "-o", str(Path(folder) / "out.lef"))
+            self.assertEqual(code, 2, text)
+            self.assertIn("differ in size", text)
+
+
 if __name__ == "__main__":
     unittest.main()

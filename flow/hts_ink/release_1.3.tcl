@@ -41,3 +41,14 @@ set eco_hold_margin 0.12
 # The tag registers feed one lane each, two of them across the band, while their input paths from
 # the pins keep over 1 ns. Each stands at the centre of the registers that it feeds.
 set load_placed_registers {tag_q*}
+
+# WHOLE DIE INSIDE RELEASE 1.1'S OBSTRUCTIONS
+# Where the whole partition keeps to release 1.1's obstructions (the trial FROZEN_OBS = die), its placement
+# gives the tree builder other branches. With the first such placement the tree balanced its
+# ungated branches with 86 single-load buf_2 and 27 single-load buf_8 (release 1.3's tree of the
+# pin-edge strip: 44 and 13), and the tree took 0.25 mW more at sign-off. Chain buffers there take
+# the next size down while the edge at their load stays under 0.10 ns, near the 92 ps that the
+# leaves aim at.
+if {[info exists ::env(FLOW_PLACEMENT_BLOCKAGES)]} {
+  set clock_chain_slew 0.10
+}

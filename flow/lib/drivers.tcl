@@ -192,6 +192,57 @@ proc block_routing {file} {
   return $count
 }
 
+# PLACEMENT BLOCKAGES
+# Each line of the file gives a rectangle in um that cells keep out of. Cells held in place keep
+# their places, and the rectangles go round them.
+proc box_minus {box cut} {
+  lassign $box x1 y1 x2 y2
+  lassign $cut cx1 cy1 cx2 cy2
+  if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$cy1 > $y1} { lappend pieces [list $x1 $y1 $x2 $cy1] }
+  if {$cy2 < $y2} { lappend pieces [list $x1 $cy2 $x2 $y2] }
+  set low [expr {max($y1, $cy1)}]
+  set high [expr {min($y2, $cy2)}]
+  if {$cx1 > $x1} { lappend pieces [list $x1 $low $cx1 $high] }
+  if {$cx2 < $x2} { lappend pieces [list $cx2 $low $x2 $high] }
+  return $pieces
+}
+
+proc block_placement {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      set box [$inst getBBox]
+      lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set count 0
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line x1 y1 x2 y2
+    set boxes [list [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]]
+    foreach cut $placed {
+      set left {}
+      foreach box $boxes {
+        lappend left {*}[box_minus $box $cut]
+      }
+      set boxes $left
+    }
+    foreach box $boxes {
+      odb::dbBlockage_create $block {*}$box
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
 # The blockages come out again before the abstract is written, since the level above reads every
 # obstruction of the abstract as metal.
 proc unblock_routing {file} {

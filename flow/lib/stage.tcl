@@ -35,6 +35,7 @@ set place_setup_margin {}
 set eco_setup_floor 0.0
 set eco_setup_after_wires 0
 set eco_size_after_hold 0
+set clock_chain_slew 0
 source $flow_root/flow/$level/setup.tcl
 
 # A variant of the level, such as a later release's layout of the same netlist, sets its own

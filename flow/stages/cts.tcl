@@ -6,6 +6,11 @@ flow_hook cts
 
 # CLOCK TREE
 source $flow_root/flow/$level/clock.tcl
+set chain_buffers_shrunk 0
+if {$clock_chain_slew > 0} {
+  set chain_buffers_shrunk [shrink_clock_chains $clock_ports $clock_chain_slew]
+  puts "4_cts: $chain_buffers_shrunk chain buffers of the tree made smaller"
+}
 
 # PORT BUDGETS BEHIND THE TREE
 # The constraints count port delays from the registers' mean clock arrival, which the tree has only now.
@@ -23,6 +28,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage 4_cts [dict create clock_buffers_sized_up $swapped]
+report_stage 4_cts [dict create clock_buffers_sized_up $swapped chain_buffers_sized_down $chain_buffers_shrunk]
 report_clock_network 4_cts $clock_ports $clock_max_fanout $clock_max_slew
 save_stage 4_cts

@@ -17,6 +17,12 @@ set physical_cells [concat $fill_cells [dict keys $decap_cells]]
 write_verilog -remove_cells $physical_cells $build_dir/$name.v
 
 # CHECKS
+# Routing blockages that hold a level inside an earlier abstract's obstructions stay in the
+# database for later rounds. They are no metal, and the wide supply straps beside them would count
+# as spacing faults, so they come out of this session before the router's check.
+if {[info exists ::env(FLOW_ROUTING_BLOCKAGES)]} {
+  puts "$name: [unblock_routing $::env(FLOW_ROUTING_BLOCKAGES)] routing blockages taken out before the checks"
+}
 drt::check_drc -output_file $reports_dir/$name.drc.rpt
 set router_violations [count_markers $reports_dir/$name.drc.rpt]
 set antenna_violations [check_antennas -report_file $reports_dir/$name.antenna.rpt]
