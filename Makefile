@@ -90,26 +90,33 @@ hts_ink_SYNTH_FROM := $(MAIN_BUILD)/hts_ink
 override hts_ink_FINAL := 6_fix
 override hts_ink_VIEWS_FROM := 6_fix
 override hts_ink_PICTURE_FROM := 6_fix
-# The top runs its wires to the partition's pins across the 9.6 um margin on the pin edge, where
-# release 1.1's abstract leaves room. Release 1.3 routes that strip only inside release 1.1's
-# obstructions, so that the top's wires keep their spacing to the new partition (mk/release.mk).
+# The top was routed against release 1.1's abstract. Release 1.3 routes the whole partition only
+# inside release 1.1's obstructions (mk/release.mk): routing blockages outside them, drawn back by
+# the layers' 0.21 um spacing, no cells under the blockages of Metal2 and Metal3, and in the last
+# round no vias round the obstructions' steps. Its abstract then takes release 1.1's obstructions.
+# FROZEN_OBS = strip builds the earlier release 1.3 layout, held to them only along the 9.6 um strip
+# of the pin edge, where the top runs its wires to the pins.
 hts_ink_BLOCKAGES := $(BUILD)/hts_ink/pin_edge_blockages.txt
 PIN_EDGE_ABSTRACT := $(MAIN_BUILD)/hts_ink/views/hts_ink.lef
-# FROZEN_OBS = die is a trial: the whole partition is held to those obstructions, its cells are
-# kept out from under the blockages of Metal2 and Metal3, and its abstract takes release 1.1's
-# obstructions. The release keeps the 9.6 um strip.
-FROZEN_OBS ?= strip
+PIN_EDGE_LAYERS := Metal2 Metal3 Metal4 Metal5
+FROZEN_OBS ?= die
 ifeq ($(FROZEN_OBS),die)
 PIN_EDGE_STRIP := die
+PIN_EDGE_MARGIN := 0.0
+PIN_EDGE_CHECK_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 hts_ink_PLACE_BLOCKAGES := $(BUILD)/hts_ink/placement_blockages.txt
 # The core's box in um, as flow/hts_ink/floorplan.tcl makes it.
 hts_ink_CORE := 9.6 3.78 1620.48 684.18
 hts_ink_OBS_FROM := $(PIN_EDGE_ABSTRACT)
-else
+hts_ink_STEP_CUTS := $(BUILD)/hts_ink/step_cuts.txt
+hts_ink_STEP_NETS := $(BUILD)/hts_ink/step_nets.txt
+else ifeq ($(FROZEN_OBS),strip)
 PIN_EDGE_STRIP := 9.6
+PIN_EDGE_MARGIN := 1.0
+PIN_EDGE_CHECK_LAYERS := $(PIN_EDGE_LAYERS)
+else
+$(error FROZEN_OBS is '$(FROZEN_OBS)', not die or strip)
 endif
-PIN_EDGE_MARGIN ?= 1.0
-PIN_EDGE_LAYERS := Metal2 Metal3 Metal4 Metal5
 FROZEN_LEVELS := sultana_hts
 override sultana_hts_FINAL := 7_spare
 override sultana_hts_PICTURE_FROM := 7_spare
@@ -164,7 +171,8 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" FLOW_
   FLOW_MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" \
   FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" $$(if $$($(1)_VARIANT),FLOW_VARIANT=$$($(1)_VARIANT)) \
   $$(if $$($(1)_BLOCKAGES),FLOW_ROUTING_BLOCKAGES=$$($(1)_BLOCKAGES)) \
-  $$(if $$($(1)_PLACE_BLOCKAGES),FLOW_PLACEMENT_BLOCKAGES=$$($(1)_PLACE_BLOCKAGES))
+  $$(if $$($(1)_PLACE_BLOCKAGES),FLOW_PLACEMENT_BLOCKAGES=$$($(1)_PLACE_BLOCKAGES)) \
+  $$(if $$($(1)_STEP_CUTS),FLOW_STEP_CUTS=$$($(1)_STEP_CUTS) FLOW_STEP_NETS=$$($(1)_STEP_NETS))
 $(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl flow/$(1)/spare_eco.tcl flow/$(1)/release_%.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) \
   $(TOOL_FILES) $$($(1)_MODES) $$(if $$($(1)_VARIANT),flow/$(1)/$$($(1)_VARIANT).tcl) $$($(1)_BLOCKAGES) $$($(1)_PLACE_BLOCKAGES)
 $(1)_VIEWS_FROM ?= 3_place

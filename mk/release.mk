@@ -87,12 +87,12 @@ compare-lef:
 release-pictures: hts_ink-picture
 	cp $(hts_ink_DIR)/reports/$(hts_ink_PICTURE_FROM).png doc/pictures/hts_ink_r13.png
 
-# PIN EDGE
-# Blockages over the pin edge's strip outside release 1.1's obstructions, drawn back by the
-# layers' 0.21 um spacing so that the router may use the obstructions up to their edges, and kept
-# 1 um off each pin, where the router needs room for pin access. The check holds the routed
-# partition's GDS, without fill, to the same obstructions over that strip, and the same 1 um
-# around each pin.
+# RELEASE 1.1'S OBSTRUCTIONS
+# Routing blockages outside release 1.1's obstructions, over the whole die (or, with FROZEN_OBS =
+# strip, over the 9.6 um strip of the pin edge), drawn back by the layers' 0.21 um spacing so that
+# the router may use the obstructions up to their edges, and kept PIN_EDGE_MARGIN off each pin.
+# The check (make pin-edge) holds the routed partition's GDS, without fill, to the same
+# obstructions over the same area, with nothing beyond them but the pins and that margin.
 ifeq ($(RELEASE),1.3)
 $(hts_ink_BLOCKAGES): $(PIN_EDGE_ABSTRACT) scripts/frozen_abstract.py
 	@mkdir -p $(dir $@)
@@ -112,7 +112,7 @@ endif
 .PHONY: pin-edge
 pin-edge:
 	$(PYTHON) scripts/frozen_abstract.py check $(PIN_EDGE_ABSTRACT) --gds $(hts_ink_DIR)/$(hts_ink_FINAL)_nofill.gds \
-	  --layers $(PIN_EDGE_LAYERS) --strip $(PIN_EDGE_STRIP) --pin-margin $(PIN_EDGE_MARGIN)
+	  --layers $(PIN_EDGE_CHECK_LAYERS) --strip $(PIN_EDGE_STRIP) --pin-margin $(PIN_EDGE_MARGIN)
 
 # LAST SLEW FIX
 # A round on release 1.3's routed ECO layout for the data pins that are still over the limit
@@ -129,8 +129,17 @@ endef
 ifeq ($(RELEASE),1.3)
 hts_ink-fix: $(hts_ink_DIR)/6_fix.odb
 
-$(hts_ink_DIR)/stamps/fix: $(hts_ink_DIR)/6_eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< flow/hts_ink/slew_fix.tcl flow/stages/final.tcl $(hts_ink_LAYOUT)
+$(hts_ink_DIR)/stamps/fix: $(hts_ink_DIR)/6_eco.odb $(hts_ink_STEP_NETS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/hts_ink/slew_fix.tcl flow/stages/final.tcl $(hts_ink_LAYOUT) \
+	  $(hts_ink_STEP_CUTS) $(hts_ink_STEP_NETS)
+
+# The squares round the steps of release 1.1's obstructions, as via blockages, and the nets of the
+# ECO layout with a via inside one (scripts/frozen_abstract.py steps).
+ifneq ($(hts_ink_STEP_NETS),)
+$(hts_ink_STEP_NETS): $(hts_ink_DIR)/6_eco.odb $(PIN_EDGE_ABSTRACT) scripts/frozen_abstract.py
+	$(PYTHON) scripts/frozen_abstract.py steps $(PIN_EDGE_ABSTRACT) --layers $(PIN_EDGE_LAYERS) --strip $(PIN_EDGE_STRIP) \
+	  --reach 0.4 --routed $(hts_ink_DIR)/6_eco.def -o $(hts_ink_STEP_CUTS) --nets $@
+endif
 
 $(hts_ink_DIR)/6_fix.odb: $(hts_ink_DIR)/stamps/fix
 	$(call fix_step,6_fix_route,$(hts_ink_ENV) $(PNR_RUN) flow/hts_ink/slew_fix.tcl)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -82,6 +83,38 @@ def blockages(args):
     return 0
 
 
+# STEPS IN THE OBSTRUCTIONS
+# Where an obstruction's edge steps by 0.1 um or less, such as a via pad of the earlier layout
+# beside its wire, the router may put a via pad of its own beside the narrower part within its
+# spacing of the step, and stand out of the obstruction by the step. The vias into the layer, from
+# below and from above, are kept out of a square round each such step, but for 1 um round the pins
+# of any layer, where the router needs its vias for pin access.
+CUTS = {"Metal1": ("Via1",), "Metal2": ("Via1", "Via2"), "Metal3": ("Via2", "Via3"), "Metal4": ("Via3", "Via4"),
+        "Metal5": ("Via4", "TopVia1"), "TopMetal1": ("TopVia1", "TopVia2")}
+STEP = micron("0.1")
+
+
+def step_cut_boxes(obstructions, pins, layers, die, reach):
+    lines = []
+    near_pins = db.Region()
+    for shapes in pins.values():
+        near_pins += shapes.sized(micron("1.0"))
+    for layer in layers:
+        boxes = db.Region()
+        for polygon in (obstructions.get(layer, db.Region()) & die).each():
+            for edge in polygon.each_edge():
+                if edge.length() <= STEP:
+                    boxes.insert(edge.bbox().enlarged(reach, reach))
+        boxes -= near_pins
+        boxes.merge()
+        for cut in CUTS[layer]:
+            for piece in boxes.decompose_trapezoids_to_region().each():
+                bbox = piece.bbox()
+                lines.append(f"{cut} {bbox.left / DBU:.3f} {bbox.bottom / DBU:.3f} "
+                             f"{bbox.right / DBU:.3f} {bbox.top / DBU:.3f}\n")
+    return lines
+
+
 # PLACEMENT BLOCKAGES
 # Cells reach their pins through Metal2 and Metal3. Where the routing blockages of those layers
 # stand over the rows, cells are kept out, grown by a margin, so that no pin needs access there.
@@ -115,6 +148,78 @@ def obstructions(args):
     lines = new_lines[:new_span[0]] + old_lines[old_span[0]:old_span[1] + 1] + new_lines[new_span[1] + 1:]
     with open(args.output, "w") as output:
         output.writelines(lines)
+    return 0
+
+
+# VIAS BESIDE THE STEPS
+# The last round of layout routes again each net that has a via at a step of the obstructions,
+# with the vias kept out of the squares round the steps. The squares go to one file as blockages,
+# and the nets of the routed DEF with a via inside a square of its cut layer to another.
+VIA = re.compile(r"^(Via\d|TopVia\d)")
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)")
+
+
+def def_vias(path):
+    """Each routed via of a DEF as (net, cut layer, x, y) in database units of the DEF."""
+    vias = []
+    net = None
+    in_nets = False
+    units = 1000
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and len(words) >= 4:
+                units = int(words[3])
+            if words[0] == "NETS" and not in_nets:
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                break
+            if words[0] == "-":
+                net = words[1]
+                last = None
+            tokens = re.findall(r"\([^)]*\)|[^\s()]+", line)
+            for token in tokens:
+                if token.startswith("("):
+                    values = token[1:-1].split()
+                    if len(values) < 2:
+                        continue
+                    x = last[0] if values[0] == "*" and last else values[0]
+                    y = last[1] if values[1] == "*" and last else values[1]
+                    try:
+                        last = (int(x), int(y))
+                    except ValueError:
+                        last = None
+                elif VIA.match(token) and last is not None and net is not None:
+                    vias.append((net, VIA.match(token).group(1), last[0] * DBU // units, last[1] * DBU // units))
+    return vias
+
+
+def steps(args):
+    size, pins, obstructions, _, _ = read_lef(args.lef)
+    die = db.Region(db.Box(0, 0, strip_width(args.strip, size), size[1]))
+    lines = step_cut_boxes(obstructions, pins, args.layers, die, micron(args.reach))
+    with open(args.output, "w") as output:
+        output.writelines(lines)
+    squares = {}
+    for line in lines:
+        cut, *values = line.split()
+        squares.setdefault(cut, db.Region()).insert(db.Box(*(micron(value) for value in values)))
+    nets = set()
+    count = 0
+    for net, cut, x, y in def_vias(args.routed):
+        count += 1
+        if cut in squares and not squares[cut].interacting(db.Region(db.Box(x - 1, y - 1, x + 1, y + 1))).is_empty():
+            nets.add(net)
+    if count == 0:
+        raise ValueError(f"{args.routed}: no routed via found")
+    with open(args.nets, "w") as output:
+        output.writelines(f"{net}\n" for net in sorted(nets))
+    print(f"steps: {len(lines)} via blockages, {len(nets)} nets with a via inside them, of {count} vias")
     return 0
 
 
@@ -178,8 +283,16 @@ def main():
     replace.add_argument("old", help="the earlier abstract")
     replace.add_argument("new", help="the new abstract")
     replace.add_argument("-o", "--output", required=True)
+    step = commands.add_parser("steps", help="via blockages round the obstructions' steps, and the nets with vias there")
+    step.add_argument("lef")
+    step.add_argument("--layers", nargs="+", required=True)
+    step.add_argument("--strip", required=True, help="width in um of the strip along the pin edge (x = 0), or die")
+    step.add_argument("--reach", type=float, required=True, help="um round each step")
+    step.add_argument("--routed", required=True, help="the routed DEF")
+    step.add_argument("-o", "--output", required=True, help="the via blockages")
+    step.add_argument("--nets", required=True, help="the nets with a via inside them")
     args = parser.parse_args()
-    commands = {"blockages": blockages, "check": check, "placement": placement, "obstructions": obstructions}
+    commands = {"steps": steps, "blockages": blockages, "check": check, "placement": placement, "obstructions": obstructions}
     try:
         return commands[args.command](args)
     except (OSError, ValueError, RuntimeError) as error:

@@ -209,5 +209,50 @@ class Obstructions(unittest.TestCase):
             self.assertIn("differ in size", text)
 
 
+DEF = """VERSION 5.8 ;
+DESIGN part ;
+UNITS DISTANCE MICRONS 2000 ;
+NETS 2 ;
+    - far ( u1 A ) ( u2 Y )
+      + ROUTED Metal3 ( 20000 30000 ) ( 30000 * ) Via3_XY
+      NEW Metal4 ( 30000 30000 ) ( * 36000 ) ;
+    - near ( u3 A ) ( u4 Y )
+      + ROUTED Metal3 ( 16000 20000 ) ( * 8000 ) Via3_XY ;
+END NETS
+END DESIGN
+"""
+
+
+class Steps(unittest.TestCase):
+    def test_nets_with_a_via_at_a_step(self):
+        # The Metal3 obstruction steps by 5 nm at y = 4 um, between x = 8 and 8.005 um.
+        lef_text = LEF.replace("RECT 0.3 4 10 6 ;", "RECT 0.3 2 8 4 ;\n      RECT 0.3 4 8.005 6 ;")
+        with tempfile.TemporaryDirectory() as folder:
+            lef = Path(folder) / "old.lef"
+            lef.write_text(lef_text)
+            routed = Path(folder) / "routed.def"
+            routed.write_text(DEF)
+            cuts = Path(folder) / "cuts.txt"
+            nets = Path(folder) / "nets.txt"
+            code, text = run("steps", str(lef), "--layers", "Metal3", "--strip", "die", "--reach", "0.4",
+                             "--routed", str(routed), "-o", str(cuts), "--nets", str(nets))
+            self.assertEqual(code, 0, text)
+            self.assertEqual(nets.read_text(), "near\n")
+            layers = {line.split()[0] for line in cuts.read_text().splitlines()}
+            self.assertEqual(layers, {"Via2", "Via3"})
+            self.assertIn("2 of 2 vias".replace("2 of 2", "1 nets with a via inside them, of 2"), text)
+
+    def test_a_def_without_vias_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            lef = Path(folder) / "old.lef"
+            lef.write_text(LEF)
+            routed = Path(folder) / "routed.def"
+            routed.write_text(DEF.replace(" Via3_XY", ""))
+            code, text = run("steps", str(lef), "--layers", "Metal3", "--strip", "die", "--reach", "0.4",
+                             "--routed", str(routed), "-o", str(Path(folder) / "c.txt"), "--nets", str(Path(folder) / "n.txt"))
+            self.assertEqual(code, 2, text)
+            self.assertIn("no routed via", text)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -109,6 +109,21 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# VIAS BESIDE STEPS
+# A partition held inside an earlier abstract's obstructions keeps its vias out of the squares round
+# the obstructions' steps in this round, and the nets that have a via there are routed again.
+if {[info exists ::env(FLOW_STEP_CUTS)]} {
+  puts "fix: [block_routing $::env(FLOW_STEP_CUTS)] via blockages at the obstructions' steps"
+  set handle [open $::env(FLOW_STEP_NETS)]
+  set step_nets [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $step_nets {
+    if {$name ne ""} {
+      dict set touched $name 1
+    }
+  }
+  puts "fix: [llength $step_nets] nets with a via at a step routed again"
+}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -120,4 +135,7 @@ global_route -end_incremental
 
 # ROUTE
 detailed_route -output_drc $reports_dir/6_fix_route.drc.rpt -verbose 1
+if {[info exists ::env(FLOW_STEP_CUTS)]} {
+  puts "fix: [unblock_routing $::env(FLOW_STEP_CUTS)] via blockages taken out"
+}
 save_stage 6_fix_route
