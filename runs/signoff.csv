@@ -16,19 +16,19 @@ hts_ink,timed_endpoints,13368
 hts_ink,wire_length_um,1.9209e+06
 hts_ink_r13,bench_latency_cycles,9
 hts_ink_r13,bench_pixels_per_lane_clock,1
-hts_ink_r13,cell_area_um2,372206
+hts_ink_r13,cell_area_um2,367235
 hts_ink_r13,core_area_um2,474952
 hts_ink_r13,die_area_um2,1.11813e+06
 hts_ink_r13,excepted_endpoints,362
 hts_ink_r13,exceptions,13
-hts_ink_r13,hold_slack_ns,0.111398
+hts_ink_r13,hold_slack_ns,0.119767
 hts_ink_r13,max_delays_ns,9.84
 hts_ink_r13,period_ns,7.84
-hts_ink_r13,power_mw,10.5846
-hts_ink_r13,setup_slack_ns,0.341324
+hts_ink_r13,power_mw,10.6652
+hts_ink_r13,setup_slack_ns,0.463172
 hts_ink_r13,synth_cells,15179
 hts_ink_r13,timed_endpoints,13368
-hts_ink_r13,wire_length_um,1.95505e+06
+hts_ink_r13,wire_length_um,1.87463e+06
 sultana_hts,bench_latency_cycles,9
 sultana_hts,bench_pixels_per_lane_clock,1
 sultana_hts,cell_area_um2,365402
