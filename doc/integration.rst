@@ -7,7 +7,7 @@ Unless a figure names another source, it was read from the final layouts of rele
 
 Release 1.2 changes the top alone. A metal-only ECO on its spare cells adds bit 1 of the top's ``STATUS`` register (*Interface*, *Top registers*) and wires the new flip-flop into scan chain 0, which grows to 3,360 flip-flops. Its cells, their places, the base layers, the outline, the pins and the pin order are those of release 1.1, and the partition is release 1.1's, so every figure of these notes holds for it unless this paragraph gives its own. The ECO's top DEF and GDS have SHA-256 sums beginning ``348b935dad9b35d5`` and ``676810f168652f3f``, and ``make handoff RELEASE=1.2`` delivers them with the partition's release 1.1 files. The same checkout gave SIGNOFF PASS for this top with the release bars (run record *Release 1.2: EGRESS_HELD by a metal-only ECO*).
 
-Release 1.3 changes the partition alone. It is release 1.1's netlist laid out again, with the same outline, pins, pin order and timing budgets, and the top's own layout is release 1.2's. The partition's DEF and GDS have SHA-256 sums beginning ``2daba47c5ed07483`` and ``e1c070ba47d8bf56``. Its abstract has release 1.1's pins and pin shapes, and inside the band its obstructions follow its own routing. Along the pin edge, over the 9.6 um where the top runs its wires to the pins, it keeps release 1.1's obstructions. Its timing models and the top's, which rest on them, are written again, and ``make handoff RELEASE=1.3`` delivers both levels from ``build/r13/handoff`` (run record *Release 1.3: the partition's setup margin recovered*). The figures of these notes that come from the partition's timing are release 1.1's unless this paragraph gives its own.
+Release 1.3 changes the partition alone. It is release 1.1's netlist laid out again, with the same outline, pins, pin order and timing budgets, and the top's own layout is release 1.2's. The partition's DEF and GDS have SHA-256 sums beginning ``61038261081f0451`` and ``1672e877561bbf53``. Every shape of its layout lies inside release 1.1's obstructions or on a pin, on every layer over the whole die, and its abstract has release 1.1's header, pins, pin shapes and obstructions; only the pins' antenna figures differ. Its timing models and the top's, which rest on them, are written again, and ``make handoff RELEASE=1.3`` delivers both levels from ``build/r13/handoff`` (run records *Release 1.3: the partition's setup margin recovered* and *Release 1.3 inside release 1.1's obstructions*). The figures of these notes that come from the partition's timing are release 1.1's unless this paragraph gives its own.
 
 Outline and orientation
 -----------------------

@@ -590,3 +590,25 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 445 to 723 hold cells
      - ``recovery_1.3.rst``
+   * - release 1.3 trials held inside release 1.1's obstructions over the whole die
+     - 28a1424 and working-tree variants
+     - partition
+     - six of nine routed clean, and each of those missed the power goal, left metal outside the obstructions or lost setup in the last round
+     - -0.334 to +0.453 (flow)
+     - \-
+     - +0.024 to +0.109 (flow)
+     - 0
+     - 0 to 2,479
+     - 10.667 to 10.857 mW where signed off
+     - ``obstructions_1.3.rst``
+   * - release 1.3 partition held inside release 1.1's obstructions, vias kept from their steps
+     - bc8b603
+     - partition
+     - SIGNOFF PASS, 30 checks, frozen and goals included (``--record``); make pin-edge passes over the whole die with no margin
+     - +0.463
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 22,580 cells
+     - ``obstructions_1.3.rst``

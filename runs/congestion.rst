@@ -61,7 +61,7 @@ Partition
 .. figure:: ../doc/pictures/hts_ink_routing.png
    :width: 100%
 
-   ``hts_ink`` of release 1.3 after its ECO round: the most used layer in each gcell, with the banks outlined. The figures below the picture are release 1.1's, where box 1 marked the global router's tightest area (section *Release 1.3*).
+   ``hts_ink`` of release 1.3 after its last round: the most used layer in each gcell, with the banks outlined. The figures below the picture are release 1.1's, where box 1 marked the global router's tightest area (section *Release 1.3*).
 
 In release 1.1 the partition's band is full in its west half, between the pin edge and the middle gap, where the wires of the tone knots and the read-data crossbar cross it east to west on Metal3 and Metal5. Single gcells reach 100% on Metal5 across that half, and the fullest 28.8 um windows are at 95.6% on Metal5, (720.0, 266.4) to (748.8, 295.2), and at 94.6% on Metal3, (734.4, 453.6) to (763.2, 482.4). The east half stays under 70%.
 
@@ -104,7 +104,7 @@ We ran ``make routing-maps`` again on the final layouts of commit bf1594f, after
 Release 1.3
 -----------
 
-The partition's picture is now drawn from release 1.3's layout (``make RELEASE=1.3 routing-map-hts_ink`` on ``build/r13/hts_ink/6_fix.def``, which release 1.3's sign-off judged). The band is still full in its west half and up to the middle gap, and the east half stays under 70% on most gcells. The fullest cut across the band now uses 1,170.7 of 1,326.7 wires (156.0 free, 11.8%), against 1,193.4 of 1,327.9 (134.5 free) in release 1.1, and the capture rows under banks 0 and 1 keep 6.4 and 3.5 free wires. The fullest 28.8 um windows are at 95.4% on Metal5, (676.8, 280.8) to (705.6, 309.6), and 91.9% on Metal3. 25 gcells read just over 100%, 20 of them on Metal5, and the layout routed with no router violation. The top's picture is unchanged, since release 1.3 keeps release 1.2's top.
+The partition's picture is now drawn from release 1.3's layout held inside release 1.1's obstructions (``make RELEASE=1.3 routing-map-hts_ink`` on ``build/r13/hts_ink/6_fix.def`` of commit bc8b603, which release 1.3's sign-off judged; run record *Release 1.3 inside release 1.1's obstructions*). With Metal5 kept where release 1.1 had it, the band's east half now carries more Metal3 and Metal4. The fullest cut across the band uses 1,225.2 of 1,338.0 wires (112.8 free, 8.4%), against 1,193.4 of 1,327.9 (134.5 free) in release 1.1 and 1,170.7 of 1,326.7 in the first release 1.3 layout. The capture rows under banks 0 and 1 keep 2.5 and 2.2 free wires. The fullest 28.8 um windows are at 97.2% on Metal5, (669.6, 244.8) to (698.4, 273.6), 93.3% on Metal3 and 91.9% on Metal4, (1202.4, 316.8) to (1231.2, 345.6). 37 gcells read over 100% on their most used layer (by layer: 30 on Metal5, 7 on Metal4 and 1 on Metal3), the worst 108.3% on Metal4 at (1202.4, 288.0), and the layout routed with no router violation. The first release 1.3 layout read 25 such gcells and 95.4% at its fullest Metal5 window. The top's picture is unchanged, since release 1.3 keeps release 1.2's top.
 
 What was not checked
 --------------------

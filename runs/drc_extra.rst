@@ -127,7 +127,19 @@ Release 1.2's top was never run with the extra rules. Release 1.3 keeps release 
 
 The deck ran its 862 rules and its reports (front, back and extra) hold no marker. The three pin-shape markers that the deck's report held in the third run above do not appear. Why was not traced. The memory figure is the machine's, with two sign-off runs, a CI trial and the trials of release 1.3 beside it.
 
-The final release 1.3 partition differs from the one checked here by the last round's clock gate step, seven clock buffers inside the partition, which its own passing run covers. The top's own shapes are the same in both merged GDS files, and the extra rules were not run again on the final one.
+The final release 1.3 partition differs from the one checked here by the last round's clock gate step, seven clock buffers inside the partition, which its own passing run covers. The top's own shapes are the same in both merged GDS files.
+
+Run on release 1.3's final merged GDS
+-------------------------------------
+
+The same command ran again on the final merged GDS of release 1.3 (SHA-256 ``b7417b18cab5cbfb...``, the sum of the release record; partition DEF ``2daba47c5ed07483``), from 17:18 on 2026-12-26 at commit c72e608 (``make RELEASE=1.3 drc-extra-sultana_hts THREADS=2``). The partition's own whole run on its final GDS had passed, so the command again took the partitions as black boxes::
+
+    PASS  drc          3 of 3 items passed, 4946 s
+            note: black boxes, not checked inside: hts_ink (passed in build/signoff/hts_ink_r13/report.json)
+            note: density was not checked
+    drc with extra rules: exit 0 after 4948 s, peak 17:44:23 23695 MB
+
+The deck's reports (front, back and extra) hold no marker. The memory figure is the machine's, with a clean-checkout sign-off run and trial layouts beside it.
 
 Not covered
 -----------

@@ -3,6 +3,8 @@ Release 1.3: the partition's setup margin recovered
 
 Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under release 1.1's constraints and budgets, and puts it under release 1.2's top, whose own layout is not touched. The partition's sign-off setup slack goes from +0.113 ns to +0.341 ns at the slow corner, hold from +0.083 ns to +0.111 ns at the fast corner, and the layout holds 703 hold cells where release 1.1 held 1,037.
 
+This record describes release 1.3's first layout, which kept release 1.1's obstructions only along the pin edge. Release 1.3 is now that layout held inside release 1.1's obstructions over the whole die, with the same fixes and three more steps: setup +0.463 ns, hold +0.120 ns, 655 hold cells (run record *Release 1.3 inside release 1.1's obstructions*). ``make RELEASE=1.3 FROZEN_OBS=strip`` still builds the first layout byte for byte.
+
 ======================================== ============== ==============
 Partition, sign-off figures              release 1.1    release 1.3
 ======================================== ============== ==============
@@ -154,17 +156,12 @@ Three layouts tried to keep the obstructions:
 - The same blockages drawn back by the 0.21 um spacing and 1 um off each pin: 99 violations, 97 of them shorts to small Metal2 blockages inside the band, where cells of the new placement need pin access through gaps in release 1.1's Metal2.
 - Blockages over the pin-edge strip only, as released: clean, and the top's checks pass, but the band's obstructions follow the new routing.
 
-The top was routed against release 1.1's abstract, and its sign-off with release 1.3's abstract and GDS finds no fault. A later change of the top would route against release 1.3's abstract.
+The top was routed against release 1.1's abstract, and its sign-off with this layout's abstract and GDS found no fault. A fourth layout, now release 1.3, keeps release 1.1's obstructions over the whole die, and its abstract has release 1.1's obstructions (run record *Release 1.3 inside release 1.1's obstructions*).
 
 Layout
 ------
 
-.. figure:: ../doc/pictures/hts_ink_r13.png
-   :width: 100%
-
-   Release 1.3's partition after its last round, drawn from ``build/r13/hts_ink/6_fix.def`` by ``make RELEASE=1.3 hts_ink-picture`` (``flow/stages/picture.tcl``) and copied by ``make RELEASE=1.3 release-pictures``.
-
-The band is full up to the middle gap and lighter in its east third, as in release 1.1. The routing map in the run record *Routing congestion after detailed routing* is now drawn from release 1.3's layout (section *Release 1.3* there).
+The picture of this first layout's partition was drawn from ``build/r13/hts_ink/6_fix.def`` by ``make RELEASE=1.3 hts_ink-picture``; its band was full up to the middle gap and lighter in its east third, as in release 1.1. ``doc/pictures/hts_ink_r13.png`` now shows the layout held inside release 1.1's obstructions (run record *Release 1.3 inside release 1.1's obstructions*, section *Layout*), and so does the routing map of the congestion record.
 
 Tried and lost
 --------------
@@ -173,7 +170,7 @@ Tried and lost
 - **Hold cells placed at their endpoints.** Two runs gave ``insert_buffer`` the endpoint's location, the second moved out of the macros' halos. Both ended the ECO round with setup of -0.1 to -1.0 ns and edges up to 1.7 ns (flow). The cause was not traced. The router's own choice of place was kept, and the last round repairs the slow nets that it leaves.
 - **Sizing drivers after the ECO round's hold repair.** One run sized the drivers again inside the round, after the hold repair, and ended at -0.131 ns (flow) where the same round without it ended at +0.278 ns.
 - **Driver sizing alone in the last round.** Sizing the one slow pin's driver to ``buf_2`` moved the fault to its own input (0.75 ns), which a ``dlygate4sd3_1`` drives, a cell with no larger size. The last round now runs the wire repair.
-- **Keeping release 1.1's obstructions everywhere.** See *The abstract*.
+- **Keeping release 1.1's obstructions everywhere.** See *The abstract*. A fourth layout did keep them, and is now release 1.3 (run record *Release 1.3 inside release 1.1's obstructions*).
 
 Not checked
 -----------
