@@ -104,7 +104,7 @@ We ran ``make routing-maps`` again on the final layouts of commit bf1594f, after
 Release 1.3
 -----------
 
-The partition's picture is now drawn from release 1.3's layout held inside release 1.1's obstructions (``make RELEASE=1.3 routing-map-hts_ink`` on ``build/r13/hts_ink/6_fix.def`` of commit bc8b603, which release 1.3's sign-off judged; run record *Release 1.3 inside release 1.1's obstructions*). With Metal5 kept where release 1.1 had it, the band's east half now carries more Metal3 and Metal4. The fullest cut across the band uses 1,225.2 of 1,338.0 wires (112.8 free, 8.4%), against 1,193.4 of 1,327.9 (134.5 free) in release 1.1 and 1,170.7 of 1,326.7 in the first release 1.3 layout. The capture rows under banks 0 and 1 keep 2.5 and 2.2 free wires. The fullest 28.8 um windows are at 97.2% on Metal5, (669.6, 244.8) to (698.4, 273.6), 93.3% on Metal3 and 91.9% on Metal4, (1202.4, 316.8) to (1231.2, 345.6). 37 gcells read over 100% on their most used layer (by layer: 30 on Metal5, 7 on Metal4 and 1 on Metal3), the worst 108.3% on Metal4 at (1202.4, 288.0), and the layout routed with no router violation. The first release 1.3 layout read 25 such gcells and 95.4% at its fullest Metal5 window. The top's picture is unchanged, since release 1.3 keeps release 1.2's top.
+The partition's picture is now drawn from release 1.3's layout held inside release 1.1's obstructions (``make RELEASE=1.3 routing-map-hts_ink`` on ``build/r13/hts_ink/6_fix.def`` of commit bc8b603, which release 1.3's sign-off judged; run record *Release 1.3 inside release 1.1's obstructions*). The band is full from the pin edge to the middle gap and past it to about x = 950 um, and mostly under 70% further east, where a column of Metal4 near x = 1,205 um holds the seven Metal4 gcells over 100%. The fullest cut across the band uses 1,225.2 of 1,338.0 wires (112.8 free, 8.4%), against 1,193.4 of 1,327.9 (134.5 free) in release 1.1 and 1,170.7 of 1,326.7 in the first release 1.3 layout. The capture rows under banks 0 and 1 keep 2.5 and 2.2 free wires. The fullest 28.8 um windows are at 97.2% on Metal5, (669.6, 244.8) to (698.4, 273.6), 93.3% on Metal3 and 91.9% on Metal4, (1202.4, 316.8) to (1231.2, 345.6). 37 gcells read over 100% on their most used layer (by layer: 30 on Metal5, 7 on Metal4 and 1 on Metal3), the worst 108.3% on Metal4 at (1202.4, 288.0), and the layout routed with no router violation. The first release 1.3 layout read 25 such gcells and 95.4% at its fullest Metal5 window. The top's picture is unchanged, since release 1.3 keeps release 1.2's top.
 
 What was not checked
 --------------------

@@ -175,7 +175,7 @@ Tried and lost
 Not checked
 -----------
 
-- ``make release-1.3 SIGNOFF_FLAGS=--release THREADS=8`` in a clean checkout of commit 1ddbce9 passed in 42 min 34 s and rebuilt releases 1.1 and 1.2 byte for byte (``runs/release_1.3.txt``), but ``make signoff`` and ``make eco`` were not run again there, and the checkout had no shared folder beside it, so its lock check was not applicable.
+- ``make release-1.3 SIGNOFF_FLAGS=--release THREADS=8`` in a clean checkout of commit 1ddbce9 passed in 42 min 34 s and rebuilt releases 1.1 and 1.2 byte for byte (``runs/release_1.3.txt``), but ``make signoff`` and ``make eco`` were not run again there, and the locked limits were not beside that checkout, so its lock check was not applicable. The layout of this record is no longer the release; the clean-checkout runs of the release are in the run record *Release 1.3 inside release 1.1's obstructions*.
 - Each trial ran once at 8 threads, before the last round's clock gate step, and the trials were signed off for slack and electrical only. The spread of the figures over other small changes of placement was not measured, and the gains above are single differences.
 - The contone registers, which now start the worst paths, were not placed at their lanes.
 - Why the router's repair reads an SRAM's hold time from the slow library with both corners loaded was not traced inside the router. We read its counts and worst endpoints against the scenes'.

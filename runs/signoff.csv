@@ -69,7 +69,7 @@ sultana_hts_r13,exceptions,13
 sultana_hts_r13,hold_slack_ns,0.082241
 sultana_hts_r13,max_delays_ns,7.84
 sultana_hts_r13,period_ns,7.84
-sultana_hts_r13,power_mw,48.5184
+sultana_hts_r13,power_mw,48.8405
 sultana_hts_r13,setup_slack_ns,0.938004
 sultana_hts_r13,synth_cells,8790
 sultana_hts_r13,timed_endpoints,19548
