@@ -612,3 +612,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 22,580 cells
      - ``obstructions_1.3.rst``
+   * - releases 1.3, 1.1 and 1.2: make release-1.3, make signoff and make eco with SIGNOFF_FLAGS=--release in one clean checkout
+     - a5c6da9
+     - both
+     - SIGNOFF PASS hts_ink_r13 (31), sultana_hts_r13 (32), hts_ink (30), sultana_hts (31), sultana_hts_eco (32); own checks pass; every layout byte for byte as recorded
+     - +0.463 / +0.938
+     - 0
+     - +0.120 / +0.082
+     - 0
+     - 0
+     - 22,580 / 16,641 cells
+     - ``release_1.3.txt``

@@ -141,6 +141,18 @@ The same command ran again on the final merged GDS of release 1.3 (SHA-256 ``b74
 
 The deck's reports (front, back and extra) hold no marker. The memory figure is the machine's, with a clean-checkout sign-off run and trial layouts beside it.
 
+Run on the merged GDS of release 1.3 inside release 1.1's obstructions
+----------------------------------------------------------------------
+
+Release 1.3's partition was then laid out again inside release 1.1's obstructions (run record *Release 1.3 inside release 1.1's obstructions*), and the same command ran on the new merged top GDS (SHA-256 ``05e4ad418d7b60d4...``, partition DEF ``61038261081f0451``), from 20:20 on 2026-12-26 at commit a5c6da9 (``make RELEASE=1.3 drc-extra-sultana_hts THREADS=2``). The partition's whole run on its GDS had passed, so the partitions were black boxes again::
+
+    PASS  drc          3 of 3 items passed, 4864 s
+            note: black boxes, not checked inside: hts_ink (passed in build/signoff/hts_ink_r13/report.json)
+            note: density was not checked
+    drc with extra rules: exit 0 after 4866 s, peak 21:06:46 20089 MB
+
+The deck's reports (front, back and extra) hold no marker. A clean-checkout release run and a sign-off record run ran beside it.
+
 Not covered
 -----------
 

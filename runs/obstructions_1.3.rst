@@ -158,3 +158,19 @@ Layout
    Release 1.3's partition after its last round, held inside release 1.1's obstructions, drawn from ``build/r13/hts_ink/6_fix.def`` by ``make RELEASE=1.3 hts_ink-picture`` (``flow/stages/picture.tcl``) and copied by ``make RELEASE=1.3 release-pictures``.
 
 The routing map in the run record *Routing congestion after detailed routing* is drawn from this layout (section *Release 1.3* there).
+
+Runs of record
+--------------
+
+- The partition's figures were recorded with ``signoff run signoff/hts_ink_r13.toml --record -j 8`` at commit bc8b603, and the top's with ``signoff run signoff/sultana_hts_r13.toml --record -j 4`` afterwards, with the same layouts.
+- In the working tree at commit a5c6da9, ``make release-1.3 SIGNOFF_FLAGS=--release THREADS=8`` passed in 29 min 55 s (both sign-offs, every own check), and ``make handoff RELEASE=1.3`` in 1 min 38 s.
+- In one clean checkout of commit a5c6da9 with the locked limits beside it, ``make release-1.3``, ``make signoff`` and ``make eco``, each with ``SIGNOFF_FLAGS=--release THREADS=8``, exited 0 in 38, 31 and 32 minutes with SIGNOFF PASS for every level, and releases 1.1, 1.2 and 1.3 came out byte for byte as recorded (``runs/release_1.3.txt``).
+- The top's drc with the kit's extra rules passed with no marker on the merged GDS of this layout (run record *Top DRC with the extra rules*).
+
+Not checked
+-----------
+
+- Each trial ran once at 8 threads. How far the figures spread over other small changes of the placement was not measured.
+- The chain sizing widened the spread of the registers' clock arrivals in the flow's clock report from 0.264 to 0.405 ns at the slow corner (``reports/6_fix.clock.rpt``). Timing closes with it; which branches moved was not traced.
+- The trials of the first fixes (run record *Release 1.3: the partition's setup margin recovered*) were not run again on this layout; ``make release-1.3-trials`` would now build them inside release 1.1's obstructions.
+- The abstract claims release 1.1's obstructions, which on Metal5 cover 103,468 um2 more than the abstract that the flow writes from this layout's own routing. A later top routed against it keeps out of area that this partition does not use.

@@ -8,16 +8,22 @@ The picture is the routed top after its ECO round, with its logic cells coloured
 
 ## Status: release 1.3
 
-Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. The partition's sign-off setup slack goes from +0.113 ns to +0.341 ns at the slow corner, and hold from +0.083 ns to +0.111 ns, with 703 hold cells where release 1.1 held 1,037. The run record is *Release 1.3: the partition's setup margin recovered*. Release 1.3 stays open on one item: the new abstract's obstructions inside the band differ from release 1.1's, where the change request asks for none. Three layouts tried to keep them, and it stands in `signoff/pending` as the `compare-lef` row.
+Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. Every shape of the new partition lies inside release 1.1's obstructions or on a pin, over the whole die, and its abstract keeps release 1.1's header, pins and obstructions, so the top takes it as it took release 1.1's. The partition's sign-off setup slack goes from +0.113 ns to +0.463 ns at the slow corner, and hold from +0.083 ns to +0.120 ns, with 655 hold cells where release 1.1 held 1,037. The run records are *Release 1.3: the partition's setup margin recovered* (the fixes, and the first release 1.3 layout) and *Release 1.3 inside release 1.1's obstructions* (the layout now released). `signoff/pending` is empty.
 
-`make release-1.3 SIGNOFF_FLAGS=--release THREADS=8` in a clean checkout of commit 1ddbce9 (2026-12-26, 42 min 34 s, exit 0) rebuilt releases 1.1 and 1.2 byte for byte as far as release 1.3 needs them, and gave (`runs/release_1.3.txt`):
+In one clean checkout of commit a5c6da9 (2026-12-26, 8 threads, an empty HOME and the locked limits beside it), three targets ran in turn, each with `SIGNOFF_FLAGS=--release`, and each exited 0 (`runs/release_1.3.txt`):
 
-- **SIGNOFF PASS for `hts_ink_r13` with the release bars (30 checks passed, `frozen` and the goals included)**. Setup +0.341 ns, hold +0.111 ns, power 10.585 mW, cell area 372,206 um2, against goals of at least +0.25 ns and +0.05 ns, at most 10.77 mW and 372,435 um2. DEF SHA-256 `2daba47c5ed07483...`, GDS `e1c070ba47d8bf56...`.
-- **SIGNOFF PASS for `sultana_hts_r13` with the release bars (31 checks passed)**. The top's layout is release 1.2's, with 0 changes in its 19 frozen items, 0 cells added, removed or moved and 0 nets rerouted. Setup +0.938 ns, hold +0.082 ns. GDS `b7417b18cab5cbfb...`.
-- Every own check passed: flat timing in all four placements at +0.341 ns setup and +0.111 ns hold in and at each partition (+0.082 ns hold at the top's own paths), grounded fill leaving the partition +0.217 ns, the pin-edge check, the abstract check with its pending row, and the rest as in release 1.1.
-- The checkout had no shared folder beside it, so the lock check was not applicable there. In the working tree at 0a8d232 the same sign-offs passed with it (31 and 32 checks), and `make handoff RELEASE=1.3` passed.
-- A drc run of the top with the kit's extra rules passed with no marker, on the merged GDS of the partition before the last round's clock gate step (run record *Top DRC with the extra rules*).
-- `make signoff` and `make eco` were not run again in that checkout. Their layouts came out byte for byte those of releases 1.1 and 1.2.
+- **`make release-1.3` (38 min 24 s): SIGNOFF PASS for `hts_ink_r13` (31 checks, `lock`, `frozen`, the goals and `record` included) and for `sultana_hts_r13` (32 checks)**. Every own check passed. The target rebuilt releases 1.1 and 1.2 byte for byte, as far as release 1.3 needs them.
+- **`make signoff` (31 min): SIGNOFF PASS for `hts_ink` (30 checks) and `sultana_hts` (31 checks)**, on release 1.1's layouts: partition DEF `d3ac074280d9322c...`, GDS `6ce3bdfb92c49844...`; top `46f057a2268bf461...`, `cd6ea712c9de8cf1...`.
+- **`make eco` (32 min): SIGNOFF PASS for `sultana_hts_eco` (32 checks)**, on release 1.2's top `348b935dad9b35d5...`, `676810f168652f3f...`.
+- Release 1.3's sums were those of the working tree below. Later commits change only documents, run records, pictures and `runs/signoff.csv`, whose top power figure was recorded again (48.84 mW).
+
+In the working tree at commit a5c6da9 (2026-12-26, 8 threads), after the partition's figures were recorded, `make release-1.3 SIGNOFF_FLAGS=--release` passed in 29 min 55 s:
+
+- **SIGNOFF PASS for `hts_ink_r13` with the release bars (31 checks passed, `lock`, `frozen`, the goals and `record` included)**. Setup +0.463 ns, hold +0.120 ns, power 10.665 mW, cell area 367,235 um2, against goals of at least +0.25 ns and +0.05 ns, at most 10.77 mW and 372,435 um2. DEF SHA-256 `61038261081f0451...`, GDS `1672e877561bbf53...`.
+- **SIGNOFF PASS for `sultana_hts_r13` with the release bars (32 checks passed)**. The top's layout is release 1.2's, with 0 changes in its 19 frozen items, 0 cells added, removed or moved and 0 nets rerouted. Setup +0.938 ns, hold +0.082 ns, power 48.84 mW. GDS `05e4ad418d7b60d4...`.
+- Every own check passed. Flat timing in all four placements gives +0.463 ns setup and +0.120 ns hold in and at each partition, and +0.082 ns hold at the top's own paths. Grounded fill leaves the partition +0.333 ns (OpenROAD's timing, +0.389 ns without fill), against the 0.20 ns asked. `make RELEASE=1.3 pin-edge` finds nothing of the partition's GDS outside release 1.1's obstructions and pins, on Metal1 to TopMetal1 over the whole die. `make RELEASE=1.3 compare-lef` finds the header, pins, pin shapes and obstructions the same; the pins' antenna figures differ, since the nets behind them changed. The clock tree's slowest edge is 0.136 ns against 0.150 ns, and the partition's worst input slew at the top is 0.083 ns against 0.12 ns.
+- `make handoff RELEASE=1.3` passed in the working tree on the same layouts (1 min 38 s), with the stand-alone constraints' check within 0.1 ps.
+- The top's drc with the kit's extra rules passed with no marker on the released merged GDS (`make RELEASE=1.3 drc-extra-sultana_hts`, 81 min, at commit a5c6da9; run record *Top DRC with the extra rules*).
 
 What changed in the partition's flow, each from a cause that a report showed (`flow/hts_ink/release_1.3.tcl`):
 
@@ -26,15 +32,15 @@ What changed in the partition's flow, each from a cause that a report showed (`f
 - The tag registers stand at the centre of the lane that each feeds, where release 1.1's placement left two of them 1,000 um away, at the pins.
 - The ECO round repairs hold to 0.12 ns, since its clock and routing changes move the budgets' reference arrival by 40 ps, and judges setup again after its wire repair. Every repair aims 50 ps past the 0.25 ns goal.
 - A last round on the extracted ECO layout (`6_fix`, `flow/hts_ink/slew_fix.tcl`) repairs the nets of the round's own hold cells and the clock gates' output edges.
-- Over the 9.6 um strip along the pin edge, where the top runs its wires to the pins, the partition routes only inside release 1.1's obstructions (`make RELEASE=1.3 pin-edge`). The top's first sign-off with a release 1.3 partition had failed routing and LVS there.
-- The new abstract keeps release 1.1's header, pins and pin shapes, and its antenna figures and obstructions differ (`make RELEASE=1.3 compare-lef`). The obstructions follow the new routing inside the band, which the `compare-lef` row of `signoff/pending` lists.
+- The whole partition routes inside release 1.1's obstructions: routing blockages outside them from global route on, no cells under the Metal2 and Metal3 blockages, and in the last round no vias beside the 5 nm steps of the obstructions' edges, where a via pad would stand out of them. The abstract then takes release 1.1's obstructions. The first release 1.3 layout held only the 9.6 um strip of the pin edge, and its abstract's obstructions followed its own routing (`make RELEASE=1.3 FROZEN_OBS=strip` builds it again).
+- With the new placement, the clock tree's chain buffers, which drive one other tree buffer each, take the next size down while the edge at their load stays under 0.10 ns. Without this the partition read 10.857 mW against the goal of 10.77 mW.
 
 To build release 1.3, with releases 1.1 and 1.2 as far as it starts from them:
 
 ```
 make release-1.3 SIGNOFF_FLAGS=--release THREADS=8   # release 1.3: partition, top GDS, sign-off, own checks
 make handoff RELEASE=1.3 THREADS=8                   # release 1.3 hand-off into build/r13/handoff
-make release-1.3-trials THREADS=8                    # each of release 1.3's fixes taken back, and a path table
+make release-1.3-trials THREADS=8                    # each of release 1.3's first fixes taken back, and a path table
 ```
 
 ## Release 1.2
@@ -104,15 +110,15 @@ Figures are from the whole sign-off runs with the release bars on the release 1.
 | DRC, LVS | clean, no waiver | 0 markers at both levels and in 1.2's top; the kit's density rules run at the partition only (next row); LVS clean | sign-off, each level |
 | Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal2 26.2%) | fill step, sign-off drc of the partition |
 | Density, 800 um windows | the kit's ranges | partition: the kit's rules run in its sign-off and pass; top: the kit's rules are not run, because its windows reach into the notch, which only the chip fills and the deck counts as empty; `make density-windows` stands in, over each window's part inside the L: Activ 29.5 to 37.5%, Metal1 to Metal5 31.4 to 62.4%, 234 windows; the notch's share is in the integration notes | sign-off drc of the partition, `make density-windows`, `make notch-share` |
-| Timing cost of fill | margin kept; release 1.3's partition at least +0.20 ns with fill | grounded fill: partition setup +0.114 to +0.051 ns (1.1), +0.240 to +0.217 ns (1.3), top +0.951 to +0.836 ns (1.1), +0.937 to +0.739 ns (1.3) at slow, hold within 7 ps | `make fill-cost` |
+| Timing cost of fill | margin kept; release 1.3's partition at least +0.20 ns with fill | grounded fill: partition setup +0.114 to +0.051 ns (1.1), +0.389 to +0.333 ns (1.3), top +0.951 to +0.836 ns (1.1), +0.937 to +0.742 ns (1.3) at slow, hold within 8 ps | `make fill-cost` |
 | Mutants | 26 of 30 and 14 of 20 | 27/30 and 20/20 at both levels and in 1.2's top; the 18 hand-written mutants of the ECO's lines all caught | sign-off, each level, `make eco-mutants` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, each level |
-| Power at 7.84 ns, typical | none set; release 1.3's partition at most 10.77 mW | 49.3 mW for the unit, 10.8 mW a partition (1.1); 48.5 mW and 10.585 mW (1.3) | sign-off, each level |
+| Power at 7.84 ns, typical | none set; release 1.3's partition at most 10.77 mW | 49.3 mW for the unit, 10.8 mW a partition (1.1); 48.8 mW and 10.665 mW (1.3) | sign-off, each level |
 | Cells | planned 69,935 at `LANES` = 4 | 67,620 logic cells over both levels (4 x 14,794 + 8,444), besides spares, pin buffers and repeaters | sign-off |
 | Release 1.2 ECO | metal only: no cell added, removed or moved; base layers, pins, pin order and outline frozen | 0, 0, 0 cells; 0 changes in each frozen item; 25 nets rerouted; 8 spares used | sign-off of 1.2's top, `frozen` and goals |
-| Release 1.3 partition | setup at least +0.25 ns, hold at least +0.05 ns, power at most 10.77 mW, cell area at most 372,435 um2; ports, pins, pin order and outline of release 1.1 | +0.341 ns, +0.111 ns, 10.585 mW, 372,206 um2; 0 changes in each frozen item; 703 hold cells against 1,037 | sign-off of 1.3's partition, `frozen` and goals |
+| Release 1.3 partition | setup at least +0.25 ns, hold at least +0.05 ns, power at most 10.77 mW, cell area at most 372,435 um2; ports, pins, pin order and outline of release 1.1 | +0.463 ns, +0.120 ns, 10.665 mW, 367,235 um2; 0 changes in each frozen item; 655 hold cells against 1,037 | sign-off of 1.3's partition, `frozen` and goals |
 | Release 1.3 top | release 1.2's layout: netlist, placement, base layers, pins, pin order, outline and every routing layer frozen, 0 cells added, removed or moved, 0 nets rerouted | 0 changes in each of the 19 frozen items, 0 on each goal | sign-off of 1.3's top, `frozen` and goals |
-| Release 1.3 abstract | pins and obstructions of release 1.1 | header, 131 pins and their shapes the same; obstructions differ inside the band (pending); the pin-edge strip keeps release 1.1's | `make compare-lef`, `make pin-edge` |
+| Release 1.3 abstract | pins and obstructions of release 1.1 | header, 131 pins and their shapes and the obstructions the same, the pins' antenna figures differ; no shape of the partition's GDS outside release 1.1's obstructions and pins, on any layer over the whole die | `make compare-lef`, `make pin-edge` |
 
 ## Running
 
@@ -148,12 +154,12 @@ make own-checks    # the project's own checks on the built layouts, among them f
 
 ## Open items
 
-`signoff/pending` holds one row of the project's own, `compare-lef`. These stand open or were noticed and left:
+`signoff/pending` is empty. These stand open or were noticed and left:
 
-- Release 1.3's abstract differs from release 1.1's in its obstructions inside the band, which follow the new routing (2,102 rectangles; up to 41,673 um2 of Metal5 outside release 1.1's). Pins, pin shapes and the pin-edge strip match, and the top's sign-off passes with the new abstract. Three layouts tried to keep every obstruction, and the two that held the whole die did not route clean (run record *Release 1.3: the partition's setup margin recovered*, section *The abstract*).
-- `make signoff` and `make eco` were not run again after the flow's last changes, though their layouts rebuild byte for byte. The clean checkout of release 1.3 ran without the shared folder beside it, so its lock check was not applicable.
-- Release 1.3's worst setup paths are tone slopes from input registers that stand away from the lane that they feed, as the tag registers did (`contone_q[17]` into lane 1, +0.341 ns). Placing the contone registers at their lanes was not tried.
-- The trials of release 1.3's fixes ran once each, before the last round's clock gate step, and the spread of the figures over small changes of placement was not measured. Two fixes, port buffer sizing and the 0.30 ns setup margin, cost 33 and 12 ps of setup at sign-off on that layout and were kept.
+- Release 1.3's abstract carries release 1.1's obstructions, which cover more than its own routing (on Metal5, 611,044 um2 of obstructions where the abstract that the flow writes from its own routing lists 507,576 um2, all of it inside release 1.1's). A later top would therefore route around release 1.1's partition. The router counts no fault against a routing blockage and leaves wires over one in place, so `make RELEASE=1.3 pin-edge` is what shows the layout inside the obstructions; the release's route left nothing outside, and four of the trials did (run record *Release 1.3 inside release 1.1's obstructions*).
+- Release 1.3's clock chain sizing widened the spread of the partition's register clock arrivals in the flow's report from 0.264 to 0.405 ns at the slow corner; timing closes with it, and the spread was not traced further.
+- Release 1.3's worst setup paths are bank 0's read data into its capture registers (+0.463 ns), then the rest of that bank's. The first release 1.3 layout's worst, tone slopes from contone registers away from their lanes, now keep more; placing the contone registers at their lanes was not tried.
+- The trials of release 1.3's fixes ran once each, before the last round's clock gate step and on the first release 1.3 layout, and the spread of the figures over small changes of placement was not measured. Two fixes, port buffer sizing and the 0.30 ns setup margin, cost 33 and 12 ps of setup at sign-off on that layout and were kept. `make release-1.3-trials` now builds its trials inside release 1.1's obstructions, and that table was not made again. The trials of the obstructions also ran once each.
 - The router puts the hold cells where it chooses, sometimes far from their endpoints, and the last round repairs the slow nets that this leaves. Two runs that placed them at their endpoints lost setup and were not kept.
 - The kit's density rules are not run on the top. Windows that reach into the notch pass once the chip fills it to the kit's 25%, and the integration notes give the notch density each shared window needs.
 - In releases 1.1 and 1.2 the partitions' `ring_in_data[3]` and `[4]` carry 42 to 48 fF in the timing views, because the partition's hold repair put a delay cell on their port nets. The top's drivers give them 0.117 ns, inside the budget's 0.12 ns. In release 1.3 the worst partition input is at 0.082 ns.
@@ -162,7 +168,7 @@ make own-checks    # the project's own checks on the built layouts, among them f
 - The sign-off's timer takes the transition of an arc from a tied gate input as the pin's least transition, and the project's flat timing does not. An ECO mapping with tied inputs failed the own flat correlation check by 6 ps, so the ECO ties no gate input.
 - The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them.
 - The top's timing models see the partitions through the partitions' own models.
-- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A drc run with them passed on the release 1.1 GDS in 80 minutes, and its six M5.d markers are clean in the merged GDS. Another passed with no marker in 88 minutes on release 1.3's merged GDS, whose top is release 1.2's, with the partition as it stood before the last round's clock gate step; it was not run again on the final GDS (run record *Top DRC with the extra rules*).
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A drc run with them passed on the release 1.1 GDS in 80 minutes, and its six M5.d markers are clean in the merged GDS. On release 1.3's merged GDS, whose top is release 1.2's, it passed with no marker three times: before the first layout's last clock gate step (88 min), on the first layout's final GDS (82 min), and on the released GDS held inside release 1.1's obstructions (81 min; run record *Top DRC with the extra rules*).
 - The IR figures are static drops with ideal supplies on the pin shapes. Power rests on the workload run without cell delays. The typical corner is not timed flat.
 - The locked limits plan 48,000 cells for the partition and 34,000 for the top, twice the requirements' estimates of 24,000 and 17,000. Nothing fails on it, and the limits were left as locked.
 - Six mutants survive because no legal stimulus shows them (run record *Mutant check: closing the survivors*).
