@@ -2,11 +2,23 @@ THREADS ?= 4
 BUILD ?= build
 RELEASE ?= 1.1
 
-# Release 1.3 builds in a folder of its own beside releases 1.1 and 1.2, whose results it starts from.
+# Releases 1.3 and 1.4 build in folders of their own beside releases 1.1 and 1.2, whose results
+# they start from.
 MAIN_BUILD := $(BUILD)
 ifeq ($(RELEASE),1.3)
 override BUILD := $(MAIN_BUILD)/r13
+else ifeq ($(RELEASE),1.4)
+override BUILD := $(MAIN_BUILD)/r14
 endif
+
+# SPEED GRADE
+# Release 1.4 is the 140 MHz grade, whose constraints are constraints/LEVEL_140.MODE.sdc and
+# whose designs are designs/LEVEL_140.json. Every other release is the 127.5 MHz grade.
+GRADE :=
+ifeq ($(RELEASE),1.4)
+GRADE := _140
+endif
+mode_sdc = constraints/$(1)$(GRADE).$(2).sdc
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -80,12 +92,18 @@ override HANDOFF_SDC_CHECK := $(BUILD)/eco/handoff_sdc
 override SCAN_LENGTHS_sultana_hts := 3360,3359,3359,3360,462
 override OWN_CHECKS_RELEASE := eco-mutants eco-model
 
-# RELEASE 1.3
+# RELEASES 1.3 AND 1.4
 # Release 1.3 lays out release 1.1's synthesized partition again (flow/hts_ink/release_1.3.tcl)
 # under release 1.2's top, whose own layout stays as it is. Only the top's GDS is streamed again,
 # with the new partition's. Everything else of the top is a copy of release 1.2's (mk/release.mk).
-else ifeq ($(RELEASE),1.3)
-hts_ink_VARIANT := release_1.3
+# Release 1.4, the 140 MHz grade, does the same at 7.14 ns (flow/hts_ink/release_1.4.tcl), from
+# the same netlist and inside the same obstructions.
+else ifneq ($(filter 1.3 1.4,$(RELEASE)),)
+hts_ink_VARIANT := release_$(RELEASE)
+ifeq ($(RELEASE),1.4)
+# The grade's variant starts from release 1.3's settings.
+hts_ink_VARIANT_SOURCES := flow/hts_ink/release_1.3.tcl
+endif
 hts_ink_SYNTH_FROM := $(MAIN_BUILD)/hts_ink
 override hts_ink_FINAL := 6_fix
 override hts_ink_VIEWS_FROM := 6_fix
@@ -121,17 +139,26 @@ FROZEN_LEVELS := sultana_hts
 override sultana_hts_FINAL := 7_spare
 override sultana_hts_PICTURE_FROM := 7_spare
 override sultana_hts_VIEWS_FROM := 7_spare
-override hts_ink_SIGNOFF := signoff/hts_ink_r13.toml
-override sultana_hts_SIGNOFF := signoff/sultana_hts_r13.toml
-override FLAT_SIGNOFF_DIR := $(MAIN_BUILD)/signoff
-override FLAT_SIGNOFF_hts_ink := $(MAIN_BUILD)/signoff/hts_ink_r13
-override FLAT_SIGNOFF_sultana_hts := $(MAIN_BUILD)/signoff/sultana_hts_r13
-override SCAN_LENGTHS_sultana_hts := 3360,3359,3359,3360,462
+ifeq ($(RELEASE),1.3)
+SIGNOFF_NAME_hts_ink := hts_ink_r13
+SIGNOFF_NAME_sultana_hts := sultana_hts_r13
 # The partition keeps 0.20 ns of setup slack with its fill grounded.
 FILL_COST_LEAST_SETUP := hts_ink=0.20
+else
+SIGNOFF_NAME_hts_ink := hts_ink_140
+SIGNOFF_NAME_sultana_hts := sultana_hts_140
+hts_ink_DESIGN := designs/hts_ink_140.json
+sultana_hts_DESIGN := designs/sultana_hts_140.json
+endif
+override hts_ink_SIGNOFF := signoff/$(SIGNOFF_NAME_hts_ink).toml
+override sultana_hts_SIGNOFF := signoff/$(SIGNOFF_NAME_sultana_hts).toml
+override FLAT_SIGNOFF_DIR := $(MAIN_BUILD)/signoff
+override FLAT_SIGNOFF_hts_ink := $(MAIN_BUILD)/signoff/$(SIGNOFF_NAME_hts_ink)
+override FLAT_SIGNOFF_sultana_hts := $(MAIN_BUILD)/signoff/$(SIGNOFF_NAME_sultana_hts)
+override SCAN_LENGTHS_sultana_hts := 3360,3359,3359,3360,462
 OWN_CHECKS_RELEASE := compare-lef pin-edge
 else ifneq ($(RELEASE),1.1)
-$(error RELEASE is '$(RELEASE)', not 1.1, 1.2 or 1.3)
+$(error RELEASE is '$(RELEASE)', not 1.1, 1.2, 1.3 or 1.4)
 endif
 
 INK_VIEWS := $(BUILD)/hts_ink/views
@@ -148,8 +175,9 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 KIT_GDS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # LEVEL RULES
-# RTL and SDC come from designs/LEVEL.json (files, flow.sdc) unless RTL_LEVEL or SDC_LEVEL is given.
-design_field = $(shell $(PYTHON) scripts/design_field.py designs/$(1).json $(2))
+# RTL and SDC come from the level's design file (LEVEL_DESIGN, by default designs/LEVEL.json: files,
+# flow.sdc) unless RTL_LEVEL or SDC_LEVEL is given.
+design_field = $(shell $(PYTHON) scripts/design_field.py $(or $($(1)_DESIGN),designs/$(1).json) $(2))
 flow_lib := $(wildcard flow/lib/*.tcl)
 
 # $(1) level, $(2) log and report name, $(3) command
@@ -162,6 +190,7 @@ endef
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
+$(1)_DESIGN ?= designs/$(1).json
 $(1)_RTL := $(or $(RTL_$(1)),$(call design_field,$(1),files))
 $(1)_MODES := $(call design_field,$(1),flow.sdc)
 $(1)_SDC := $(or $(SDC_$(1)),$(firstword $(call design_field,$(1),flow.sdc)))
@@ -174,7 +203,7 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" FLOW_
   $$(if $$($(1)_PLACE_BLOCKAGES),FLOW_PLACEMENT_BLOCKAGES=$$($(1)_PLACE_BLOCKAGES)) \
   $$(if $$($(1)_STEP_CUTS),FLOW_STEP_CUTS=$$($(1)_STEP_CUTS) FLOW_STEP_NETS=$$($(1)_STEP_NETS))
 $(1)_LAYOUT := $(flow_lib) $(filter-out flow/$(1)/eco.tcl flow/$(1)/spare_eco.tcl flow/$(1)/release_%.tcl,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)) \
-  $(TOOL_FILES) $$($(1)_MODES) $$(if $$($(1)_VARIANT),flow/$(1)/$$($(1)_VARIANT).tcl) $$($(1)_BLOCKAGES) $$($(1)_PLACE_BLOCKAGES)
+  $(TOOL_FILES) $$($(1)_MODES) $$(if $$($(1)_VARIANT),flow/$(1)/$$($(1)_VARIANT).tcl) $$($(1)_VARIANT_SOURCES) $$($(1)_BLOCKAGES) $$($(1)_PLACE_BLOCKAGES)
 $(1)_VIEWS_FROM ?= 3_place
 $(1)_PICTURE_FROM ?= 3_place
 $(1)_FINAL ?= 6_final

@@ -65,8 +65,8 @@ eco-layout: $(ECO_TOP)/$(ECO_FINAL).odb
 eco:
 	$(MAKE) --no-print-directory RELEASE=1.2 signoff
 
-# Release 1.3 copies this top and never lays it out again.
-ifneq ($(RELEASE),1.3)
+# Releases 1.3 and 1.4 copy this top and never lay it out again.
+ifeq ($(filter 1.3 1.4,$(RELEASE)),)
 $(ECO_TOP)/stamps/spare: $(ECO_TOP)/6_eco.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(ECO_TOP)/6_eco.v flow/sultana_hts/spare_eco.tcl $(ECO_NETS) \
 	  scripts/net_functions.py flow/stages/final.tcl $(sultana_hts_LAYOUT)

@@ -25,7 +25,7 @@ $(FILL_COST_DIR)/stamps/$(1): FORCE
 	  $(FLAT_NETLIST_$(1)) flow/fill_cost/def_fill.py flow/fill_cost/extract.tcl flow/lib/kit.tcl \
 	  flow/flat/level_timing.tcl $(flat_level_lefs_$(1)) $(TOOL_FILES) \
 	  $(foreach corner,$(FLAT_CORNERS),$(call flat_level_libs_$(1),$(corner))) \
-	  $(foreach mode,$(FLAT_MODES),constraints/$(1).$(mode).sdc)
+	  $(foreach mode,$(FLAT_MODES),$(call mode_sdc,$(1),$(mode)))
 
 $(FILL_COST_DIR)/$(1)/done: $(FILL_COST_DIR)/stamps/$(1)
 	@rm -rf $(FILL_COST_DIR)/$(1)
@@ -44,7 +44,7 @@ $(FILL_COST_DIR)/$(1)/done: $(FILL_COST_DIR)/stamps/$(1)
 	    else rc=min; libs="$(call flat_level_libs_$(1),fast)"; fi; \
 	    FLAT_OUT=$(FILL_COST_DIR)/$(1)/$$$$variant/$$$$run FLAT_TOP=$(1) FLAT_LEFS="$(flat_level_lefs_$(1))" \
 	      FLAT_LIBS="$$$$libs" FLAT_NETLIST=$(FLAT_NETLIST_$(1)) \
-	      FLAT_SPEF=$(FILL_COST_DIR)/$(1)/$$$$variant.spef.$$$$rc FLAT_SDC=constraints/$(1).$$$$mode.sdc \
+	      FLAT_SPEF=$(FILL_COST_DIR)/$(1)/$$$$variant.spef.$$$$rc FLAT_SDC=constraints/$(1)$(GRADE).$$$$mode.sdc \
 	      $(PNR_RUN) flow/flat/level_timing.tcl > $(FILL_COST_DIR)/$(1)/$$$$variant.$$$$run.log 2>&1 \
 	      || { tail -n 20 $(FILL_COST_DIR)/$(1)/$$$$variant.$$$$run.log; exit 1; }; \
 	  done; \

@@ -1,7 +1,8 @@
 # HAND-OFF
 # What chip integration takes, for both levels: GDS, netlist, parasitics at each corner,
 # constraints by mode and corner, abstract, timing models and pin order. Besides these it takes
-# both of the partition's budget sets and the flat timing reports of every placed context.
+# both of the partition's budget sets at 127.5 MHz, in release 1.4 the 140 MHz grade's set too,
+# and the flat timing reports of every placed context.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MANIFEST := $(HANDOFF)/manifest.txt
 HANDOFF_MODES := func shift
@@ -41,7 +42,9 @@ handoff: flow flat-timing check-views
 	  $(call deliver,$(HANDOFF_SDC_CHECK)/$(level)/results.txt,checks/$(level).sdc.txt,$(level),$($(level)_FINAL),$(HANDOFF_MODES) x $(HANDOFF_SDC_CORNERS),stand-alone constraints held to the signed-off ones); )
 	@set -e; $(foreach mode,$(HANDOFF_MODES), \
 	  $(call deliver,constraints/first/hts_ink.$(mode).sdc,budgets/first/hts_ink.$(mode).sdc,hts_ink,,$(mode),first budget set as derived from the floorplan); \
-	  $(call deliver,constraints/hts_ink.$(mode).sdc,budgets/second/hts_ink.$(mode).sdc,hts_ink,,$(mode),second budget set from flat timing and signed off); )
+	  $(call deliver,constraints/hts_ink.$(mode).sdc,budgets/second/hts_ink.$(mode).sdc,hts_ink,,$(mode),second budget set from flat timing and signed off at 127.5 MHz); )
+	$(if $(GRADE),@mkdir -p $(HANDOFF)/budgets/grade$(GRADE))
+	@set -e; $(if $(GRADE),$(foreach mode,$(HANDOFF_MODES), 	  $(call deliver,$(call mode_sdc,hts_ink,$(mode)),budgets/grade$(GRADE)/hts_ink.$(mode).sdc,hts_ink,,$(mode),budget set of the 140 MHz grade from release 1.2's top and signed off); ))
 	@test -s $(FLAT_DIR)/summary.txt || { echo "handoff: $(FLAT_DIR)/summary.txt is missing"; exit 1; }
 	@mkdir -p $(HANDOFF)/flat
 	@set -e; $(call deliver,$(FLAT_DIR)/summary.txt,flat/summary.txt,both,$(flat_stages),$(FLAT_MODES) x $(FLAT_CORNERS),flat timing table of every context)
@@ -134,17 +137,17 @@ run_corner = $(word 3,$(subst /, ,$*))
 run_side = $(word 4,$(subst /, ,$*))
 run_figures = $(HANDOFF_SDC_CHECK)/$(run_level)/$(run_mode)_$(run_corner)
 run_slack = $(HANDOFF_SDC_CHECK)/$(run_level)/check/$(run_mode)_$(run_corner)
-run_sdc = $(if $(filter project,$(run_side)),constraints/$(run_level).$(run_mode).sdc,$(call handoff_sdc_source,$(run_level))/$(run_level).$(run_mode).$(run_corner).sdc)
+run_sdc = $(if $(filter project,$(run_side)),$(call mode_sdc,$(run_level),$(run_mode)),$(call handoff_sdc_source,$(run_level))/$(run_level).$(run_mode).$(run_corner).sdc)
 
 .PHONY: standalone-sdc
 standalone-sdc: $(addprefix standalone-sdc/,$(call handoff_runs,$(LEVELS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)))
 
 standalone-sdc/%:
 	@mkdir -p $(run_figures)
-	@$(call handoff_layout,$(run_level),$(run_corner)) HANDOFF_SDC=constraints/$(run_level).$(run_mode).sdc \
+	@$(call handoff_layout,$(run_level),$(run_corner)) HANDOFF_SDC=$(call mode_sdc,$(run_level),$(run_mode)) \
 	  HANDOFF_FIGURES=$(run_figures)/figures.txt $(OPENROAD) -no_init -exit flow/handoff/reference_arrivals.tcl \
 	  > $(run_figures)/figures.log 2>&1 || { tail -n 20 $(run_figures)/figures.log; exit 1; }
-	@$(PYTHON) flow/handoff/standalone_sdc.py constraints/$(run_level).$(run_mode).sdc $(run_figures)/figures.txt \
+	@$(PYTHON) flow/handoff/standalone_sdc.py $(call mode_sdc,$(run_level),$(run_mode)) $(run_figures)/figures.txt \
 	  $(HANDOFF)/$(run_level)/$(run_level).$(run_mode).$(run_corner).sdc \
 	  --mode $(run_mode) --corner $(run_corner) --layout $($(run_level)_FINAL)
 

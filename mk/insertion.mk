@@ -44,7 +44,7 @@ $(CLOCK_INSERTION_DIR)/$(1).txt: clock-insertion-layouts
 	  CLOCK_INSERTION_PARTITION_NETLIST=$(call clock_insertion_layout,hts_ink).v \
 	  CLOCK_INSERTION_TOP_SPEF=$(call clock_insertion_spef,sultana_hts,$(1)) \
 	  CLOCK_INSERTION_PARTITION_SPEF=$(call clock_insertion_spef,hts_ink,$(1)) \
-	  CLOCK_INSERTION_SDC=constraints/sultana_hts.$(CLOCK_INSERTION_MODE).sdc \
+	  CLOCK_INSERTION_SDC=$(call mode_sdc,sultana_hts,$(CLOCK_INSERTION_MODE)) \
 	  $(PNR_RUN) flow/flat/clock_insertion.tcl > $(CLOCK_INSERTION_DIR)/$(1).log 2>&1 \
 	  || { tail -n 30 $(CLOCK_INSERTION_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(CLOCK_INSERTION_DIR)/runtimes.txt

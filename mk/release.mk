@@ -1,16 +1,22 @@
-# RELEASE 1.3
-# One target builds releases 1.1 and 1.2 as far as release 1.3 starts from them, copies release
-# 1.2's top into release 1.3's folder, and runs release 1.3's sign-off and own checks there.
-.PHONY: release-1.3 release-top
+# RELEASES 1.3 AND 1.4
+# One target for each builds releases 1.1 and 1.2 as far as the release starts from them, copies
+# release 1.2's top into the release's folder, and runs the release's sign-off and own checks
+# there. Release 1.4 is the 140 MHz grade.
+.PHONY: release-1.3 release-1.4 release-top
 
 release-1.3:
 	$(MAKE) --no-print-directory RELEASE=1.2 eco-synth eco-layout
 	$(MAKE) --no-print-directory RELEASE=1.3 release-top
 	$(MAKE) --no-print-directory RELEASE=1.3 signoff
 
-# The copy leaves out the top's GDS and views, which release 1.3 makes again around its own
+release-1.4:
+	$(MAKE) --no-print-directory RELEASE=1.2 eco-synth eco-layout
+	$(MAKE) --no-print-directory RELEASE=1.4 release-top
+	$(MAKE) --no-print-directory RELEASE=1.4 signoff
+
+# The copy leaves out the top's GDS and views, which the release makes again around its own
 # partition, and its final DEF. Files keep their dates, and only changed ones are copied.
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 release-top:
 	@test -f $(MAIN_BUILD)/sultana_hts/$(sultana_hts_FINAL).odb || \
 	  { echo "release-top: no release 1.2 top in $(MAIN_BUILD)/sultana_hts"; exit 1; }
@@ -27,7 +33,7 @@ $(BUILD)/sultana_hts/$(sultana_hts_FINAL).def: $(MAIN_BUILD)/sultana_hts/$(sulta
 	  || { tail -n 20 $(dir $@)/rewrite_def.log; exit 1; }
 else
 release-top:
-	$(MAKE) --no-print-directory RELEASE=1.3 release-top
+	@echo "release-top: give RELEASE=1.3 or RELEASE=1.4"; exit 1
 endif
 
 # TRIALS OF RELEASE 1.3'S FIXES
@@ -93,7 +99,7 @@ release-pictures: hts_ink-picture
 # the router may use the obstructions up to their edges, and kept PIN_EDGE_MARGIN off each pin.
 # The check (make pin-edge) holds the routed partition's GDS, without fill, to the same
 # obstructions over the same area, with nothing beyond them but the pins and that margin.
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 $(hts_ink_BLOCKAGES): $(PIN_EDGE_ABSTRACT) scripts/frozen_abstract.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/frozen_abstract.py blockages $< --layers $(PIN_EDGE_LAYERS) --strip $(PIN_EDGE_STRIP) \
@@ -126,7 +132,7 @@ define fix_step
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(hts_ink_DIR)/reports/runtimes.txt
 endef
 
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 hts_ink-fix: $(hts_ink_DIR)/6_fix.odb
 
 $(hts_ink_DIR)/stamps/fix: $(hts_ink_DIR)/6_eco.odb $(hts_ink_STEP_NETS) FORCE
@@ -148,5 +154,5 @@ $(hts_ink_DIR)/6_fix.odb: $(hts_ink_DIR)/stamps/fix
 $(hts_ink_DIR)/6_fix.def $(hts_ink_DIR)/6_fix.v $(hts_ink_DIR)/6_fix.spef: $(hts_ink_DIR)/6_fix.odb ;
 else
 hts_ink-fix:
-	$(MAKE) --no-print-directory RELEASE=1.3 hts_ink-fix
+	@echo "hts_ink-fix: give RELEASE=1.3 or RELEASE=1.4"; exit 1
 endif

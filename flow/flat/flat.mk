@@ -88,7 +88,7 @@ $(foreach level,$(LEVELS),$(eval $(call flat_level,$(level))))
 # $(1) mode, $(2) corner
 define flat_run
 flat_inputs_$(1)_$(2) := $(FLAT_NETLIST_sultana_hts) $(FLAT_NETLIST_hts_ink) \
-  $(FLAT_SPEF_sultana_hts_$(flat_rc_$(2))) $(FLAT_SPEF_hts_ink_$(flat_rc_$(2))) constraints/sultana_hts.$(1).sdc
+  $(FLAT_SPEF_sultana_hts_$(flat_rc_$(2))) $(FLAT_SPEF_hts_ink_$(flat_rc_$(2))) $(call mode_sdc,sultana_hts,$(1))
 
 $(FLAT_DIR)/stamps/$(1)_$(2): $$(filter $(FLAT_DIR)/%,$$(flat_inputs_$(1)_$(2))) FORCE \
   $(if $(flat_from_signoff),$(foreach level,$(LEVELS),$(FLAT_DIR)/stamps/signoff_$(level)))
@@ -101,7 +101,7 @@ $(FLAT_DIR)/$(1)_$(2)/summary.txt: $(FLAT_DIR)/stamps/$(1)_$(2)
 	  FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$(flat_libs_$(2))" FLAT_TOP=sultana_hts FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 	  FLAT_TOP_NETLIST=$(FLAT_NETLIST_sultana_hts) FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_hts_ink) \
 	  FLAT_TOP_SPEF=$(FLAT_SPEF_sultana_hts_$(flat_rc_$(2))) FLAT_PARTITION_SPEF=$(FLAT_SPEF_hts_ink_$(flat_rc_$(2))) \
-	  FLAT_SDC=constraints/sultana_hts.$(1).sdc FLAT_RESET_PORTS="$(flat_reset_ports)" $(PNR_RUN) flow/flat/flat_timing.tcl)
+	  FLAT_SDC=$(call mode_sdc,sultana_hts,$(1)) FLAT_RESET_PORTS="$(flat_reset_ports)" $(PNR_RUN) flow/flat/flat_timing.tcl)
 	$(PYTHON) flow/flat/summary.py run $(FLAT_DIR)/$(1)_$(2) --mode $(1) --corner $(2) --instances $(FLAT_INSTANCES) \
 	  $(addprefix --reset ,$(FLAT_RESETS))
 endef
@@ -130,7 +130,7 @@ flat-correlation: $(FLAT_DIR)/levels/correlation.txt
 
 # $(1) level, $(2) mode, $(3) corner
 define flat_alone
-flat_alone_inputs_$(1)_$(2)_$(3) := $(FLAT_NETLIST_$(1)) $(FLAT_SPEF_$(1)_$(flat_rc_$(3))) constraints/$(1).$(2).sdc
+flat_alone_inputs_$(1)_$(2)_$(3) := $(FLAT_NETLIST_$(1)) $(FLAT_SPEF_$(1)_$(flat_rc_$(3))) $(call mode_sdc,$(1),$(2))
 
 $(FLAT_DIR)/stamps/levels/$(1)_$(2)_$(3): $$(filter $(FLAT_DIR)/%,$$(flat_alone_inputs_$(1)_$(2)_$(3))) FORCE \
   $(if $(flat_from_signoff),$(FLAT_DIR)/stamps/signoff_$(1))
@@ -141,7 +141,7 @@ $(FLAT_DIR)/levels/$(1)/$(2)_$(3)/overall.txt: $(FLAT_DIR)/stamps/levels/$(1)_$(
 	$(call flat_step,levels/$(1)/$(2)_$(3)/level,FLAT_OUT=$(FLAT_DIR)/levels/$(1)/$(2)_$(3) FLAT_TOP=$(1) \
 	  FLAT_LEFS="$(flat_level_lefs_$(1))" FLAT_LIBS="$(call flat_level_libs_$(1),$(3))" \
 	  FLAT_NETLIST=$(FLAT_NETLIST_$(1)) FLAT_SPEF=$(FLAT_SPEF_$(1)_$(flat_rc_$(3))) \
-	  FLAT_SDC=constraints/$(1).$(2).sdc $(PNR_RUN) flow/flat/level_timing.tcl)
+	  FLAT_SDC=$(call mode_sdc,$(1),$(2)) $(PNR_RUN) flow/flat/level_timing.tcl)
 endef
 
 $(foreach level,$(LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\

@@ -50,6 +50,54 @@ proc distance {from to} {
   return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
+# LATER REGISTER CLOCKS
+# A grade may clock the registers later from the clk pin than the tree does (clock_root_delay, in
+# ns at the slow corner). Buffers go in between the pin and the tree's root, one at a time, until
+# the registers' mean arrival has moved by that much, to within half a buffer's delay. Each stands
+# beside the root, and the bank clock pins may tap the clock above them.
+proc register_mean_arrival {port} {
+  set total 0.0
+  set count 0
+  foreach iterm [lindex [clock_network $port] 1] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [pin_property $iterm arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+if {$clock_root_delay > 0} {
+  set root_report [open $reports_dir/clock_root.txt w]
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set root [[lindex [net_loads $port_net] 0] getInst]
+  set root_box [$root getBBox]
+  set before [register_mean_arrival clk]
+  set moved 0.0
+  set added 0
+  while {$added < $clock_root_max_buffers} {
+    set loads [net_loads $port_net]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins [lmap load $loads {$load getName}]] \
+      -location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu) + 3.78 * ($added + 1)}]] \
+      -buffer_name clock_root -net_name clock_root
+    estimate_parasitics -placement
+    incr added
+    set step [expr {[register_mean_arrival clk] - $before - $moved}]
+    set moved [expr {$moved + $step}]
+    puts $root_report [format "buffer %d: registers %.3f ns later" $added $moved]
+    if {$moved >= $clock_root_delay - $step / 2.0} {
+      break
+    }
+  }
+  puts $root_report [format "clk registers' mean arrival %.3f ns from the tree, %.3f ns after %d buffers at the root" \
+    $before [register_mean_arrival clk] $added]
+  close $root_report
+  if {$moved < $clock_root_delay / 2.0} {
+    error "clock: the root's buffers moved the registers by only [format %.3f $moved] ns"
+  }
+}
+
 # LONG BRANCHES
 # The tree builder judges its wires on placement estimates, but the routed wires of a long branch
 # across the band came out at up to twice their length and gave 0.26 ns edges at the far end. A net
@@ -126,8 +174,9 @@ close $split_report
 # A bank's clock pin may lead the mean of its read-data registers by up to bank_clock_lead, because
 # the read needs the time more than the address side does. The tree builder takes no latency on a
 # pin, so the lead is set here. Each clock pin keeps a buffer of its own beside it, whose input
-# moves up the tree a level at a time while the lead stays within the limit. Where the tree made the
-# pin earlier still, a buffer goes in front of it.
+# moves up the tree a level at a time while the lead stays within the limit, or within the limit and
+# bank_clock_overshoot. Where the tree made the pin earlier still, buffers go in front of it, which
+# brings the lead to within a buffer's delay under the limit.
 source $flow_root/flow/hts_ink/banks.tcl
 
 proc capture_mean_arrival {bank} {
@@ -172,7 +221,7 @@ foreach bank [find_banks] {
     set upstream [[[$driver getInst] findITerm A] getNet]
     set own_delay [expr {[pin_property $pin arrival_max_rise] - [pin_property $input arrival_max_rise]}]
     set arrival [expr {[pin_property [[$driver getInst] findITerm A] arrival_max_rise] + $own_delay}]
-    if {[capture_mean_arrival $bank] - $arrival > $bank_clock_lead} {
+    if {[capture_mean_arrival $bank] - $arrival > $bank_clock_lead + $bank_clock_overshoot} {
       break
     }
     if {[llength [net_loads $net]] == 1} {

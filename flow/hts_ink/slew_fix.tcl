@@ -38,6 +38,32 @@ foreach net [$block getNets] {
 # The ECO round's hold cells come after its wire repair, so their nets are repaired here, on the
 # extracted wires. Drivers are sized first, as in the round.
 global_route -start_incremental
+if {$fix_clock_edge_margin > 0} {
+  set edge_drivers {}
+  foreach port $clock_ports {
+    foreach net [lindex [clock_network $port] 0] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [pin_slew $iterm] > $clock_max_slew - $fix_clock_edge_margin} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+              lappend edge_drivers [$driver getInst]
+            }
+          }
+          break
+        }
+      }
+    }
+  }
+  set sized 0
+  foreach inst [lsort -unique $edge_drivers] {
+    set larger [next_buffer_size [[$inst getMaster] getName]]
+    if {$larger ne "" && ![$inst isDoNotTouch]} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      incr sized
+    }
+  }
+  puts "fix: $sized clock buffers sized up for their edges"
+}
 if {$slow_driver_limit > 0} {
   puts "fix: [size_slow_drivers $slow_driver_limit] drivers sized up"
 }
@@ -46,10 +72,30 @@ repair_wires
 # The larger drivers speed some early paths, which get their hold cells back to the round's margin.
 repair_hold $eco_hold_margin $eco_hold_setup_margin 6_fix
 
+# SETUP ON THE EXTRACTED WIRES
+# The round's setup repair judged the nets that it buffered on their estimates, which read long
+# inputs 0.2 ns better than their routed wires. Cells on paths under the margin are sized here,
+# on the extraction, with no new buffers.
+if {$fix_setup_margin > 0} {
+  repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering
+}
+
 # CLOCK GATE OUTPUTS
 # A clock gate has one size, so where its output edge comes within 10 ps of the clock limit, the
 # tree buffers that it drives take the next size down. The clock tree stage had sized one of them
-# up for its own output edge, which left four gate outputs at 0.154 ns at the slow corner.
+# up for its own output edge, which left four gate outputs at 0.154 ns at the slow corner. With
+# fix_clock_edge_margin set, a buffer keeps its size where the smaller one's own edge would come
+# within that margin of the limit.
+proc output_edge {name} {
+  set worst 0.0
+  set output [[[ord::get_db_block] findInst $name] findITerm X]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [pin_slew $iterm])}]
+    }
+  }
+  return $worst
+}
 set smaller_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
 foreach port $clock_ports {
   foreach net [lindex [clock_network $port] 0] {
@@ -71,6 +117,10 @@ foreach port $clock_ports {
       if {[$iterm isInputSignal] && [dict exists $smaller_buffers $master] && ![$load isDoNotTouch]} {
         puts "fix: [$load getName] ($master) on the clock gate [$driver getName] takes [dict get $smaller_buffers $master]"
         replace_cell [get_cells [$load getName]] [dict get $smaller_buffers $master]
+        if {$fix_clock_edge_margin > 0 && [output_edge [$load getName]] > $clock_max_slew - $fix_clock_edge_margin} {
+          puts "fix: [$load getName] keeps $master, since its own edge would reach [format %.3f [output_edge [$load getName]]] ns"
+          replace_cell [get_cells [$load getName]] $master
+        }
       }
     }
   }

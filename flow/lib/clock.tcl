@@ -20,7 +20,8 @@ proc previous_buffer_size {master_name} {
 # The tree builder balances its branches with chains of buffers, each of which drives one other
 # buffer of the tree. A chain buffer larger than its one load needs spends clock power for no edge.
 # Each takes the next size down, in up to two rounds, and goes back where the edge at its load would
-# pass max_slew. The root stays as it is. Returns the number of buffers made smaller.
+# pass max_slew. The root stays as it is, and so do the buffers that clock_root_delay put ahead of it.
+# Returns the number of buffers made smaller.
 proc shrink_clock_chains {ports max_slew} {
   set shrunk 0
   for {set round 0} {$round < 2} {incr round} {
@@ -40,7 +41,7 @@ proc shrink_clock_chains {ports max_slew} {
           continue
         }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match clock_root* [$inst getName]]} {
           continue
         }
         set load_master [[[lindex $loads 0] getInst] getMaster]

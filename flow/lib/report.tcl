@@ -467,3 +467,103 @@ proc report_clock_network {name ports max_fanout max_slew} {
     error "$name: $fanout_faults clock nets over $max_fanout loads, see $name.clock.rpt"
   }
 }
+
+# CLOCK SPREAD
+# The spread of one clock's register arrivals at the slow corner, by the branches that make it, in
+# NAME.spread.rpt: the registers' mean, earliest and latest, the path of tree cells from the pin to
+# the earliest and to the latest register with the arrival at each cell's output, the cell where
+# the two paths part and the spread under each of its branches, and the arrivals of the groups of
+# registers named in groups (a list of name and pattern pairs) against the mean.
+proc report_clock_spread {name port groups} {
+  set block [ord::get_db_block]
+  set pending [list [list [[$block findBTerm $port] getNet] {}]]
+  set sinks {}
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net path
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp $::scan_flop_pattern [$master getName]]} {
+        lappend sinks [list [pin_property $iterm arrival_max_rise] [$inst getName] $path]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [concat $path [list $inst]]]
+        }
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "$name: no registers on $port"
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex $sink 0]}]
+  }
+  set mean [expr {$total / [llength $sinks]}]
+  set early [lindex $sinks 0]
+  set late [lindex $sinks end]
+  set report [open $::reports_dir/$name.spread.rpt w]
+  puts $report [format "%s registers %d mean %.3f earliest %.3f latest %.3f spread %.3f ns at the slow corner" \
+    $port [llength $sinks] $mean [lindex $early 0] [lindex $late 0] [expr {[lindex $late 0] - [lindex $early 0]}]]
+  foreach {label sink} [list earliest $early latest $late] {
+    puts $report "$label register [lindex $sink 1] [format %.3f [lindex $sink 0]], from the pin:"
+    foreach inst [lindex $sink 2] {
+      set output [lindex [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+      puts $report [format "  %-40s %-16s out %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [pin_property $output arrival_max_rise]]
+    }
+  }
+  # The last cell that both paths pass, and the registers under each of its outputs' loads.
+  set common -1
+  foreach a [lindex $early 2] b [lindex $late 2] {
+    if {$a eq "" || $b eq "" || $a ne $b} {
+      break
+    }
+    incr common
+  }
+  if {$common >= 0} {
+    set parting [lindex $early 2 $common]
+    puts $report "the paths part after [$parting getName]; registers under each of its branches:"
+    set branches [dict create]
+    foreach sink $sinks {
+      set path [lindex $sink 2]
+      if {[lindex $path $common] ne $parting} {
+        continue
+      }
+      set branch [expr {[llength $path] > $common + 1 ? [[lindex $path [expr {$common + 1}]] getName] : "(direct)"}]
+      dict lappend branches $branch [lindex $sink 0]
+    }
+    dict for {branch times} $branches {
+      set times [lsort -real $times]
+      puts $report [format "  %-40s registers %5d from %.3f to %.3f mean %.3f" $branch [llength $times] \
+        [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+  }
+  puts $report "groups against the mean:"
+  foreach {group pattern} $groups {
+    set times {}
+    foreach sink $sinks {
+      if {[string match $pattern [lindex $sink 1]]} {
+        lappend times [lindex $sink 0]
+      }
+    }
+    if {[llength $times] == 0} {
+      error "$name: no register of group $group ($pattern)"
+    }
+    set times [lsort -real $times]
+    puts $report [format "  %-12s registers %5d from %+.3f to %+.3f mean %+.3f" $group [llength $times] \
+      [expr {[lindex $times 0] - $mean}] [expr {[lindex $times end] - $mean}] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]]
+  }
+  close $report
+}

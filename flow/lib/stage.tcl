@@ -36,6 +36,11 @@ set eco_setup_floor 0.0
 set eco_setup_after_wires 0
 set eco_size_after_hold 0
 set clock_chain_slew 0
+set clock_root_delay 0
+set bank_clock_overshoot 0
+set fix_clock_edge_margin 0
+set fix_setup_margin 0
+set clock_spread_report 0
 source $flow_root/flow/$level/setup.tcl
 
 # A variant of the level, such as a later release's layout of the same netlist, sets its own

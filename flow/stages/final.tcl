@@ -34,3 +34,10 @@ foreach net {VDD VSS} {
 extract_stage $name
 report_stage $name [dict create router_violations $router_violations antenna_violations $antenna_violations]
 report_clock_network $name $clock_ports $clock_max_fanout $clock_max_slew
+if {$clock_spread_report} {
+  report_clock_spread $name clk $clock_spread_groups
+  if {$level eq "hts_ink"} {
+    source $flow_root/flow/hts_ink/banks.tcl
+    report_bank_clock $name
+  }
+}
