@@ -74,6 +74,32 @@ path-slack-table:
 	done
 	cat $(TRIALS_DIR)/path_slack.txt
 
+# TRIALS OF THE 140 MHZ GRADE
+# Each trial is the grade's partition flow with one setting changed (flow/hts_ink/trials_1.4), in a
+# build folder of its own, through the last round. The table gives each trial's flow figures
+# beside the release's: setup and hold, cells, and the register clock spread at the slow corner.
+TRIALS_1.4 := $(sort $(basename $(notdir $(wildcard flow/hts_ink/trials_1.4/*.tcl))))
+TRIALS_DIR_1.4 := $(MAIN_BUILD)/trials14
+
+.PHONY: release-1.4-trials
+release-1.4-trials:
+	@mkdir -p $(TRIALS_DIR_1.4)
+	@rm -f $(TRIALS_DIR_1.4)/table.txt
+	@for trial in $(TRIALS_1.4); do \
+	  echo "trial $$trial"; \
+	  $(MAKE) --no-print-directory RELEASE=1.4 BUILD=$(TRIALS_DIR_1.4)/$$trial hts_ink_VARIANT=trials_1.4/$$trial \
+	    "hts_ink_VARIANT_SOURCES=flow/hts_ink/release_1.4.tcl flow/hts_ink/release_1.3.tcl" \
+	    hts_ink_SYNTH_FROM=$(MAIN_BUILD)/hts_ink PIN_EDGE_ABSTRACT=$(MAIN_BUILD)/hts_ink/views/hts_ink.lef \
+	    hts_ink-fix > $(TRIALS_DIR_1.4)/$$trial.log 2>&1 || { tail -n 20 $(TRIALS_DIR_1.4)/$$trial.log; exit 1; }; \
+	done
+	@for build in 1.4=$(MAIN_BUILD)/r14/hts_ink $(foreach trial,$(TRIALS_1.4),$(trial)=$(TRIALS_DIR_1.4)/$(trial)/r14/hts_ink); do \
+	  name=$${build%%=*}; reports=$${build#*=}/reports; \
+	  test -f $$reports/6_fix.summary || { echo "release-1.4-trials: no 6_fix of $$name"; exit 1; }; \
+	  echo "$$name $$(grep -E '^(setup_wns_ns|hold_wns_ns|cells) ' $$reports/6_fix.summary | tr '\n' ' ')$$(head -n 1 $$reports/6_fix.spread.rpt)" \
+	    >> $(TRIALS_DIR_1.4)/table.txt; \
+	done
+	cat $(TRIALS_DIR_1.4)/table.txt
+
 # ABSTRACT AGAINST RELEASE 1.1'S
 # The partition's new abstract must keep release 1.1's pins and obstructions. A compare-lef row in
 # signoff/pending excuses the obstructions alone, with its reason, and the report still lists them.
@@ -87,11 +113,11 @@ compare-lef:
 	$(PYTHON) scripts/compare_lef.py $(MAIN_BUILD)/hts_ink/views/hts_ink.lef $(BUILD)/hts_ink/views/hts_ink.lef \
 	  --must-match header,pins,pin_geometry$(if $(lef_obs_pending),,$(routing_map_comma)obs) --report $(LEF_COMPARISON)
 
-# PICTURE OF RELEASE 1.3'S PARTITION
-# The flow's picture of the final layout, copied where the run record shows it.
+# PICTURE OF THE RELEASE'S PARTITION
+# The flow's picture of the final layout of release 1.3 or 1.4, copied where the run record shows it.
 .PHONY: release-pictures
 release-pictures: hts_ink-picture
-	cp $(hts_ink_DIR)/reports/$(hts_ink_PICTURE_FROM).png doc/pictures/hts_ink_r13.png
+	cp $(hts_ink_DIR)/reports/$(hts_ink_PICTURE_FROM).png doc/pictures/hts_ink_r$(subst .,,$(RELEASE)).png
 
 # RELEASE 1.1'S OBSTRUCTIONS
 # Routing blockages outside release 1.1's obstructions, over the whole die (or, with FROZEN_OBS =

@@ -30,6 +30,13 @@ set clock_root_max_buffers 8
 set bank_clock_lead 0.72
 set bank_clock_overshoot 0.30
 
+# CLOCK CHAINS
+# Release 1.3's chain sizing saved 0.21 mW here but widened the register clock spread at the slow
+# corner from 0.288 to 0.510 ns, the bank read capture registers' from 0.133 to 0.234 ns among
+# them. Without it the partition stays at 11.19 mW against the goal of 11.8 mW, so the grade's
+# tree keeps the builder's chain buffers.
+set clock_chain_slew 0
+
 # CLOCK SPREAD
 # The final stage reports the register clock spread at the slow corner by the branches that make
 # it, with the groups of the critical paths: the banks' read capture, the tone slopes and the
