@@ -2,10 +2,12 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-layout ci-eco ci-release13 signoff signoff-hts_ink signoff-sultana_hts own-checks handoff
+.PHONY: ci ci-model ci-function ci-layout ci-eco ci-release13 ci-release14 signoff signoff-hts_ink signoff-sultana_hts own-checks handoff
 
 # CI
-ci: ci-model ci-function ci-layout ci-eco ci-release13
+# Release 1.3's partition left CI for the 140 MHz grade's, to keep its time; make release-1.3 and
+# ci-release13 still build it.
+ci: ci-model ci-function ci-layout ci-eco ci-release14
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
@@ -46,6 +48,15 @@ ci-release13: ci-layout
 	$(PYTHON) scripts/check_flow.py hts_ink $(MAIN_BUILD)/r13/hts_ink/reports/6_fix.summary
 	$(SIGNOFF) run signoff/hts_ink_r13.toml --only lock,design,frozen -j $(THREADS) --out $(CI_DIR)/hts_ink_r13.function
 	$(MAKE) RELEASE=1.3 equiv-hts_ink
+
+# The 140 MHz grade's partition from release 1.1's netlist through detailed routing and its last
+# round, with the flow's own faults, its function checks on the grade's design (release 1.2's
+# patched bench at 7.14 ns), its frozen interface and equivalence with the RTL.
+ci-release14: ci-eco
+	$(MAKE) RELEASE=1.4 hts_ink-fix
+	$(PYTHON) scripts/check_flow.py hts_ink $(MAIN_BUILD)/r14/hts_ink/reports/6_fix.summary
+	$(SIGNOFF) run signoff/hts_ink_140.toml --only $(FUNCTION_CHECKS),frozen -j $(THREADS) --out $(CI_DIR)/hts_ink_140.function
+	$(MAKE) RELEASE=1.4 equiv-hts_ink
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at each level, and the

@@ -40,9 +40,10 @@ below gives the stage of the flow that a file comes from, and its corner or mode
 - ``checks/`` holds the results of holding each abstract to its DEF, each timing model to its
   layout, and each constraint file to the project's own on the same netlist and parasitics, port
   group by port group. ``budgets/`` holds the partition's first budget set, derived from the
-  floorplan, and the second, derived from flat timing, which the partition was signed off on.
-  They source the sign-off helper ``sdc.tcl`` and are kept as the record of the budgets, not for
-  timing.
+  floorplan, and the second, derived from flat timing, which the 127.5 MHz partition was signed
+  off on. In release 1.4 ``budgets/grade_140/`` holds the 140 MHz grade's set, derived from
+  release 1.2's top, which that grade's partition was signed off on. They source the sign-off
+  helper ``sdc.tcl`` and are kept as the record of the budgets, not for timing.
 
 """
 
