@@ -44,7 +44,8 @@ handoff: flow flat-timing check-views
 	  $(call deliver,constraints/first/hts_ink.$(mode).sdc,budgets/first/hts_ink.$(mode).sdc,hts_ink,,$(mode),first budget set as derived from the floorplan); \
 	  $(call deliver,constraints/hts_ink.$(mode).sdc,budgets/second/hts_ink.$(mode).sdc,hts_ink,,$(mode),second budget set from flat timing and signed off at 127.5 MHz); )
 	$(if $(GRADE),@mkdir -p $(HANDOFF)/budgets/grade$(GRADE))
-	@set -e; $(if $(GRADE),$(foreach mode,$(HANDOFF_MODES), 	  $(call deliver,$(call mode_sdc,hts_ink,$(mode)),budgets/grade$(GRADE)/hts_ink.$(mode).sdc,hts_ink,,$(mode),budget set of the 140 MHz grade from release 1.2's top and signed off); ))
+	@set -e; $(if $(GRADE),$(foreach mode,$(HANDOFF_MODES), \
+	  $(call deliver,$(call mode_sdc,hts_ink,$(mode)),budgets/grade$(GRADE)/hts_ink.$(mode).sdc,hts_ink,,$(mode),budget set of the 140 MHz grade derived from the frozen top of release 1.2 and signed off); ))
 	@test -s $(FLAT_DIR)/summary.txt || { echo "handoff: $(FLAT_DIR)/summary.txt is missing"; exit 1; }
 	@mkdir -p $(HANDOFF)/flat
 	@set -e; $(call deliver,$(FLAT_DIR)/summary.txt,flat/summary.txt,both,$(flat_stages),$(FLAT_MODES) x $(FLAT_CORNERS),flat timing table of every context)
