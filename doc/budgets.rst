@@ -730,6 +730,68 @@ The paths into and out of the partitions that start or end at a top port moved a
 
 The flat run uses the flow's extraction with the scaling above, not the sign-off command's own extraction, and the typical corner is not timed flat.
 
+Budget set of the 140 MHz grade
+-------------------------------
+
+The 140 MHz grade (release 1.4, *Specification*, *Speed grade of 140 MHz*) keeps release 1.2's top as it is, so its budget set is derived from that top. Flat timing of release 1.2's top over release 1.3's partition (``make RELEASE=1.3 flat-timing``) gave the figures that each group of ports needs in each placement, counted from the partition's mean register clock. They do not depend on the period. The grade's partition clocks its registers later from its ``clk`` pin, which takes each input figure down and each output figure up by the added insertion. The set was written for 0.3 ns of it and a margin over the worst placement, and it stands in ``constraints/hts_ink_140.func.sdc`` and in ``signoff/hts_ink_140.toml``. The ring ports, ``scan_in[4]`` and ``scan_out[4]`` keep 30 ns, and every port keeps 30 ns in ``shift``, with the 127.5 MHz set's minimum delays.
+
+Flat timing at 7.14 ns over the grade's own layouts (``make RELEASE=1.4 flat-timing``, release 1.4's final partition and release 1.2's top on their sign-off parasitics, 2026-12-27) then measured the same figures. The partition's mean register clock came 0.54 ns later than over release 1.3's partition in every placement (``u_ink_k``: 4.104 ns against 3.566 ns from the top's ``clk`` port at the slow corner). The buffers at the root give 0.26 ns of it, and the rest comes with the tree that the builder made for the grade's placement, which was not traced further. The core figures moved by about that much, and the scan figures, whose paths the chains' stitching sets, by less or the other way. Every figure stays inside the budget.
+
+.. list-table:: Measured figures and the budget, in ns
+   :header-rows: 1
+
+   * - Ports
+     - ``u_ink_c``
+     - ``u_ink_m``
+     - ``u_ink_y``
+     - ``u_ink_k``
+     - ``u_ink_k``, release 1.3
+     - Budget
+   * - core inputs, max (slow)
+     - 3.100
+     - 2.985
+     - 3.316
+     - 4.454
+     - 4.999
+     - 4.83 ns
+   * - core outputs, max (slow)
+     - 1.708
+     - 1.680
+     - 1.643
+     - 3.026
+     - 2.412
+     - 3.30 ns
+   * - ``scan_in[3:0]``, max (slow)
+     - 1.923
+     - 2.303
+     - 2.075
+     - 3.523
+     - 3.235
+     - 4.55 ns
+   * - ``scan_out[3:0]``, max (slow)
+     - 2.942
+     - 2.686
+     - 4.168
+     - 5.036
+     - 4.776
+     - 5.40 ns
+   * - core inputs, min (fast)
+     - 0.175
+     - 0.182
+     - 0.239
+     - 0.692
+     - 0.934
+     - -0.20 ns
+   * - core outputs, min (fast)
+     - 0.291
+     - 0.318
+     - 0.328
+     - 0.430
+     - 0.178
+     - -0.10 ns
+
+A maximum is covered where the measured figure is at most the budget, and a minimum where it is at least the budget. The largest input figure, ``u_ink_k``'s 4.454 ns, keeps 0.38 ns under the 4.83 ns budget, and the largest output figure, ``u_ink_k``'s 3.026 ns, 0.27 ns under 3.30 ns. Flat timing at 7.14 ns closes in every placement, with setup at least +0.222 ns and hold at least +0.082 ns, and the worst input path into ``u_ink_k`` (``in_tag[3]`` from the beat register into ``tag_q[3]``) keeps +0.910 ns.
+
 Top rebuilt for its IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -103,3 +103,93 @@ Second set of cases
      - medium
      - The spacing runs from the last byte of a packet to the next header for the same node, and is 12 ring cycles, above the worst-case handshake of 10.
      - ``spacing``: back-to-back packets at the specified spacing are never refused, and every other run counts a refusal as an error.
+
+Review of the 140 MHz speed grade
+---------------------------------
+
+The plan's section on the 140 MHz grade was reviewed once, by one reviewer who had only the requirements, the plan and the locked limits, for faults against the budgets at the new period, at limits and at mode changes. Its findings are S1 to S3. The grade's own section of the specification (*Speed grade of 140 MHz*) was then reviewed once, by one reviewer who had only the requirements and that section, and its findings are G1 to G12. The figures named here are from release 1.4's sign-off runs and own checks (run record *Release 1.4: the 140 MHz grade*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The frozen top leaves the partition too little input time. Release 1.2's top delivers ``u_ink_k``'s core inputs 5.13 ns after the partition's mean register clock, which leaves 1.77 ns at 7.14 ns against the 1.99 ns of release 1.3's tag inputs. Moving the contone registers to their lanes makes 40 more inputs fail.
+     - high
+     - The input maximum is derived from the frozen top. The partition clocks its registers later by buffers between its ``clk`` pin and the tree's root, so the input maximum becomes 4.83 ns and the outputs give the time up. The contone registers are not moved.
+     - The budget derivation (*Partition budgets*, *Budget set of the 140 MHz grade*). Flat timing at 7.14 ns in all four placements: ``u_ink_k``'s core inputs measured at 4.454 ns against the 4.83 ns budget, its worst input path (``in_tag[3]`` into ``tag_q[3]``) at +0.910 ns. The partition's sign-off against that budget: worst input ``in_data[22]`` at +0.209 ns.
+   * - S2
+     - The testbench fails if a pipeline stage is added, since the workload run bounds the credit count at 10.
+     - high
+     - No RTL change. Where one is forced, the grade gets a testbench patch that bounds the credit count at the new latency plus one.
+     - No stage was added: both levels' sign-off runs the eleven bench runs at 7.14 ns with the unchanged testbench, and the workload reports a latency of 9 cycles. No grade patch and no one-ink mutant exist, since there is no added stage to test.
+   * - S3
+     - A lead of 0.55 ns at the bank clock pins leaves about +0.06 ns on the read path, about what grounded fill costs.
+     - medium
+     - The flow aims at a lead of about 0.65 ns, with a limit of 0.72 ns, padding each pin back under the limit after tapping further up the tree.
+     - The final stage's bank clock report (``6_fix.banks.rpt``): leads of 0.591 to 0.698 ns at the slow corner. Sign-off setup at 7.14 ns, worst read (bank 0) +0.223 ns. ``make fill-cost`` with the partition at 0 ns or more with grounded fill.
+   * - G1
+     - The top's port budgets fall to 3.213 and 2.856 ns, 45% and 40% of 7.14 ns. If the neighbors still take the requirements' 3.5 and 3.1 ns, ingress has 0.287 ns and egress 0.244 ns less than constrained.
+     - high
+     - The locked limits of the grade give the ports their shares of the period, and the grade keeps them. The integration notes state the grade's budgets and what the top's own paths keep at 3.5 and 3.1 ns.
+     - The top's sign-off against the locked limits. Integration notes, *Speed grade of 140 MHz*.
+   * - G2
+     - The lead comes off the read's hold margin, and neither the fast corner's lead nor the SRAM's least access is given.
+     - medium
+     - The specification gives the fast corner's access (2.35 ns, 2.23 ns derated), which leaves the read over 1 ns of hold.
+     - Sign-off hold at both corners on every path, the reads included.
+   * - G3
+     - The read inequality leaves out the wire from ``A_DOUT`` to the capture register, and rounds 0.205 ns down.
+     - medium
+     - The 6.79 ns is the arrival at the capture register's D pin, wire included, and the bound is 0.21 ns.
+     - Sign-off setup on every read.
+   * - G4
+     - The lead rule has only an upper stop. With tree levels of 0.25 ns it can stop short of the lead that the read needs.
+     - medium
+     - Each bank pin taps up to 0.3 ns beyond the limit, never past a clock gate, and buffers bring it back under the limit.
+     - ``bank_clock.txt`` and ``6_fix.banks.rpt`` of the flow, and sign-off setup on every read.
+   * - G5
+     - The SRAM's input pins keep 5 - 0.70 - 0.65 = 3.6 ns, not over 4 ns.
+     - low
+     - Corrected in the specification.
+     - The setup and hold at the bank inputs in ``6_fix.banks.rpt``.
+   * - G6
+     - The input arrival of 5.13 ns had no source, and the table used 5.00 ns.
+     - medium
+     - Both figures are given with their layouts. The budget keeps 0.13 ns over the 5.00 ns case.
+     - Flat timing at 7.14 ns: 4.454 ns measured against the 4.83 ns budget.
+   * - G7
+     - Figures for the other three placements are missing.
+     - medium
+     - The budget notes give every placement's figures.
+     - Flat timing in all four placements (*Partition budgets*, *Budget set of the 140 MHz grade*).
+   * - G8
+     - Hold at the boundary is given only for ``func`` at the fast corner, while the insertion also cuts the margin of the scan links in ``shift``.
+     - medium
+     - Flat timing reads hold in both modes and at both corners.
+     - Flat timing: worst boundary hold +0.419 ns (``shift``, fast, into ``u_ink_y``); ``make scan-flush`` passes every chain.
+   * - G9
+     - The power goal leaves out the 5% of area that the grade may add, and the IR drops at 140 MHz are not given.
+     - medium
+     - The goal is the change request's. The IR drop is measured in each level's sign-off.
+     - Sign-off ``power`` and ``ir`` of both levels.
+   * - G10
+     - It was not said that the top is signed off on the grade's partition models, and paths launched in the partitions lose the insertion too.
+     - low
+     - Stated in the specification.
+     - The top's sign-off configuration names the grade's partition views.
+   * - G11
+     - An RTL change would reopen synthesis, layout and budgets, which the fallback did not say.
+     - low
+     - Stated in the specification.
+     - None needed: no RTL change was made.
+   * - G12
+     - The grade lies outside the statement of work's 127.5 MHz, and its limits must be locked.
+     - low
+     - The grade is an addition beside the 127.5 MHz releases, which keep building. Its limits are in the lock.
+     - The ``lock`` check of both levels' sign-off.

@@ -159,3 +159,114 @@ RTL freeze
 The RTL is frozen at commit ad517c3, after the last changes that the first whole runs and the testbench called for (the ring node's byte capture, the partition's bank-ownership assertions and the drop counters' reset from any start state). From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 At the freeze the partition is 1625.28 by 687.96 um. The top's die is the six-corner L with its inner corner at (1927.20, 763.56) um, 5217.60 by 1474.20 um overall. The L covers 5.353 mm2, and its bounding box 7.69 mm2, which the sign-off command reports as the die area.
+
+Speed grade of 140 MHz
+----------------------
+
+The unit comes in a second speed grade beside the 127.5 MHz releases: release 1.4, with ``clk`` at 140 MHz. Its function is release 1.2's, with the egress hold (``EGRESS_HELD``). Its ports, outline, floorplan, partition placements, partition pins, pin order and the partition's obstructions are release 1.1's, so that a chip that places the 127.5 MHz unit places this one unchanged. Its sign-off configurations are ``hts_ink_140`` and ``sultana_hts_140``, each including the locked limits of its own name.
+
+Clocks
+~~~~~~
+
+============ =========== ============ ===========================================
+Clock port   Mode func   Mode shift   Notes
+============ =========== ============ ===========================================
+``clk``      7.14 ns     40 ns        core clock, every pixel register and SRAM
+``ring_clk`` 40 ns       40 ns        configuration ring, asynchronous to ``clk``
+============ =========== ============ ===========================================
+
+Uncertainty (235 ps for setup, 50 ps for hold), OCV (5%), corners, modes and resets are those of the 127.5 MHz grade. Every bound that is one core period becomes 7.14 ns: the top's reset bound from its pins to every synchronizer, and the bound on each direction between ``clk`` and ``ring_clk`` in both modes. The partition's reset bound stays at 2.0 ns.
+
+Pipeline
+~~~~~~~~
+
+The pipeline is unchanged: 9 cycles from ingress handshake to egress handshake, against the specification's bound of 14. No RTL change is planned for the grade. One is made only where a path report shows that synthesis and layout cannot close a path. It then goes in as a patch applied to copies after release 1.2's, every ink gets the same stages, the latency stays constant and at most 14 cycles, and the grade's testbench patch bounds the credit count at the new latency plus one. Such a change reopens the partition's synthesis, its layout and its budgets, since the grade lays out release 1.1's netlist.
+
+The partition is release 1.1's synthesized netlist, laid out again as in release 1.3 inside release 1.1's obstructions, with the repairs aimed at 7.14 ns.
+
+Bank clock lead
+~~~~~~~~~~~~~~~
+
+A bank read runs from the SRAM's ``A_CLK`` through ``A_DOUT`` to its capture register in one period. At the slow corner the SRAM's access is 6.42 to 6.47 ns over the loads and clock edges that the partition gives it. On the worst bit of bank 0 in release 1.3's layout the data reached the capture register's D pin 6.79 ns after ``A_CLK`` with the 5% late derate, and that figure includes the wire, which is a few micrometres because the capture registers stand in the rows at the read pins. The capture register (``sg13g2_sdfrbpq_1``) needs 0.32 ns of setup there. The read therefore closes when
+
+   lead >= 6.79 + 0.32 + 0.235 - 7.14 = 0.21 ns,
+
+where the lead is the time by which ``A_CLK`` rises ahead of the capture register's clock, with the launch clock late and the capture clock early (OCV), after the reconvergence credit. The flow's bank clock report gives the lead without OCV, as the capture registers' mean arrival less ``A_CLK``'s, both late, at the slow corner. On release 1.3's layout the OCV on the unshared clock paths and the spread among the capture registers took about 0.3 ns off the flow's figure, so the flow's lead must be about 0.51 ns for the read to close.
+
+We plan on a lead of about 0.65 ns in the flow's report, with a limit of 0.72 ns, which leaves the read about 0.14 ns over the 0.51 ns, more than the 0.056 ns that grounded fill took from release 1.3's partition. The flow sets the lead after the tree. Each bank's clock pin keeps a buffer of its own, whose input moves up the tree a level at a time, never past a clock gate, to at most 0.30 ns beyond the limit. Buffers in front of the pin then bring the lead back under the limit, to within one buffer's delay of it, so the tree's levels of 0.15 to 0.25 ns do not leave it short. The flow reports each bank's lead on the final layout, and sign-off times every read.
+
+The lead comes off the paths into the bank's input pins (address, enables, write data and mask), which leave the register at the capture registers' clock and meet the same ``A_CLK`` edge one period later. They had about 5 ns to spare in release 1.3 at 7.84 ns, so they keep about 5 - 0.70 - 0.65 = 3.6 ns. The lead only adds to the hold margin at the SRAM's input pins, whose address hold at the fast corner is 0.34 ns. The flow reports setup and hold at the SRAM's input pins at both corners.
+
+The lead comes off the hold margin of the read instead. At the fast corner the access is at least 2.35 ns, 2.23 ns with the 5% early derate, against a lead at the fast corner of well under 1 ns, so the read keeps over 1 ns of hold.
+
+Partition insertion
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's top is frozen, with its route to every partition pin. Flat timing of that top over an earlier partition layout read ``u_ink_k``'s core inputs 5.13 ns after the partition's mean register clock at the slow corner, and over release 1.3's partition 5.00 ns. The figure moves with the partition's own input buffers and its insertion, by about 0.1 ns between layouts. At 7.14 ns, 5.13 ns leaves 7.14 - 0.235 - 5.13 = 1.77 ns from the pin to the input register, where release 1.3's tag inputs use 1.99 ns and its contone inputs 1.85 ns.
+
+The partition therefore clocks its registers later, by a longer insertion from its ``clk`` pin of about 0.3 ns at the slow corner: buffers between the pin and the tree's root, added one at a time until the registers' mean arrival has moved by 0.3 ns to within half a buffer's delay. The top's route stays as it is, so the inputs arrive about 0.3 ns earlier against the partition's registers, and the outputs leave about 0.3 ns later. ``u_ink_k`` has about 3.6 ns on its output side at 7.14 ns, of which release 1.3 uses about 1.2 ns. At the fast corner the insertion moves by about 0.12 ns, which comes off the input hold margin of at least 0.4 ns that flat timing of release 1.3 read.
+
+The contone and tag registers stay at the input pins. A contone register moves toward its lane only where its input path shows the room.
+
+Budget set
+~~~~~~~~~~
+
+The partition's port budgets for the grade are derived from release 1.2's frozen top. For each group of ports, flat timing of release 1.2's top over release 1.3's partition gives the input or output delay that the partition's constraints must state to cover each placement, counted from the partition's mean register clock (*Partition budgets*, *Flat timing*). These figures do not depend on the period. Against the partition's new insertion, an input's figure falls by the insertion and an output's rises by it. The budget must cover the worst of the four placements, and flat timing at 7.14 ns in all four then shows that it does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst placement
+     - Measured (release 1.3)
+     - With 0.3 ns of insertion
+     - Budget at 7.14 ns
+     - Left to the partition
+   * - core inputs, max
+     - ``u_ink_k``
+     - 5.00 ns
+     - 4.70 ns
+     - 4.83 ns
+     - 2.08 ns
+   * - core outputs, max
+     - ``u_ink_k``
+     - 2.41 ns
+     - 2.71 ns
+     - 3.30 ns
+     - 3.61 ns
+   * - ``scan_in[3:0]``, max
+     - ``u_ink_k``
+     - 3.24 ns
+     - 2.94 ns
+     - 4.55 ns
+     - 2.36 ns
+   * - ``scan_out[3:0]``, max
+     - ``u_ink_k``
+     - 4.78 ns
+     - 5.08 ns
+     - 5.40 ns
+     - 1.51 ns
+   * - core inputs, min (fast)
+     - ``u_ink_c``
+     - 0.42 ns
+     - about 0.30 ns
+     - -0.20 ns
+     - 
+   * - core outputs, min (fast)
+     - ``u_ink_c``
+     - 0.02 ns
+     - about 0.14 ns
+     - -0.10 ns
+     - 
+
+The ring ports and ``scan_in[4]`` and ``scan_out[4]`` keep their 30 ns budgets on ``ring_clk``, whose tree the grade does not change, and every port keeps 30 ns in ``shift``, with the same minimum budgets. The minimum budgets keep the 127.5 MHz set's -0.20 and -0.10 ns, which the measured figures cover with margin. Hold at the slow corner and in ``shift`` is looser than at the fast corner in ``func``, and flat timing reads both. The input maximum of 4.83 ns keeps 0.13 ns over the 4.70 ns expected from release 1.3's layout, for the spread of the input paths and the insertion between layouts, and none over the earlier layout's 5.13 ns. Flat timing of the grade's partition in all four placements decides whether it covers them.
+
+The top
+~~~~~~~
+
+The top is release 1.2's layout, unchanged. Its port budgets keep their shares of the period: ingress 45% (3.213 ns), egress 40% (2.856 ns) and the scan ports of chains 0 to 3 40% (2.856 ns). The ring keeps 20 ns. At 7.14 ns its register paths lose 0.70 ns and its ingress and egress paths about 0.39 and 0.42 ns, against the +0.938 ns that release 1.2's top leaves at 7.84 ns, so its own paths should close as laid out. Paths that the partitions launch lose the 0.3 ns of insertion as well. The top's sign-off reads the grade's own timing models of the partition, and sees the partitions only through them, so flat timing in the four placements decides the boundary. A timing ECO on its routed database is made only where its own paths miss.
+
+Power
+~~~~~
+
+Dynamic power rises by about 10% with the clock. The partition's goal is release 1.1's 10.77 mW scaled by the clock, 11.8 mW, and its cell area stays within release 1.1's 372,435 um2 plus 5%, 391,000 um2. The IR-drop shares of 2.0% and 1.0% are unchanged.

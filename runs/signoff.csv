@@ -14,6 +14,21 @@ hts_ink,setup_slack_ns,0.112778
 hts_ink,synth_cells,15179
 hts_ink,timed_endpoints,13368
 hts_ink,wire_length_um,1.9209e+06
+hts_ink_140,bench_latency_cycles,9
+hts_ink_140,bench_pixels_per_lane_clock,1
+hts_ink_140,cell_area_um2,370803
+hts_ink_140,core_area_um2,474952
+hts_ink_140,die_area_um2,1.11813e+06
+hts_ink_140,excepted_endpoints,362
+hts_ink_140,exceptions,13
+hts_ink_140,hold_slack_ns,0.053286
+hts_ink_140,max_delays_ns,9.14
+hts_ink_140,period_ns,7.14
+hts_ink_140,power_mw,11.1875
+hts_ink_140,setup_slack_ns,0.209139
+hts_ink_140,synth_cells,15179
+hts_ink_140,timed_endpoints,13368
+hts_ink_140,wire_length_um,1.86264e+06
 hts_ink_r13,bench_latency_cycles,9
 hts_ink_r13,bench_pixels_per_lane_clock,1
 hts_ink_r13,cell_area_um2,367235
@@ -44,6 +59,21 @@ sultana_hts,setup_slack_ns,0.949313
 sultana_hts,synth_cells,8740
 sultana_hts,timed_endpoints,19542
 sultana_hts,wire_length_um,1.49399e+06
+sultana_hts_140,bench_latency_cycles,9
+sultana_hts_140,bench_pixels_per_lane_clock,1
+sultana_hts_140,cell_area_um2,365402
+sultana_hts_140,core_area_um2,7.63193e+06
+sultana_hts_140,die_area_um2,7.69179e+06
+sultana_hts_140,excepted_endpoints,682
+sultana_hts_140,exceptions,13
+sultana_hts_140,hold_slack_ns,0.082241
+sultana_hts_140,max_delays_ns,7.14
+sultana_hts_140,period_ns,7.14
+sultana_hts_140,power_mw,51.323
+sultana_hts_140,setup_slack_ns,0.518003
+sultana_hts_140,synth_cells,8790
+sultana_hts_140,timed_endpoints,19548
+sultana_hts_140,wire_length_um,1.49584e+06
 sultana_hts_eco,bench_latency_cycles,9
 sultana_hts_eco,bench_pixels_per_lane_clock,1
 sultana_hts_eco,cell_area_um2,365402
