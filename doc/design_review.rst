@@ -156,8 +156,8 @@ The plan's section on the 140 MHz grade was reviewed once, by one reviewer who h
    * - G5
      - The SRAM's input pins keep 5 - 0.70 - 0.65 = 3.6 ns, not over 4 ns.
      - low
-     - Corrected in the specification.
-     - The setup and hold at the bank inputs in ``6_fix.banks.rpt``.
+     - Corrected in the specification, and then corrected again from the layout: the plan's 5 ns of spare did not hold, since the address is computed in the cycle before the read. The address paths keep +0.58 ns with the lead.
+     - The setup and hold at the bank inputs in ``6_fix.banks.rpt``: worst setup +0.576 ns (bank 0, ``A_ADDR[3]``) at slow, worst hold +0.121 ns at fast. Sign-off setup on every path.
    * - G6
      - The input arrival of 5.13 ns had no source, and the table used 5.00 ns.
      - medium

@@ -9,6 +9,8 @@ Release 1.2 changes the top alone. A metal-only ECO on its spare cells adds bit 
 
 Release 1.3 changes the partition alone. It is release 1.1's netlist laid out again, with the same outline, pins, pin order and timing budgets, and the top's own layout is release 1.2's. The partition's DEF and GDS have SHA-256 sums beginning ``61038261081f0451`` and ``1672e877561bbf53``. Every shape of its layout lies inside release 1.1's obstructions or on a pin, on every layer over the whole die, and its abstract has release 1.1's header, pins, pin shapes and obstructions; only the pins' antenna figures differ. Its timing models and the top's, which rest on them, are written again, and ``make handoff RELEASE=1.3`` delivers both levels from ``build/r13/handoff`` (run records *Release 1.3: the partition's setup margin recovered* and *Release 1.3 inside release 1.1's obstructions*). The figures of these notes that come from the partition's timing are release 1.1's unless this paragraph gives its own.
 
+Release 1.4 is the 140 MHz grade, with ``clk`` at 7.14 ns. Its top is release 1.2's layout, unchanged, and its partition is release 1.1's netlist laid out again at 7.14 ns inside release 1.1's obstructions, behind the same outline, pins and pin order. A chip places it exactly as it places the 127.5 MHz unit. What differs for integration is under *Speed grade of 140 MHz* below. Take release 1.3 for 127.5 MHz and release 1.4 for 140 MHz, each with its own hand-off, since their timing models differ.
+
 Outline and orientation
 -----------------------
 
@@ -553,6 +555,16 @@ Views
      - the flat timing tables and reports of every placement (partition budget notes, *Reports for chip integration*)
 
 The top's timing models rest on the partition's, which the top reads as a macro. Their arcs through the partitions are therefore estimates from a model, and the flat reports are the reference for them. On the final layouts ``make check-views`` passed at every corner, with every figure of the partition's models within 8.6 ps of its layout and every figure of the top's within 10.3 ps.
+
+Speed grade of 140 MHz
+----------------------
+
+Release 1.4 runs ``clk`` at 7.14 ns in ``func``, with the same uncertainty, derates and modes. ``ring_clk`` stays at 40 ns, and both clocks are 40 ns in ``shift``. ``make handoff RELEASE=1.4`` delivers it from ``build/r14/handoff``: both levels' GDS, netlists, parasitics, abstracts, timing models at three corners, stand-alone constraints per mode and corner with their check, the flat reports at 7.14 ns, and in ``budgets/grade_140`` the partition's budget set of the grade beside the 127.5 MHz sets. The partition's DEF and GDS have SHA-256 sums beginning ``5021118b389d7e8b`` and ``8fc9f6da318bd8e6``.
+
+- **Port budgets.** The top's budgets are the locked limits' shares of the period: 3.213 ns (45%) on ``in_data``, ``in_valid`` and ``in_ready``, 2.856 ns (40%) on ``out_data``, ``out_valid``, ``out_ready`` and the scan ports of chains 0 to 3, and 20 ns on the ring. The neighbors must keep to these shares at 140 MHz. Where one keeps the 127.5 MHz figures instead (3.528 and 3.136 ns), the top's own paths still close, with +0.740 ns on the ingress side and +0.238 ns on the egress side (``out_ready`` into the egress entries' clock gates) at the slow corner.
+- **Clock insertion.** The top's own tree is release 1.2's, so the top's flip-flops keep the arrivals of the table above (4.136 ns mean from ``clk`` at slow, 1.706 ns at fast), and the chip balances its tree as for the 127.5 MHz unit. The grade's partitions clock their flip-flops later from their own ``clk`` pins: 2.63 ns at slow and 1.09 ns at fast, 0.54 and 0.24 ns more than release 1.3's. From the unit's ``clk`` port they come 4.057 to 4.119 ns after the edge at slow (mean) and 1.688 to 1.720 ns at fast, within 0.08 ns of the top's own, and their SRAM clock pins 3.456 to 3.518 ns at slow (``make RELEASE=1.4 clock-insertion``).
+- **Timing views.** The grade's partition and top timing models are written from its own layouts at 7.14 ns. The 127.5 MHz views do not describe it.
+- **Flat timing.** At 7.14 ns flat timing closes in all four placements, with setup at least +0.222 ns and hold at least +0.082 ns, and reset release +1.706 ns against the one-period bound of 7.14 ns.
 
 Open items
 ----------

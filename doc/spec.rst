@@ -195,7 +195,7 @@ where the lead is the time by which ``A_CLK`` rises ahead of the capture registe
 
 We plan on a lead of about 0.65 ns in the flow's report, with a limit of 0.72 ns, which leaves the read about 0.14 ns over the 0.51 ns, more than the 0.056 ns that grounded fill took from release 1.3's partition. The flow sets the lead after the tree. Each bank's clock pin keeps a buffer of its own, whose input moves up the tree a level at a time, never past a clock gate, to at most 0.30 ns beyond the limit. Buffers in front of the pin then bring the lead back under the limit, to within one buffer's delay of it, so the tree's levels of 0.15 to 0.25 ns do not leave it short. The flow reports each bank's lead on the final layout, and sign-off times every read.
 
-The lead comes off the paths into the bank's input pins (address, enables, write data and mask), which leave the register at the capture registers' clock and meet the same ``A_CLK`` edge one period later. They had about 5 ns to spare in release 1.3 at 7.84 ns, so they keep about 5 - 0.70 - 0.65 = 3.6 ns. The lead only adds to the hold margin at the SRAM's input pins, whose address hold at the fast corner is 0.34 ns. The flow reports setup and hold at the SRAM's input pins at both corners.
+The lead comes off the paths into the bank's input pins (address, enables, write data and mask), which leave the register at the capture registers' clock and meet the same ``A_CLK`` edge one period later. The plan took them to have about 5 ns to spare, which would leave 5 - 0.70 - 0.65 = 3.6 ns. The address is computed from the input registers in the cycle before the read, though, and on the grade's layout the worst address path keeps +0.58 ns at the slow corner with the lead (bank 0, ``A_ADDR[3]``). The lead fits, and it is the address that bounds it. The lead only adds to the hold margin at the SRAM's input pins, whose address hold at the fast corner is 0.34 ns. The flow reports setup and hold at the SRAM's input pins at both corners.
 
 The lead comes off the hold margin of the read instead. At the fast corner the access is at least 2.35 ns, 2.23 ns with the 5% early derate, against a lead at the fast corner of well under 1 ns, so the read keeps over 1 ns of hold.
 

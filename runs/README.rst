@@ -623,3 +623,47 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 22,580 / 16,641 cells
      - ``release_1.3.txt``
+   * - release 1.3's partition timed at 7.14 ns under the 140 MHz constraints, unchanged
+     - 4b5f570
+     - partition
+     - flow timing of the routed layout (``6_fix``) only
+     - -0.235 (bank 0 read; tone slopes -0.125)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,580 cells
+     - ``grade_140.rst``
+   * - release 1.4 runs 1 to 4: root buffers, bank lead with overshoot and pads, last-round clock edges and sizing on extracted wires
+     - working-tree variants up to 8058d6f
+     - partition
+     - last round; run 4 signed off with record failing only
+     - +0.050, +0.005, +0.206, +0.199 (flow); +0.201 (sign-off, run 4)
+     - 0
+     - +0.051 to +0.056 (flow); +0.054 (sign-off, run 4)
+     - 0
+     - 0
+     - 10.974 mW (run 4)
+     - ``grade_140.rst``
+   * - release 1.4 partition, no chain sizing
+     - 95862c9
+     - partition
+     - SIGNOFF PASS hts_ink_140, 30 checks, frozen and goals included (``--record``)
+     - +0.209
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 22,867 cells, 11.187 mW
+     - ``grade_140.rst``
+   * - release 1.4 top: release 1.2's layout at 7.14 ns on the grade's partition views
+     - 95862c9
+     - top
+     - SIGNOFF PASS sultana_hts_140, 31 checks, frozen and goals included (``--record``); own checks and hand-off pass; flat +0.222 / +0.082 ns in all four placements
+     - +0.518
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 16,641 cells, 51.32 mW
+     - ``grade_140.rst``
