@@ -53,7 +53,12 @@ Each fix was judged on the flow's own reports of the whole partition run (``make
      - clock spread report, sign-off
      - spread 0.288 ns; sign-off +0.209 ns, +0.053 ns, 11.187 mW
 
-The fix that was tried and lost is release 1.3's clock chain sizing (``make release-1.4-trials`` builds it as the trial ``chain_sizing``). At 7.14 ns it saved 0.21 mW (10.974 against 11.187 mW at sign-off), but it widened the spread of the register clock arrivals at the slow corner from 0.288 to 0.510 ns, and that of the bank read capture registers from 0.133 to 0.234 ns, and it cost 8 ps of sign-off setup. The power it saved is not needed under the 11.8 mW goal, so the grade leaves the builder's chain buffers as they are.
+The fix that was tried and lost is release 1.3's clock chain sizing (``make release-1.4-trials`` builds it as the trial ``chain_sizing``). At 7.14 ns it saved 0.21 mW (10.974 against 11.187 mW at sign-off), but it widened the spread of the register clock arrivals at the slow corner from 0.288 to 0.510 ns, and that of the bank read capture registers from 0.133 to 0.234 ns, and it cost 8 ps of sign-off setup. The power it saved is not needed under the 11.8 mW goal, so the grade leaves the builder's chain buffers as they are. ``make release-1.4-trials THREADS=8`` built the trial again from committed files on 2026-12-27, with the same DEF as run 4 (SHA-256 ``8235b9ac64452c92...``), and gave its table of flow figures::
+
+  1.4 cells 22867 setup_wns_ns 0.151 hold_wns_ns 0.055 clk registers 2516 mean 2.810 earliest 2.719 latest 3.007 spread 0.288 ns at the slow corner
+  chain_sizing cells 23029 setup_wns_ns 0.199 hold_wns_ns 0.054 clk registers 2516 mean 2.861 earliest 2.669 latest 3.179 spread 0.510 ns at the slow corner
+
+The flow's own setup reads the trial better (+0.199 against +0.151 ns), while sign-off reads it worse (+0.201 against +0.209 ns).
 
 Insertion and bank leads
 ------------------------
