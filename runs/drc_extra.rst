@@ -153,6 +153,18 @@ Release 1.3's partition was then laid out again inside release 1.1's obstruction
 
 The deck's reports (front, back and extra) hold no marker. A clean-checkout release run and a sign-off record run ran beside it.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.2's top layout and streams its GDS again around the 140 MHz grade's partition. The same command ran once on that merged GDS (SHA-256 ``b3ca91007f9e7acb...``, partition DEF ``5021118b389d7e8b``), from 00:48 on 2026-12-27 in the working tree of commit 95862c9 (``make RELEASE=1.4 drc-extra-sultana_hts THREADS=2``, configuration ``signoff/sultana_hts_140.toml`` without its ``[decks]`` table). The partition's whole run on its GDS had passed, so the partitions were black boxes::
+
+    PASS  drc          3 of 3 items passed, 5514 s
+            note: black boxes, not checked inside: hts_ink (passed in build/signoff/hts_ink_140/report.json)
+            note: density was not checked
+    drc with extra rules: exit 0 after 5516 s, peak 00:59:22 15380 MB
+
+The front, back and wells reports hold no marker. The extra rules' report holds one, of rule M5.d (minimum metal area), on a 0.29 x 0.20 um Metal5 shape from (1632.115, 237.62) to (1632.405, 237.82) um, about 2 um inside ``u_ink_m``'s pin edge at x 1634.40 um. The command counts it with the partition's black box, as it counted release 1.1's three such markers, and the partition's own sign-off runs the extra rules on its GDS and passes. We left it as the command judged it. The release run and CI ran beside it.
+
 Not covered
 -----------
 
