@@ -667,3 +667,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 16,641 cells, 51.32 mW
      - ``grade_140.rst``
+   * - releases 1.4, 1.1, 1.2 and 1.3: make release-1.4, make signoff, make eco and make release-1.3 with SIGNOFF_FLAGS=--release in one clean checkout
+     - 24d20a4
+     - both
+     - SIGNOFF PASS hts_ink_140 (31), sultana_hts_140 (32), hts_ink (30), sultana_hts (31), sultana_hts_eco (32), hts_ink_r13 (31), sultana_hts_r13 (32); own checks pass; every layout byte for byte as recorded
+     - +0.209 / +0.518
+     - 0
+     - +0.053 / +0.082
+     - 0
+     - 0
+     - 22,867 / 16,641 cells
+     - ``release_1.4.txt``

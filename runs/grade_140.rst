@@ -153,6 +153,7 @@ Runs of record
 - ``signoff run signoff/hts_ink_140.toml --record -j 8`` and ``signoff run signoff/sultana_hts_140.toml --record -j 8``, working tree of commit 95862c9, 2026-12-27: SIGNOFF PASS, 30 and 31 checks.
 - ``make RELEASE=1.4 own-checks THREADS=8`` on the same layouts (12 min 17 s): every check passed. Flat timing at 7.14 ns: setup +0.222 ns, hold +0.082 ns, reset release +1.706 ns, in all four placements. Grounded fill: partition +0.210 to +0.187 ns, top +0.517 to +0.325 ns at slow. Clock slew at most 0.150 ns at every tree pin, corner and mode. ``pin-edge`` and ``compare-lef`` passed.
 - ``make handoff RELEASE=1.4 THREADS=8`` (1 min 25 s) passed, with the stand-alone constraints within 0.1 ps.
+- In one clean checkout of commit 24d20a4 with the locked limits beside it, ``make release-1.4``, ``make signoff``, ``make eco`` and ``make release-1.3``, each with ``SIGNOFF_FLAGS=--release THREADS=8``, exited 0 in 47, 33, 36 and 46 minutes with SIGNOFF PASS for every level, ``record`` included, and releases 1.1 to 1.4 came out byte for byte as recorded (``runs/release_1.4.txt``).
 
 Not checked
 -----------
@@ -160,4 +161,4 @@ Not checked
 - Each run ran once at 8 threads, and the spread of the figures over small placement changes was not measured.
 - What makes the tree 0.28 ns longer than the root's buffers account for was not traced.
 - The partition's hold margin at sign-off, +0.053 ns, is 3 ps over its goal. It lies at input pins whose budget the top exceeds by over 0.4 ns.
-- The top's extra DRC rules and the release run from a clean checkout are recorded elsewhere (*Top DRC with the extra rules*, ``runs/release_1.4.txt``).
+- The top's drc with the kit's extra rules is recorded in *Top DRC with the extra rules*.

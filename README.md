@@ -1,12 +1,58 @@
 # Sultana-HTS screening unit
 
-Sultana-HTS screens cyan, magenta, yellow and black contone for a 1200 dpi print bar. In every cycle of a 127.5 MHz core clock it takes four pixels per ink, maps each through a tone curve, compares it with six thresholds from a Holladay brick and hands a 3-bit drop size per pixel to the head-data formatter. It is built in IHP SG13G2 as one top level, `sultana_hts`, an L around the formatter's notch, with four placements of one hardened partition, `hts_ink`, each holding four 512 x 64 threshold SRAMs.
+Sultana-HTS screens cyan, magenta, yellow and black contone for a 1200 dpi print bar. In every cycle of its core clock, 127.5 MHz or 140 MHz by speed grade, it takes four pixels per ink, maps each through a tone curve, compares it with six thresholds from a Holladay brick and hands a 3-bit drop size per pixel to the head-data formatter. It is built in IHP SG13G2 as one top level, `sultana_hts`, an L around the formatter's notch, with four placements of one hardened partition, `hts_ink`, each holding four 512 x 64 threshold SRAMs.
 
 ![Floorplan of the routed top: u_ink_c and u_ink_m in the west arm, u_ink_y and u_ink_k in the south arm, the spine between the arms, the notch at the northeast](doc/pictures/sultana_hts_small.png)
 
 The picture is the routed top after its ECO round, with its logic cells coloured by region and the routing and supply grid left out. `make floorplan-pictures` draws it together with the larger pictures in the floorplan notes.
 
-## Status: release 1.3
+## Speed grades and releases
+
+The unit comes in two speed grades with the same function, ports, outline, floorplan, partition placements, partition pins and partition obstructions, so a chip that places one places the other unchanged. Take release 1.3 for 127.5 MHz and release 1.4 for 140 MHz.
+
+| Grade | `clk` in func | Release | Partition | Top | Sign-off configurations | Build |
+|---|---|---|---|---|---|---|
+| 127.5 MHz | 7.84 ns | 1.3 | release 1.1's netlist laid out again inside release 1.1's obstructions | release 1.2's layout | `hts_ink_r13`, `sultana_hts_r13` | `make release-1.3` |
+| 140 MHz | 7.14 ns | 1.4 | release 1.1's netlist laid out again at 7.14 ns inside release 1.1's obstructions | release 1.2's layout | `hts_ink_140`, `sultana_hts_140` | `make release-1.4` |
+
+Releases 1.1 (`make signoff`) and 1.2 (`make eco`) are the earlier 127.5 MHz releases, which releases 1.3 and 1.4 start from and which still build byte for byte. `signoff/pending` is empty.
+
+## Status: release 1.4, the 140 MHz grade
+
+Release 1.4 adds the 140 MHz grade (*Specification*, *Speed grade of 140 MHz*; run record *Release 1.4: the 140 MHz grade*). Its function is release 1.2's, with `EGRESS_HELD`, and no RTL changed. The top is release 1.2's layout with 0 changes, signed off at 7.14 ns on the grade's partition models; its own paths close as laid out, so no timing ECO was made. The partition is release 1.1's netlist laid out again at 7.14 ns, like release 1.3 inside release 1.1's obstructions and behind release 1.1's ports, pins, pin order and outline.
+
+In one clean checkout of commit 24d20a4 (2026-12-27, 8 threads, an empty HOME and the locked limits beside it), four targets ran in turn, each with `SIGNOFF_FLAGS=--release`, and each exited 0 (`runs/release_1.4.txt`):
+
+- **`make release-1.4` (47 min 18 s): SIGNOFF PASS for `hts_ink_140` (31 checks, `lock`, `frozen`, the goals and `record` included) and for `sultana_hts_140` (32 checks)**. Every own check passed. The partition's DEF has the SHA-256 sum `5021118b389d7e8b...` and its GDS `8fc9f6da318bd8e6...`; the top's GDS `b3ca91007f9e7acb...`.
+- **`make signoff` (33 min 14 s): SIGNOFF PASS for `hts_ink` (30 checks) and `sultana_hts` (31 checks)**, with release 1.1's layouts byte for byte.
+- **`make eco` (36 min 12 s): SIGNOFF PASS for `sultana_hts_eco` (32 checks)**, with release 1.2's top byte for byte.
+- **`make release-1.3` (45 min 41 s): SIGNOFF PASS for `hts_ink_r13` (31 checks) and `sultana_hts_r13` (32 checks)**, with release 1.3's layouts byte for byte.
+- Later commits change only documents and run records. The top's drc with the kit's extra rules passed on release 1.4's merged GDS (92 min; run record *Top DRC with the extra rules*).
+
+In the working tree of commit 95862c9 (2026-12-27, 8 threads):
+
+- **SIGNOFF PASS for `hts_ink_140` (30 checks, `lock`, `frozen` and the goals included)**: setup +0.209 ns, hold +0.053 ns, power 11.187 mW and cell area 370,803 um2, against goals of at least +0.05 ns, at most 11.8 mW and 391,000 um2. 422 hold cells. DEF SHA-256 `5021118b389d7e8b...`, GDS `8fc9f6da318bd8e6...`.
+- **SIGNOFF PASS for `sultana_hts_140` (31 checks)**: release 1.2's layout with 0 changes in its 19 frozen items, 0 cells added, removed or moved and 0 nets rerouted; setup +0.518 ns, hold +0.082 ns, power 51.32 mW.
+- Every own check passed (`make RELEASE=1.4 own-checks`, 12 min). Flat timing at 7.14 ns closes in all four placements: setup +0.222 ns, hold +0.082 ns, reset release +1.706 ns; the worst input path into `u_ink_k` (`in_tag[3]` into `tag_q[3]`) keeps +0.910 ns. Grounded fill leaves the partition +0.187 ns and the top +0.325 ns. `make RELEASE=1.4 pin-edge` and `compare-lef` pass against release 1.1's abstract. The slowest clock edge is 0.140 ns against 0.150 ns, and the worst partition input slew at the top 0.097 ns against 0.12 ns.
+- `make handoff RELEASE=1.4` passed (1 min 25 s): both levels' GDS, netlists, SPEF, LEF, Liberty at three corners, stand-alone SDC per mode and corner with their check, the grade's budget set beside the 127.5 MHz sets, and the flat reports.
+
+What the grade changes in the partition's flow (`flow/hts_ink/release_1.4.tcl`), each from a path or clock report:
+
+- **Budgets.** The partition's port budgets are derived from release 1.2's frozen top (*Partition budgets*, *Budget set of the 140 MHz grade*): core inputs 4.83 ns, core outputs 3.30 ns, `scan_in[3:0]` 4.55 ns, `scan_out[3:0]` 5.40 ns, minimums as at 127.5 MHz. The top's own budgets keep their shares of the period, 45% (3.213 ns) and 40% (2.856 ns).
+- **Later register clocks.** Two buffers between the `clk` pin and the tree's root clock the registers 0.26 ns later on the placed estimates. On the sign-off parasitics the registers' mean clock comes 0.54 ns later from the `clk` pin than in release 1.3, so the frozen top's inputs arrive 4.454 ns after it at worst, inside the 4.83 ns budget.
+- **Bank clock lead.** Each bank's clock pin taps the tree up to 0.3 ns beyond a lead of 0.72 ns and takes buffers back under it. The final leads are 0.591 to 0.698 ns, and the worst read keeps +0.223 ns.
+- **Last round.** Clock buffers whose edge comes within 20 ps of the limit are sized up before it, a clock gate's load keeps its size where the smaller buffer's own edge would come that close, and cells on paths under 0.20 ns are sized on the extracted wires.
+- **No chain sizing.** Release 1.3's clock chain sizing saved 0.21 mW but widened the register clock spread at slow from 0.288 to 0.510 ns, so the grade leaves it out (trial `chain_sizing`, `make release-1.4-trials`).
+
+To build release 1.4, with releases 1.1 and 1.2 as far as it starts from them:
+
+```
+make release-1.4 SIGNOFF_FLAGS=--release THREADS=8   # release 1.4: partition, top GDS, sign-off, own checks
+make handoff RELEASE=1.4 THREADS=8                   # release 1.4 hand-off into build/r14/handoff
+make release-1.4-trials THREADS=8                    # the grade's trial, the chain sizing, and a table
+```
+
+## Release 1.3, the 127.5 MHz grade
 
 Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. Every shape of the new partition lies inside release 1.1's obstructions or on a pin, over the whole die, and its abstract keeps release 1.1's header, pins and obstructions, so the top takes it as it took release 1.1's. The partition's sign-off setup slack goes from +0.113 ns to +0.463 ns at the slow corner, and hold from +0.083 ns to +0.120 ns, with 655 hold cells where release 1.1 held 1,037. The run records are *Release 1.3: the partition's setup margin recovered* (the fixes, and the first release 1.3 layout) and *Release 1.3 inside release 1.1's obstructions* (the layout now released). `signoff/pending` is empty.
 
@@ -86,48 +132,50 @@ make handoff RELEASE=1.2                         # release 1.2 hand-off into bui
 
 ## Targets and results
 
-Figures are from the whole sign-off runs with the release bars on the release 1.1 layouts, on release 1.2's top and on release 1.3's partition and top (`runs/release_1.1.txt`, `runs/release_1.2.txt`, `runs/release_1.3.txt`, `runs/signoff.csv`) and from the own checks on the same layouts, unless the row says otherwise. Where the releases differ, the row gives each.
+Figures are from the whole sign-off runs with the release bars and from the own checks on the same layouts (`runs/release_1.1.txt` to `runs/release_1.4.txt`, `runs/signoff.csv`), unless the row says otherwise. The 127.5 MHz column gives release 1.3, with releases 1.1 and 1.2 where they differ; the 140 MHz column gives release 1.4.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.84 ns, slack >= 0 | partition +0.113 ns (1.1, 1.2), +0.341 ns (1.3); top +0.949 ns (1.1), +0.938 ns (1.2, 1.3) | sign-off, each level |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | partition +0.083 ns (1.1, 1.2), +0.111 ns (1.3); top +0.082 ns | sign-off, each level |
-| Ring clock and scan shift | 25 MHz, ring asynchronous to the core | 40 ns clocks in both SDCs, setup +3.150 ns (partition, shift, slow) | sign-off, each level |
-| Modes, scan and clock gating | func and shift, full scan and clock gating in every partition | 5 chains per level pass a 256-bit flush; in 1.2 top chain 0 holds 3,360 flip-flops, the flag included | `make scan-flush` |
-| One netlist and constraint set in all four contexts | setup and hold met | flat setup +0.204 ns, hold +0.082 ns, reset release +2.300 ns, TNS 0 (1.1, 1.2); +0.341 ns, +0.082 ns, +2.627 ns (1.3), each placement +0.341 ns and +0.111 ns inside and at its ports; with grounded fill +0.147 ns and +0.082 ns (1.1), +0.304 ns and +0.083 ns (1.3) | `make flat-timing`, `make fill-cost` |
-| Data transition | none set; 0.75 ns derived | no data pin over 0.75 ns at any corner or mode (worst 0.739 ns at slow) | sign-off electrical, each level |
-| Partition input slew and output load | 0.12 ns and 20 fF (budget) | inputs 0.117 ns worst (`u_ink_c/ring_in_data[3]`, 1.1 and 1.2), 0.082 ns (`u_ink_c/run`, 1.3); outputs 14.2 fF worst (`u_ink_c/out_valid`) | `make partition-input-slew` |
-| Contone ingress | 3.5 ns input delay, 3.5 ns on ready | in the top's SDC, sdc check passes | sign-off, top |
-| Drop-code egress | 3.1 ns output delay, 3.1 ns on ready | in the top's SDC, sdc check passes | sign-off, top |
-| Ring | 20 ns input and output delay | in the top's SDC, sdc check passes | sign-off, top |
-| Throughput | 1 pixel per lane per ink per clock | 1.000 | bench `workload` |
-| Latency, ingress to egress | at most 14 cycles | 9 | bench `workload` |
-| Utilization at RTL freeze | 62% partition, 68% top logic | 61.9%, 68.4% | floorplan check |
-| Plain channel between partitions | at most 40 um | 39.84 um | floorplan check |
-| Outline | at most 7.0 mm2, L around the notch | L of 5.353 mm2, bounding box 5217.60 x 1474.20 um, partition 1625.28 x 687.96 um | floorplan check, sign-off goals |
-| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.141%, top 0.095% | sign-off, each level |
-| Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.140 ns (1.1), 0.136 ns (1.3), top 0.140 ns (slow), on the sign-off's parasitics | `make clock-slew` |
-| DRC, LVS | clean, no waiver | 0 markers at both levels and in 1.2's top; the kit's density rules run at the partition only (next row); LVS clean | sign-off, each level |
-| Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal2 26.2%) | fill step, sign-off drc of the partition |
-| Density, 800 um windows | the kit's ranges | partition: the kit's rules run in its sign-off and pass; top: the kit's rules are not run, because its windows reach into the notch, which only the chip fills and the deck counts as empty; `make density-windows` stands in, over each window's part inside the L: Activ 29.5 to 37.5%, Metal1 to Metal5 31.4 to 62.4%, 234 windows; the notch's share is in the integration notes | sign-off drc of the partition, `make density-windows`, `make notch-share` |
-| Timing cost of fill | margin kept; release 1.3's partition at least +0.20 ns with fill | grounded fill: partition setup +0.114 to +0.051 ns (1.1), +0.389 to +0.333 ns (1.3), top +0.951 to +0.836 ns (1.1), +0.937 to +0.742 ns (1.3) at slow, hold within 8 ps | `make fill-cost` |
-| Mutants | 26 of 30 and 14 of 20 | 27/30 and 20/20 at both levels and in 1.2's top; the 18 hand-written mutants of the ECO's lines all caught | sign-off, each level, `make eco-mutants` |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-off, each level |
-| Power at 7.84 ns, typical | none set; release 1.3's partition at most 10.77 mW | 49.3 mW for the unit, 10.8 mW a partition (1.1); 48.8 mW and 10.665 mW (1.3) | sign-off, each level |
-| Cells | planned 69,935 at `LANES` = 4 | 67,620 logic cells over both levels (4 x 14,794 + 8,444), besides spares, pin buffers and repeaters | sign-off |
-| Release 1.2 ECO | metal only: no cell added, removed or moved; base layers, pins, pin order and outline frozen | 0, 0, 0 cells; 0 changes in each frozen item; 25 nets rerouted; 8 spares used | sign-off of 1.2's top, `frozen` and goals |
-| Release 1.3 partition | setup at least +0.25 ns, hold at least +0.05 ns, power at most 10.77 mW, cell area at most 372,435 um2; ports, pins, pin order and outline of release 1.1 | +0.463 ns, +0.120 ns, 10.665 mW, 367,235 um2; 0 changes in each frozen item; 655 hold cells against 1,037 | sign-off of 1.3's partition, `frozen` and goals |
-| Release 1.3 top | release 1.2's layout: netlist, placement, base layers, pins, pin order, outline and every routing layer frozen, 0 cells added, removed or moved, 0 nets rerouted | 0 changes in each of the 19 frozen items, 0 on each goal | sign-off of 1.3's top, `frozen` and goals |
-| Release 1.3 abstract | pins and obstructions of release 1.1 | header, 131 pins and their shapes and the obstructions the same, the pins' antenna figures differ; no shape of the partition's GDS outside release 1.1's obstructions and pins, on any layer over the whole die | `make compare-lef`, `make pin-edge` |
+| Target | Specification | 127.5 MHz (releases 1.1 to 1.3) | 140 MHz (release 1.4) | Run |
+|---|---|---|---|---|
+| Core clock, setup at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.84 ns or 7.14 ns, slack >= 0 | partition +0.463 ns (1.3), +0.113 ns (1.1, 1.2); top +0.938 ns (1.2, 1.3), +0.949 ns (1.1) | partition +0.209 ns; top +0.518 ns | sign-off, each level |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | partition +0.120 ns (1.3), +0.083 ns (1.1, 1.2); top +0.082 ns | partition +0.053 ns (goal +0.05 ns); top +0.082 ns | sign-off, each level |
+| Ring clock and scan shift | 25 MHz, ring asynchronous to the core | 40 ns clocks in both SDCs, setup +3.150 ns (partition, shift, slow, 1.1) | the same clocks, setup +3.151 ns (partition, shift, slow) | sign-off, each level |
+| Modes, scan and clock gating | func and shift, full scan and clock gating in every partition | 5 chains per level pass a 256-bit flush; from 1.2 top chain 0 holds 3,360 flip-flops, the flag included | the same | `make scan-flush` |
+| One netlist and constraint set in all four contexts | setup and hold met | flat setup +0.463 ns and hold +0.120 ns in and at each placement, +0.082 ns hold at the top's own paths, reset release +2.627 ns (1.3); +0.204 ns, +0.082 ns, +2.300 ns (1.1, 1.2); with grounded fill +0.333 ns (1.3), +0.147 ns (1.1) | flat setup +0.222 ns, hold +0.082 ns, reset release +1.706 ns at 7.14 ns in all four placements; worst input into `u_ink_k` +0.910 ns; budget set covers every placement | `make flat-timing`, `make fill-cost` |
+| Data transition | none set; 0.75 ns derived | no data pin over 0.75 ns at any corner or mode (worst 0.739 ns at slow, 1.1) | the same limit, sign-off electrical passes | sign-off electrical, each level |
+| Partition input slew and output load | 0.12 ns and 20 fF (budget) | inputs 0.083 ns worst (1.3), 0.117 ns (`u_ink_c/ring_in_data[3]`, 1.1 and 1.2); outputs 14.2 fF worst (`u_ink_c/out_valid`) | inputs 0.097 ns (`u_ink_c/ring_in_data[4]`); outputs 14.2 fF | `make partition-input-slew` |
+| Contone ingress | 3.5 ns input delay, 3.5 ns on ready (45%) | 3.528 ns in the top's SDC, sdc check passes | 3.213 ns (45% of 7.14 ns, the locked limits); the top's own paths would keep +0.740 ns at 3.528 ns | sign-off, top |
+| Drop-code egress | 3.1 ns output delay, 3.1 ns on ready (40%) | 3.136 ns in the top's SDC, sdc check passes | 2.856 ns (40%); the top's own paths would keep +0.238 ns at 3.136 ns | sign-off, top |
+| Ring | 20 ns input and output delay | in the top's SDC, sdc check passes | the same | sign-off, top |
+| Throughput | 1 pixel per lane per ink per clock | 1.000 | 1.000 at 7.14 ns | bench `workload` |
+| Latency, ingress to egress | at most 14 cycles | 9 | 9 | bench `workload` |
+| Utilization at RTL freeze | 62% partition, 68% top logic | 61.9%, 68.4% | 62.5% of the partition's free area by the synthesized cells (release 1.1's netlist and outline) | floorplan check |
+| Plain channel between partitions | at most 40 um | 39.84 um | the same top | floorplan check |
+| Outline | at most 7.0 mm2, L around the notch | L of 5.353 mm2, bounding box 5217.60 x 1474.20 um, partition 1625.28 x 687.96 um | the same | floorplan check, sign-off goals |
+| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.141%, top 0.095% (1.1) | partition 0.139%, top 0.104% | sign-off, each level |
+| Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.136 ns (1.3), 0.140 ns (1.1), top 0.140 ns (slow) | partition 0.139 ns, top 0.140 ns (slow) | `make clock-slew` |
+| DRC, LVS | clean, no waiver | 0 markers at both levels; the kit's density rules at the partition only (next rows); the top's extra rules in separate runs (open items); LVS clean | 0 markers at both levels, LVS clean | sign-off, each level |
+| Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal2 26.2%, 1.1) | the kit's rules pass in the partition's sign-off | fill step, sign-off drc of the partition |
+| Density, 800 um windows | the kit's ranges | partition: the kit's rules run in its sign-off and pass; top: not run by the kit's rules, because its windows reach into the notch that only the chip fills; `make density-windows` over each window's part inside the L: Activ 29.5 to 37.5%, Metal1 to Metal5 31.4 to 62.4%, 234 windows (1.1) | partition: the kit's rules pass; top: `make density-windows` passes, 234 windows | sign-off drc of the partition, `make density-windows`, `make notch-share` |
+| Timing cost of fill | margin kept; 1.3's partition at least +0.20 ns; 1.4 at least 0 ns | grounded fill: partition +0.389 to +0.333 ns (1.3), +0.114 to +0.051 ns (1.1); top +0.937 to +0.742 ns (1.3), +0.951 to +0.836 ns (1.1) | partition +0.210 to +0.187 ns, top +0.517 to +0.325 ns | `make fill-cost` |
+| Mutants | 26 of 30 and 14 of 20 | 27/30 and 20/20 at both levels and in 1.2's top; the 18 hand-written mutants of the ECO's lines all caught | 27/30 and 20/20 at both levels, on release 1.2's bench at 7.14 ns | sign-off, each level, `make eco-mutants` |
+| Coverage | 90% of lines and branches | 100% at both levels | passes at both levels | sign-off, each level |
+| Power, typical | none set; goals 10.77 mW (1.3) and 11.8 mW (1.4) for the partition | 48.8 mW for the unit and 10.665 mW a partition (1.3); 49.3 mW and 10.8 mW (1.1) | 51.3 mW for the unit, 11.187 mW a partition | sign-off, each level |
+| Cells | planned 69,935 at `LANES` = 4 | 67,620 logic cells over both levels (4 x 14,794 + 8,444), besides spares, pin buffers and repeaters | the same netlists | sign-off |
+| Release 1.2 ECO | metal only: no cell added, removed or moved; base layers, pins, pin order and outline frozen | 0, 0, 0 cells; 0 changes in each frozen item; 25 nets rerouted; 8 spares used | the same top | sign-off of 1.2's top, `frozen` and goals |
+| Partition of release 1.3 or 1.4 | ports, pins, pin order and outline of release 1.1; 1.3: setup at least +0.25 ns, hold +0.05 ns, power at most 10.77 mW, area 372,435 um2; 1.4: hold at least +0.05 ns, power at most 11.8 mW, area 391,000 um2 | +0.463 ns, +0.120 ns, 10.665 mW, 367,235 um2; 0 changes in each frozen item; 655 hold cells | +0.209 ns, +0.053 ns, 11.187 mW, 370,803 um2; 0 changes in each frozen item; 422 hold cells | sign-off of the partition, `frozen` and goals |
+| Top of release 1.3 or 1.4 | release 1.2's layout, every routing layer frozen, 0 cells added, removed or moved, 0 nets rerouted | 0 changes in each of the 19 frozen items, 0 on each goal | the same | sign-off of the top, `frozen` and goals |
+| Abstract of release 1.3 or 1.4 | pins and obstructions of release 1.1 | header, 131 pins and their shapes and the obstructions the same, the pins' antenna figures differ; no shape of the partition's GDS outside release 1.1's obstructions and pins | the same | `make compare-lef`, `make pin-edge` |
 
 ## Running
 
 ```
 make flow          # both levels to GDS: synthesis, floorplan, placement, clock tree, routing, ECO
-make ci            # what CI runs (.ci/run): model and lane tests, function checks, flow, checks, the ECO
+make ci            # what CI runs (.ci/run): model and lane tests, function checks, flow, checks, the ECO,
+                   # and the 140 MHz grade's partition with its function checks and equivalence
 make signoff       # every level from a clean checkout to GDS, the sign-off command, own checks
 make eco           # release 1.2: make signoff RELEASE=1.2, with the ECO on the spare cells
 make release-1.3   # release 1.3: releases 1.1 and 1.2 as far as needed, then release 1.3's sign-off and own checks
+make release-1.4   # release 1.4, the 140 MHz grade, the same way
 make handoff       # both levels' GDS, netlists, SPEF, SDC, LEF, Liberty, pin order, budgets, flat reports
 make own-checks    # the project's own checks on the built layouts, among them flat timing, density windows
                    # and fill cost (about 15 minutes at 8 threads)
@@ -144,9 +192,9 @@ make own-checks    # the project's own checks on the built layouts, among them f
 | `eco/` | release 1.2's changes to the RTL, the model and the testbench, as patches |
 | `model/` | Python reference model |
 | `tests/` | model tests, vector cases, partition lane comparison, tests of the project's checks |
-| `constraints/` | SDC per level and mode, and the partition's first budget set |
+| `constraints/` | SDC per level and mode at 127.5 MHz and for the 140 MHz grade (`*_140.*.sdc`), and the partition's first budget set |
 | `flow/` | floorplan, power grid, clock, routing and ECO scripts per level, views, checks and flat timing |
-| `signoff/` | sign-off configurations (the top's ECO and release 1.3 have their own), the locked limits and the pending list |
+| `signoff/` | sign-off configurations (the top's ECO, release 1.3 and the 140 MHz grade have their own), the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, constraints, budgets, floorplan, integration notes, design review, pictures |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -157,7 +205,12 @@ make own-checks    # the project's own checks on the built layouts, among them f
 `signoff/pending` is empty. These stand open or were noticed and left:
 
 - Release 1.3's abstract carries release 1.1's obstructions, which cover more than its own routing (on Metal5, 611,044 um2 of obstructions where the abstract that the flow writes from its own routing lists 507,576 um2, all of it inside release 1.1's). A later top would therefore route around release 1.1's partition. The router counts no fault against a routing blockage and leaves wires over one in place, so `make RELEASE=1.3 pin-edge` is what shows the layout inside the obstructions; the release's route left nothing outside, and four of the trials did (run record *Release 1.3 inside release 1.1's obstructions*).
-- Release 1.3's clock chain sizing widened the spread of the partition's register clock arrivals in the flow's report from 0.264 to 0.405 ns at the slow corner; timing closes with it, and the spread was not traced further.
+- Release 1.3's clock chain sizing widened the spread of the partition's register clock arrivals in the flow's report from 0.264 to 0.405 ns at the slow corner. Release 1.4's spread report traced the same effect at 7.14 ns (0.288 against 0.510 ns, by branch), and release 1.4 leaves the sizing out; release 1.3 keeps it, since it closes with it and its power goal needs it.
+- Release 1.4's registers come 0.54 ns later from the partition's `clk` pin than release 1.3's at the slow corner, where the two root buffers account for 0.26 ns. The rest comes with the tree built for the grade's placement and was not traced. The budget set covers it in every placement.
+- Release 1.4's partition holds +0.053 ns at sign-off against its hold goal of +0.05 ns, at input pins whose budget of -0.20 ns the top exceeds by over 0.4 ns in flat timing.
+- The plan took the paths into the SRAMs' input pins to have 5 ns to spare. In release 1.4 the address, computed in the cycle before the read, keeps +0.58 ns with the bank clock lead, so it is the address that bounds the lead.
+- Release 1.4's top budgets are the locked shares of the period (3.213 and 2.856 ns); a neighbor that keeps the requirements' 3.5 and 3.1 ns at 140 MHz would leave the top's own paths +0.740 and +0.238 ns. The integration notes say so.
+- Release 1.4's fixes ran once each, on working-tree variants up to commit 8058d6f; only the release and the chain sizing trial can be built again.
 - Release 1.3's worst setup paths are bank 0's read data into its capture registers (+0.463 ns), then the rest of that bank's. The first release 1.3 layout's worst, tone slopes from contone registers away from their lanes, now keep more; placing the contone registers at their lanes was not tried.
 - The trials of release 1.3's fixes ran once each, before the last round's clock gate step and on the first release 1.3 layout, and the spread of the figures over small changes of placement was not measured. Two fixes, port buffer sizing and the 0.30 ns setup margin, cost 33 and 12 ps of setup at sign-off on that layout and were kept. `make release-1.3-trials` now builds its trials inside release 1.1's obstructions, and that table was not made again. The trials of the obstructions also ran once each.
 - The router puts the hold cells where it chooses, sometimes far from their endpoints, and the last round repairs the slow nets that this leaves. Two runs that placed them at their endpoints lost setup and were not kept.
@@ -168,7 +221,7 @@ make own-checks    # the project's own checks on the built layouts, among them f
 - The sign-off's timer takes the transition of an arc from a tied gate input as the pin's least transition, and the project's flat timing does not. An ECO mapping with tied inputs failed the own flat correlation check by 6 ps, so the ECO ties no gate input.
 - The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them.
 - The top's timing models see the partitions through the partitions' own models.
-- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A drc run with them passed on the release 1.1 GDS in 80 minutes, and its six M5.d markers are clean in the merged GDS. On release 1.3's merged GDS, whose top is release 1.2's, it passed with no marker three times: before the first layout's last clock gate step (88 min), on the first layout's final GDS (82 min), and on the released GDS held inside release 1.1's obstructions (81 min; run record *Top DRC with the extra rules*).
+- The top's sign-off runs leave out the kit's extra DRC rules, as a release does above 10,000 cells. A drc run with them passed on the release 1.1 GDS in 80 minutes, and its six M5.d markers are clean in the merged GDS. On release 1.3's merged GDS, whose top is release 1.2's, it passed with no marker three times: before the first layout's last clock gate step (88 min), on the first layout's final GDS (82 min), and on the released GDS held inside release 1.1's obstructions (81 min; run record *Top DRC with the extra rules*). On release 1.4's merged GDS it passed in 92 minutes with one M5.d marker, which the command counts with the partition's black box.
 - The IR figures are static drops with ideal supplies on the pin shapes. Power rests on the workload run without cell delays. The typical corner is not timed flat.
 - The locked limits plan 48,000 cells for the partition and 34,000 for the top, twice the requirements' estimates of 24,000 and 17,000. Nothing fails on it, and the limits were left as locked.
 - Six mutants survive because no legal stimulus shows them (run record *Mutant check: closing the survivors*).
