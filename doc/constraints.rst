@@ -285,7 +285,7 @@ The bound keeps the releases of all levels within one core cycle of each other, 
 Between clocks
 --------------
 
-``clk`` and ``ring_clk`` meet only in the ring nodes' four-phase handshake, at both levels. The request and the acknowledge each pass a two-stage synchronizer. The operation, address and data stay still in the ring domain from the request until the acknowledge has fallen, and the response stays still in the core domain until the next request.
+``clk`` and ``ring_clk`` meet only in the ring nodes' four-phase handshake, at both levels. The request and the acknowledge each pass a two-stage synchronizer. The operation, address and data stay still in the ring domain from the request until the acknowledge has fallen, and the response stays still in the core domain until the next request. A ring reset keeps the first rule, because it spans 10 ``clk`` edges, in which the core side ends any transfer that the reset cut.
 
 Each direction is bounded by ``set_max_delay 7.84 -ignore_clock_latency``, one core period. The held words then settle within one core cycle of their launch, while the synchronized request or acknowledge that selects them comes at least one cycle after the first synchronizer stage. Hold between the two clocks is cut, because the synchronizers take the metastability. The same bounds stand in ``shift``, where the handshake's paths are still in the netlist although no chain changes clock.
 

@@ -337,10 +337,10 @@ Both resets are active low, asserted asynchronously and released through a two-s
      - 4 ``clk`` cycles
      - ``in_ready`` stays low for at least 10 ``clk`` cycles, and ``out_valid`` stays low until the first beat comes through
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 4 ``ring_clk`` cycles, in which ``clk`` makes at least 10 rising edges
      - the host waits 4 ``ring_clk`` cycles before it sends the next header
 
-The minimum lengths count cycles of a running clock. The two resets may be asserted and released in any order, alone or together. A core reset alone keeps the threshold SRAM contents and leaves the ring running. A ring reset alone leaves every core register as it is. What each reset clears, and what becomes of a ring transfer that a reset cuts, is specified in the interface specification (*Resets*). The release timing in every placement is in the partition budget notes (*Reset release*).
+The minimum lengths count cycles of a running clock. The ring nodes end a transfer that the ring reset cut on ``clk``, so while ``clk`` is stopped or far slower the ring reset is held until ``clk`` has made 10 edges. The two resets may be asserted and released in any order, alone or together. A core reset alone keeps the threshold SRAM contents and leaves the ring running. A ring reset alone leaves every core register as it is. What each reset clears, and what becomes of a ring transfer that a reset cuts, is specified in the interface specification (*Resets*). The release timing in every placement is in the partition budget notes (*Reset release*).
 
 Configuration ring
 ------------------

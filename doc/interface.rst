@@ -240,15 +240,19 @@ Resets
 
 Both resets are asserted asynchronously and released through two-stage synchronizers in every level and domain. With ``test_mode`` high the synchronizers are bypassed.
 
-==================== ============== ========================================================
-Reset                Minimum low    What it clears
-==================== ============== ========================================================
-``rst_n``            4 ``clk``      pipeline, egress FIFO, x and y, drop counters and shadows,
-                     cycles         ``RUN``, knots to identity, bricks, line width and page
-                                    length to their reset values, both ``STATUS`` registers
-``ring_rst_n``       4 ``ring_clk`` every ring node to idle, with no request pending
-                     cycles
-==================== ============== ========================================================
+==================== ====================== ========================================================
+Reset                Minimum low            What it clears
+==================== ====================== ========================================================
+``rst_n``            4 ``clk`` cycles       pipeline, egress FIFO, x and y, drop counters and shadows,
+                                            ``RUN``, knots to identity, bricks, line width and page
+                                            length to their reset values, both ``STATUS`` registers
+``ring_rst_n``       4 ``ring_clk`` cycles, every ring node to idle, with no request pending
+                     in which ``clk``
+                     makes at least 10
+                     rising edges
+==================== ====================== ========================================================
+
+The core side of each node ends a transfer that the ring reset cut on ``clk``, so while ``clk`` is stopped or far slower the ring reset is held until ``clk`` has made 10 edges.
 
 A core reset alone keeps the threshold SRAM contents and leaves the ring running. A ring transfer whose request is pending when the core reset falls, or is raised while the core is in reset, is acknowledged without being executed once the core leaves reset: the transfer is discarded and the host must send it again. A read so discarded returns a status byte of 0 or the late bit.
 

@@ -91,7 +91,7 @@ reason = "four-phase acknowledge from the core clock back into the ring clock"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.hold_op_q", "u_ring_node.hold_addr_q", "u_ring_node.hold_wdata_q"]
-reason = "operation, address and data stay still from the request until the acknowledge falls, and the core reads them only after the synchronized request"
+reason = "operation, address and data stay still from the request until the acknowledge falls, and the core reads them only after the synchronized request; a ring reset keeps this because it spans 10 clk edges, in which the core side ends any transfer that the reset cut"
 
 [[crossing]]
 scheme = "qualified"
