@@ -66,6 +66,40 @@ A beat is delivered at a rising edge of ``clk`` where ``out_valid`` and ``out_re
 
 The latency, counted from the edge that accepts a beat to the edge that delivers it with ``out_ready`` high, is 9 cycles. The specification's bound is 14.
 
+Partition ports
+---------------
+
+Each placement of ``hts_ink`` screens one ink. Its clock, reset, ring and scan ports work as those of the top.
+
+============================ ==== ============ ============================================
+Port                         Dir  Clock        Function
+============================ ==== ============ ============================================
+``clk``                      in                core clock
+``ring_clk``                 in                ring clock, asynchronous to ``clk``
+``rst_n``                    in   async        core reset, active low
+``ring_rst_n``               in   async        ring reset, active low
+``in_valid``                 in   ``clk``      beat valid
+``in_data[39:0]``            in   ``clk``      the ink's contone (10 x LANES bits), pixel 0 in bits 9:0
+``in_tag[7:0]``              in   ``clk``      object tags (2 x LANES bits), pixel 0 in bits 1:0
+``in_x[15:0]``               in   ``clk``      device x of pixel 0
+``in_y[15:0]``               in   ``clk``      device y of pixel 0
+``run``                      in   ``clk``      unit running (see *Access while running*)
+``out_valid``                out  ``clk``      beat valid
+``out_drop[11:0]``           out  ``clk``      drop sizes (3 x LANES bits), pixel 0 in bits 2:0
+``ring_in_data[7:0]``        in   ``ring_clk`` ring byte from the previous node
+``ring_in_frame``            in   ``ring_clk`` ring frame from the previous node
+``ring_out_data[7:0]``       out  ``ring_clk`` ring byte to the next node
+``ring_out_frame``           out  ``ring_clk`` ring frame to the next node
+``scan_en``                  in                scan shift enable
+``test_mode``                in                test mode, bypasses the reset synchronizers
+``scan_in[4:0]``             in                scan chain inputs
+``scan_out[4:0]``            out               scan chain outputs
+============================ ==== ============ ============================================
+
+The input register at the pins takes a beat at every rising edge of ``clk`` at which ``in_valid`` is high and the partition is out of reset. ``out_valid`` and ``out_drop`` come from the output register at the pins 4 edges later, at edges 2 and 6 of the pipeline in the specification (*Pipeline*). The partition has no backpressure.
+
+Successive beats must carry the positions that the top's counters give (*Device counters*), because the partition tracks its bricks from them.
+
 Screening
 ---------
 
