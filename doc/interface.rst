@@ -48,7 +48,7 @@ One tag serves the four inks of a pixel. Tags 0, 1 and 2 select curve and brick 
 
 A beat is accepted at a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are both high. ``in_valid`` may rise and fall freely, and ``in_data`` needs to be valid only in a cycle where ``in_valid`` is high.
 
-``in_ready`` is a register. It is high in a cycle only when ``RUN`` is 1, the hold after a core reset has ended (see *Resets*), and the credit count is at most 15. The credit count rises by one at each edge that accepts a beat and falls by one at the edge after each edge that delivers one, so at most 16 beats, the egress FIFO's depth, are ever inside the unit. With ``RUN`` set and ``out_ready`` held high the count stays at 10 or below, so ``in_ready`` stays high and one beat is accepted in every cycle that offers one.
+``in_ready`` is a register. It is high in a cycle exactly when ``RUN`` is 1, the hold after a core reset has ended (see *Resets*), and the credit count is at most 15. The credit count rises by one at each edge that accepts a beat and falls by one at the edge after each edge that delivers one, so at most 16 beats, the egress FIFO's depth, are ever inside the unit. With ``RUN`` set and ``out_ready`` held high the count stays at 10 or below, so ``in_ready`` stays high and one beat is accepted in every cycle that offers one.
 
 Egress beat
 ~~~~~~~~~~~
@@ -132,7 +132,7 @@ The top keeps the device position of the next beat to be accepted, x (16 bits) a
     if x + LANES >= LINE_WIDTH:  x = 0, and y = y + 1, or 0 if y + 1 >= PAGE_LENGTH
     else:                        x = x + LANES
 
-The sums are taken without overflow. The restart command sets x and y to 0. ``LINE_WIDTH`` and ``PAGE_LENGTH`` are the active values, loaded from their registers in every cycle in which the position is (0, 0) and the ingress register holds no beat. A stream that passes (0, 0) without a gap therefore keeps the old values, and a new line width or page length is best written while ``RUN`` is 0. A line width that is not a multiple of 4 is rounded down by its register.
+The sums are taken without overflow. The restart command sets x and y to 0. ``LINE_WIDTH`` and ``PAGE_LENGTH`` are the active values, loaded from their registers in every cycle in which the position is (0, 0) and the ingress register holds no beat. A beat accepted at the edge that ends such a cycle already steps with the loaded values. A stream that passes (0, 0) without a gap therefore keeps the old values, and a new line width or page length is best written while ``RUN`` is 0. A line width that is not a multiple of 4 is rounded down by its register.
 
 Drop counters
 -------------
@@ -184,7 +184,7 @@ threshold read  4      position[7:0], position[10:8], 8 gap bytes, status, 8 dat
 
 A threshold write or read sent to the top's node is served and ignored, and a read returns status 1 with zero data. Codes 0, 5, 6 and 7 are no operation: such a header is forwarded like any other, and a target never marks it. Bits 7:3 of ``position[10:8]`` are ignored. The host sends gap, status and read data bytes as any value. The target of a read replaces the status byte and the data bytes with its own.
 
-Bytes beyond a packet's length are forwarded unchanged. A packet that ends before its length is dropped by its target, which raises no request, though the header already shows it taken.
+Bytes beyond a packet's length are forwarded unchanged. A write that ends before its length, and a read that ends before its last address or position byte, is dropped by its target, which raises no request, though the header already shows it taken. A read that ends later is served.
 
 Read status byte
 ~~~~~~~~~~~~~~~~
@@ -200,12 +200,12 @@ Bit  Meaning
 
 The target replaces the data bytes only in a read whose status shows bit 0. A late, refused or discarded read forwards the data bytes as they reached the node, even where the core answers while they pass, so the host gets back the bytes it sent.
 
-A late read is never expected while ``clk`` runs at 127.5 MHz and the core is out of reset. It can happen while ``clk`` is stopped or far slower, or while the core is in reset. The node stays busy until its handshake completes, and a read that the core serves after its status byte has passed changes nothing.
+A late read is never expected while ``clk`` runs at 127.5 MHz and the core is out of reset. It can happen while ``clk`` is stopped or far slower, or while the core is in reset. The node stays busy until its handshake completes, and a read that the core serves after its status byte has passed changes nothing, except that a threshold read that the core refuses still sets bit 1 of the partition's ``STATUS``.
 
 Busy nodes and spacing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A node serves one request at a time. It raises its request in the ring cycle after the last byte that the request needs (the last data byte of a write, the last position or address byte of a read). It is busy from then until the core has acknowledged and the acknowledge has fallen again, which takes at most 12 ring cycles with ``clk`` running at 127.5 MHz. A header that reaches a busy target is forwarded with the refused bit set, and nothing in the packet is taken. The host sends a refused packet again.
+A node serves one request at a time. It raises its request at the ``ring_clk`` edge that takes in the last byte that the request needs (the last data byte of a write, the last position or address byte of a read). It is busy from then until the core has acknowledged and the acknowledge has fallen again, which takes at most 12 ring cycles with ``clk`` running at 127.5 MHz. A header that reaches a busy target is forwarded with the refused bit set, and the rest of the packet passes unchanged. The host sends a refused packet again.
 
 The host must leave at least 12 ring cycles from the last byte of one packet to the header of the next packet for the same node. Packets to other nodes may follow with one frame-low cycle between them. With that spacing no packet is refused.
 
@@ -256,7 +256,7 @@ Address      Name          Bits Reset   Function
 0x40 + n     COUNT         15:0 0       drop counter shadow, part of counter n
 ============ ============= ==== ======= ============================================
 
-A write to ``CONTROL`` sets ``RUN`` from bit 0. A restart is taken only when ``RUN`` was 0 before the write and bit 0 of the write is 0; otherwise it is ignored and sets ``STATUS`` bit 0. The snapshot is taken by any write with bit 2 set.
+Unlisted addresses read 0 and ignore writes, and ``COUNT`` ignores writes. A write to ``CONTROL`` sets ``RUN`` from bit 0. A restart is taken only when ``RUN`` was 0 before the write and bit 0 of the write is 0; otherwise it is ignored and sets ``STATUS`` bit 0. The snapshot is taken by any write with bit 2 set.
 
 ``STATUS`` bit 1, ``EGRESS_HELD``, records that the formatter has held the unit's egress since the bit was last cleared. It is set at every rising edge of ``clk`` at which ``out_valid`` is high and ``out_ready`` low, and stays set until a write to ``STATUS`` with bit 1 set or a core reset clears it. A ring reset alone leaves it. A hold and a clearing write at the same edge leave it set. A write with bits 1 and 0 both set clears both. The bit exists from release 1.2 on. In release 1.1 it reads 0 and ignores writes.
 
@@ -288,9 +288,9 @@ Reset                Minimum low            What it clears
 
 The core side of each node ends a transfer that the ring reset cut on ``clk``, so while ``clk`` is stopped or far slower the ring reset is held until ``clk`` has made 10 edges.
 
-A core reset alone keeps the threshold SRAM contents and leaves the ring running. A ring transfer whose request is pending when the core reset falls, or is raised while the core is in reset, is acknowledged without being executed once the core leaves reset: the transfer is discarded and the host must send it again. A read so discarded returns a status byte of 0 or the late bit.
+A core reset alone keeps the threshold SRAM contents and leaves the ring running. A ring transfer whose request is pending when the core reset falls, or is raised while the core is in reset, is acknowledged without being executed once the core leaves reset: the transfer is discarded and the host must send it again. A read so discarded returns a status byte of 0 or the late bit. A request raised before edge 4, with edges numbered as in the paragraph on ``in_ready`` below, counts as raised in reset and may be discarded, and one raised later is executed.
 
-A ring reset alone leaves every core register as it is. A transfer cut by a ring reset is either completed by the core as a whole (the request had reached the core) or not at all. After a ring reset each node forwards its frame as low and takes no packet until it has seen its own ``ring_in_frame`` low, so the tail of a cut packet is never decoded as a header, at any node. The host must wait 4 ring cycles after releasing ``ring_rst_n`` before it sends the next header. A packet that starts earlier may be lost, and is never served in part.
+A ring reset alone leaves every core register as it is. A transfer cut by a ring reset is either completed by the core as a whole (the request had reached the core) or not at all. After a ring reset each node forwards its frame as low and takes no packet until it has seen its own ``ring_in_frame`` low, so the tail of a cut packet is never decoded as a header, at any node. The host must wait 4 ring cycles after releasing ``ring_rst_n`` before it sends the next header. This wait replaces the 12-cycle spacing to a packet that the reset cut. A packet that starts earlier may be lost, and is never served in part.
 
 The edges of ``clk`` after a core reset are numbered from edge 0, the first rising edge after ``rst_n`` rises, for a release that meets the synchronizer's recovery time before that edge. A release closer to the edge may be counted from the next one. ``in_ready`` is low at edges 0 to 10 (2 edges of synchronization, 8 of hold and 1 for its own register), so no partition is still in reset when the first beat arrives. If ``RUN`` has been set at edge 10 or earlier, ``in_ready`` is high at edge 11 and a beat offered there is accepted. Otherwise ``in_ready`` is first high at the edge after the one that sets ``RUN``.
 
