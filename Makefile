@@ -52,8 +52,12 @@ hts_ink_MACRO_GDS := $(SRAM_DIR)/gds/$(BANK).gds
 # bottom of each partition) leave every partition TopMetal2 free from 23.19 to 58.08 um of each
 # period, which the partition fills 3.1 um clear of the straps. The top routes TopMetal1 in the
 # partition's 9.6 um margin on its pin side, which the abstract leaves open, so TopMetal1 fill keeps
-# 3.1 um clear of that margin.
-hts_ink_FILL_ARGS := --topmetal2-bands 64.89 26.29 54.98 --keep-out TopMetal1 -10 -10 12.7 10000
+# 3.1 um clear of that margin. The abstract leaves TopMetal1 open between the partition's straps,
+# and the top's router may lay TopMetal1 in the outer gcell of every edge (7.2 um, where its
+# closure of TopMetal1 starts), so TopMetal1 fill keeps 3.1 um clear of that band too, 10.3 um
+# inside the outline (the kit's TopMetal1 filler space to TopMetal1 is 3.0 um).
+hts_ink_FILL_ARGS := --topmetal2-bands 64.89 26.29 54.98 --keep-out TopMetal1 -10 -10 12.7 10000 \
+  --edge-margin TopMetal1 10.3
 
 # Each level's sign-off layout is the one after its ECO round.
 hts_ink_FINAL := 6_eco
@@ -298,8 +302,11 @@ $$($(1)_DIR)/$$($(1)_FINAL)_nofill.gds: $$($(1)_DIR)/$$($(1)_FINAL).def $$($(1)_
 	  --layer-map $(KIT_LAYER_MAP) $(addprefix --lef ,$(KIT_LEFS) $$($(1)_MACRO_LEFS)) \
 	  $(addprefix --gds ,$(KIT_GDS) $$($(1)_MACRO_GDS)))
 
-$$($(1)_DIR)/$$($(1)_FINAL).gds: $$($(1)_DIR)/$$($(1)_FINAL)_nofill.gds flow/stages/fill.py
-	$(call run_step,$(1),$$($(1)_FINAL)_fill,$(PYTHON) flow/stages/fill.py $$< $$@ \
+$$($(1)_DIR)/stamps/$$($(1)_FINAL)_fill: $$($(1)_DIR)/$$($(1)_FINAL)_nofill.gds FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$< flow/stages/fill.py --set 'args=$$($(1)_FILL_ARGS)'
+
+$$($(1)_DIR)/$$($(1)_FINAL).gds: $$($(1)_DIR)/stamps/$$($(1)_FINAL)_fill
+	$(call run_step,$(1),$$($(1)_FINAL)_fill,$(PYTHON) flow/stages/fill.py $$($(1)_DIR)/$$($(1)_FINAL)_nofill.gds $$@ \
 	  --threads $(THREADS) $(addprefix --macro-lef ,$$($(1)_MACRO_LEFS)) $$($(1)_FILL_ARGS))
 
 # ECO

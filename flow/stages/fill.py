@@ -17,7 +17,8 @@ import klayout.db as db
 #
 # The top's rails, wells and wires reach up to 0.72 um into a partition's outline to meet its pins
 # and rows. Fill therefore keeps 1.5 um inside every outline, 2.0 um on Activ and 4.0 um on
-# TopMetal1.
+# TopMetal1. A level whose parent lays wires further inside its outline gives a larger margin
+# with --edge-margin.
 METAL = {
     "patterns": [(1.0, 3.0, 0.6), (1.5, 2.0, 0.6), (2.0, 1.2, 0.6), (3.0, 0.8, 0.6), (5.0, 0.6, 0.6),
                  (5.0, 0.43, 0.43)],
@@ -344,10 +345,17 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--keep-out", nargs=5, action="append", default=[], metavar=("LAYER", "X1", "Y1", "X2", "Y2"),
                         help="a box in um that a layer's fill keeps out of")
+    parser.add_argument("--edge-margin", nargs=2, action="append", default=[], metavar=("LAYER", "UM"),
+                        help="keep a layer's fill this far inside the outline, in place of its default")
     parser.add_argument("--topmetal2-bands", nargs=3, type=float, metavar=("PITCH", "LOW", "HIGH"),
                         help="fill TopMetal2 from LOW to HIGH um above the outline's bottom in every PITCH um")
     options = parser.parse_args()
     start = time.time()
+
+    for name, margin in options.edge_margin:
+        if name not in FILL_LAYERS:
+            sys.exit(f"fill: no fill layer {name} for an edge margin")
+        FILL_LAYERS[name]["edge_margin"] = float(margin)
 
     layout = db.Layout()
     layout.read(options.input)
