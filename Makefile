@@ -91,6 +91,7 @@ override INPUT_SLEW_DIR := $(BUILD)/eco/input_slew
 override CLOCK_INSERTION_DIR := $(BUILD)/eco/clock_insertion
 override HANDOFF := $(BUILD)/eco/handoff
 override HANDOFF_SDC_CHECK := $(BUILD)/eco/handoff_sdc
+override ASSEMBLED_DRC_DIR := $(BUILD)/eco/assembled_drc
 # Release 1.1's chains hold 3359, 3359, 3359, 3360 and 462 flip-flops, partitions included. The
 # flag's flip-flop joins chain 0.
 override SCAN_LENGTHS_sultana_hts := 3360,3359,3359,3360,462
@@ -366,3 +367,4 @@ include mk/congestion.mk
 include mk/fill_cost.mk
 include mk/eco.mk
 include mk/release.mk
+include mk/assembled_drc.mk

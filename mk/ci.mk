@@ -30,6 +30,7 @@ ci-layout: flow
 	$(MAKE) equiv
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
+	$(MAKE) assembled-drc
 	$(MAKE) unconstrained-test
 	$(MAKE) check-views-test
 
@@ -76,7 +77,7 @@ own-checks: flow
 	$(MAKE) check-floorplan-hts_ink check-floorplan-sultana_hts
 	$(MAKE) check-capture-hts_ink
 	$(MAKE) clock-slew partition-input-slew clock-insertion
-	$(MAKE) check-views flat-correlation density-windows fill-cost $(OWN_CHECKS_RELEASE)
+	$(MAKE) check-views flat-correlation density-windows assembled-drc fill-cost $(OWN_CHECKS_RELEASE)
 
 # DENSITY WINDOWS INSIDE THE OUTLINE
 # The kit's deck counts the notch, which belongs to the formatter, as empty in every 800 um window
