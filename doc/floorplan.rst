@@ -111,7 +111,7 @@ Routing
 
 Signals and clocks route on Metal2 to TopMetal1. Before the global route:
 
-- Obstructions on Metal2 to Metal5 keep the top's wires out of every partition, whatever its abstract leaves open. They reach out to the die edge where a partition lies along it, so that no route runs round a partition in the die margin, and leave a strip 1.0 um wide beside the pins. TopMetal1 over the partitions is closed to the global router alone, since it carries their supply pins.
+- Obstructions on Metal2 to Metal5 keep the top's wires out of every partition, whatever its abstract leaves open. They reach out to the die edge where a partition lies along it, so that no route runs round a partition in the die margin, and leave a strip 1.0 um wide beside the pins. TopMetal1 over the partitions is closed to the global router alone, since it carries their supply pins, from one gcell (7.2 um) inside their edges. The detailed router may lay TopMetal1 in that outer band, and the partition's TopMetal1 fill keeps 10.3 um inside its outline, 3.1 um clear of it.
 - The wiring regions hold only repeaters and diodes, so the router keeps back little of their tracks (nothing on Metal2 and Metal4, 10% of Metal3, 5% of Metal5 and TopMetal1). Between the spine's bus corridors it keeps a further fifth of Metal2 for pin access.
 - The partitions' abstracts carry no antenna areas, so a diode (``sg13g2_antennanp``) is placed beside every partition input and beside every top gate that a partition output drives, and legalized with the other cells. Each partition pin's net joins one buffer, the held buffer beside the pin or a clock buffer, which the ECO never moves, so the ECO stage keeps any diode already on such a net wherever the placer put it. An earlier ECO stage looked for a diode within 20 um of the gate instead and added a second one to ten nets whose first had been legalized further away, up to 93 um off; six of ``u_ink_c``'s output nets ran round to it and carried 26 to 43 fF against the partitions' 20 fF budget.
 

@@ -469,7 +469,7 @@ The figures belong to the final layouts of this release, with the flow's extract
 Fill
 ----
 
-The unit's GDS is filled to the kit's density rules, and its DEF, netlist and parasitics hold no fill. The fill is floating metal and Activ on the kit's fill datatype (22), drawn in the top cell of each level, and each partition carries its own. Over the L every layer meets the kit's global range (Activ 36.5%, Metal1 to Metal5 37.0 to 38.4%, TopMetal1 27.4%, TopMetal2 51.1%). The top's GDS gives the L as prBoundary, which the kit's density deck takes for the chip's area. The chip's own fill must respect the unit as follows:
+The unit's GDS is filled to the kit's density rules, and its DEF, netlist and parasitics hold no fill. The fill is floating metal and Activ on the kit's fill datatype (22), drawn in the top cell of each level, and each partition carries its own. Over the L every layer meets the kit's global range (Activ 36.5%, Metal1 to Metal5 37.0 to 38.4%, TopMetal1 27.2%, TopMetal2 51.1%). The top's GDS gives the L as prBoundary, which the kit's density deck takes for the chip's area. The chip's own fill must respect the unit as follows:
 
 - Inside the outline the unit is filled on Activ and Metal1 to TopMetal1. The chip adds no fill there on any of these layers, over the partitions and the SRAMs included.
 - Inside each SRAM, Metal1 to Metal4 and Activ stay free. Metal5 and TopMetal1 over the SRAMs already carry the partition's fill.
@@ -571,6 +571,7 @@ Open items
 
 - The top's sign-off runs leave out the kit's extra DRC rules, as a release run does above 10,000 cells. The partition passed them in its own run, and a drc run of the top with them passed on the filled release 1.1 GDS (run record *Top DRC with the extra rules*).
 - The kit's density rules run on the partition and not on the top, whose 800 um windows reach into the notch. They are the chip's to run once the notch is filled (*Density windows at the notch*).
+- The top's sign-off takes each partition as a black box and applies none of the kit's fill rules to a partition's fill beside the top's shapes. ``make assembled-drc`` runs the kit's own decks on the merged GDS there instead: the fill tables of the main deck on the whole top, and the extra rules deck on strips along every partition edge (run record *Fill rules on the assembled top*).
 - The top's IR figure is a static drop at the typical corner, fed over its 44 TopMetal2 straps as ideal supplies. No package or bump model was given.
 - Latency and throughput are the bench's figures at the RTL, and the power figure rests on the workload run without cell delays.
 - There is no scan capture mode, so scan test covers shifting alone.

@@ -45,3 +45,28 @@ $(ASSEMBLED_DRC_DIR)/report.txt: $(ASSEMBLED_DRC_GDS) scripts/clip_outlines.py s
 # report, and must leave markers at the strips' cut edge and of other rules unjudged.
 assembled-drc-test:
 	$(PYTHON) -m unittest tests/test_assembled_drc.py -v
+
+# BOTH DECKS ON A CUT-OUT
+# A box of the merged top GDS, every layer, cut out flat and run through the kit's main deck (every
+# table but density, which a cut-out can't meet) and its extra rules deck. scripts/marker_table.py
+# lists the markers by rule, inside the box and at its cut edge. A listing for reading a place,
+# not a verdict. The default box holds u_ink_y's east edge from y 440 to 745 um.
+ASSEMBLED_CLIP_BOX ?= 3520 440 3575 745
+ASSEMBLED_CLIP_GDS ?= $(ASSEMBLED_DRC_GDS)
+ASSEMBLED_CLIP_DIR ?= $(ASSEMBLED_DRC_DIR)/clip
+
+.PHONY: assembled-drc-clip
+assembled-drc-clip:
+	rm -rf $(ASSEMBLED_CLIP_DIR)
+	mkdir -p $(ASSEMBLED_CLIP_DIR)/main
+	$(PYTHON) scripts/clip_outlines.py $(ASSEMBLED_CLIP_GDS) $(ASSEMBLED_CLIP_DIR)/clip.gds --box $(ASSEMBLED_CLIP_BOX) \
+	  --name clip --strips $(ASSEMBLED_CLIP_DIR)/clip.txt
+	-$(PYTHON) $(KIT_DRC)/run_drc.py --path=$(abspath $(ASSEMBLED_CLIP_DIR)/clip.gds) --topcell=clip \
+	  --run_dir=$(abspath $(ASSEMBLED_CLIP_DIR)/main) --mp=$(THREADS) --disable_extra_rules --no_density \
+	  > $(ASSEMBLED_CLIP_DIR)/main.log 2>&1
+	-klayout -b -r $(KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=$(abspath $(ASSEMBLED_CLIP_DIR)/clip.gds) \
+	  -rd report=$(abspath $(ASSEMBLED_CLIP_DIR)/extra.lyrdb) -rd topcell=clip -rd threads=1 -rd run_mode=flat \
+	  -rd log=$(abspath $(ASSEMBLED_CLIP_DIR)/extra.log) -rd no_recommended=false > $(ASSEMBLED_CLIP_DIR)/extra.out 2>&1
+	$(PYTHON) scripts/marker_table.py --report main $(ASSEMBLED_CLIP_DIR)/main/clip_clip_full.lyrdb \
+	  --report extra $(ASSEMBLED_CLIP_DIR)/extra.lyrdb --strip-list $(ASSEMBLED_CLIP_DIR)/clip.txt \
+	  --border $(ASSEMBLED_DRC_BORDER) --output $(ASSEMBLED_CLIP_DIR)/markers.txt

@@ -678,3 +678,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 0
      - 22,867 / 16,641 cells
      - ``release_1.4.txt``
+   * - fill rules where the levels meet: the kit's main deck's fill tables on the whole merged top and its extra rules deck on strips along every partition edge (``make assembled-drc``)
+     - b4ff495, e97f9de
+     - both
+     - before: FAIL, 22 markers of TM1Fil.c (partition TopMetal1 fill 2.36 um from a top wire inside ``u_ink_y``); after the partition's TopMetal1 fill keeps 10.3 um inside its outline: PASS on releases 1.1 and 1.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22, then 0 (kit's decks)
+     - \-
+     - ``assembled_drc.rst``

@@ -22,9 +22,9 @@ Fill step
 - Activ fill keeps off every cell outline, 1.2 um off GatPoly and Cont, and 1.1 um off every NWell edge. GatPoly reads 18.5% at both levels and gets no fill.
 - TopMetal2 carries the chip's straps. With the straps every 60.48 um they crossed the two rows of partitions at different heights, the room that both rows left free would have held 12.7% at most, and the partition failed TM2.c with 0%. The top's straps now repeat every 64.89 um, twelve to the 778.68 um between the rows, so they cross every partition at the same height, 23.19 to 58.08 um of each period stays free, and the partition fills it with three rows of pieces 10 um long and 7.5 um wide, 3 um apart and 3.1 um off the straps, on the 5 nm grid. The top gets no TopMetal2 fill. The top's fill step fails when any TopMetal2 fill comes within 3 um of drawn TopMetal2, since that filler rule is among the extra rules that the top's sign-off leaves out (``tests/test_fill.py`` sees it fail).
 - The densest Metal2 pattern keeps only the kit's 0.42 um from wires and between pieces, because the partition's band routes most of its Metal2. With 0.43 um the partition read 34.97% against the kit's 35%.
-- The top routes TopMetal1 in the partition's 9.6 um margin on its pin side, which the abstract leaves open, so the partition's TopMetal1 fill keeps 3.1 um clear of that margin. A run without this failed the top's ``TM1Fil.c`` at 20 places.
+- The top routes TopMetal1 in the partition's 9.6 um margin on its pin side, which the abstract leaves open, so the partition's TopMetal1 fill keeps 3.1 um clear of that margin. A run without this failed the top's ``TM1Fil.c`` at 20 places. The top's router may also lay TopMetal1 in the outer 7.2 um of every other edge, so the partition's TopMetal1 fill keeps 10.3 um inside its outline there (run record *Fill rules on the assembled top*).
 - Each tile is raised to a target with the sparsest of six patterns that reaches it, from 1 um squares on a 4 um pitch to 5 um squares 0.43 um apart with bars in what they leave. The target rises until the level as a whole is 2 points over the kit's global minimum. Metal fill keeps 0.6 um from wires, and 0.43 um only in the densest pattern.
-- Fill keeps 1.5 um inside the outline, 2.0 um on Activ and 4.0 um on TopMetal1, because the top's rails, wells and wires reach up to 0.72 um into a partition to meet its rows and pins.
+- Fill keeps 1.5 um inside the outline, 2.0 um on Activ and 4.0 um on TopMetal1, because the top's rails, wells and wires reach up to 0.72 um into a partition to meet its rows and pins. The partition's TopMetal1 fill keeps 10.3 um, as above.
 - The top's die is an L, so the step also writes the L as prBoundary, which the kit's deck and the sign-off command take for the chip's area. Without it the command adds the bounding box, and the top's area is 7.69 mm2 with the notch counted as empty.
 
 Three versions failed before this one. Two broke the kit's extra rules in the partition (``M2Fil.a1`` and ``M2Fil.b``, 672 markers), with pieces that met corner to corner or through a narrow neck. The step now cuts only rectangles and drops any pair that comes closer than the gap. The third kept 1.0 um inside the partition's outline, and the top's drc check then found the top's cells and wires too close to the partition's fill::
