@@ -5,9 +5,9 @@ These notes are for the team that places ``sultana_hts`` in the press imaging co
 
 Unless a figure names another source, it was read from the final layouts of release 1.1 (commit ec00ee7), each level after its ECO round (``6_eco``). Their DEF files have SHA-256 sums beginning ``46f057a2268bf461`` (top) and ``d3ac074280d9322c`` (partition). A release run from a clean checkout of commit 647341c rebuilt them byte for byte and gave SIGNOFF PASS at both levels with the release bars, with the kit's density rules at the partition (*Density windows at the notch*). Their outline, pins and supply straps are those of the earlier layouts that this note first described, but for the TopMetal2 straps, which now repeat every 64.89 um. Coordinates are in um, in R0, from the lower left corner of the die.
 
-Release 1.2 changes the top alone. A metal-only ECO on its spare cells adds bit 1 of the top's ``STATUS`` register (*Interface*, *Top registers*) and wires the new flip-flop into scan chain 0, which grows to 3,360 flip-flops. Its cells, their places, the base layers, the outline, the pins and the pin order are those of release 1.1, and the partition is release 1.1's, so every figure of these notes holds for it unless this paragraph gives its own. The ECO's top DEF and GDS have SHA-256 sums beginning ``348b935dad9b35d5`` and ``676810f168652f3f``, and ``make handoff RELEASE=1.2`` delivers them with the partition's release 1.1 files. The same checkout gave SIGNOFF PASS for this top with the release bars (run record *Release 1.2: EGRESS_HELD by a metal-only ECO*).
+Release 1.2 changes the top alone. A metal-only ECO on its spare cells adds bit 1 of the top's ``STATUS`` register (*Interface*, *Top registers*) and wires the new flip-flop into scan chain 0, which grows to 3,360 flip-flops. Its cells, their places, the base layers, the outline, the pins and the pin order are those of release 1.1, and the partition is release 1.1's, so every figure of these notes holds for it unless this paragraph gives its own. The ECO's top DEF and GDS have SHA-256 sums beginning ``348b935dad9b35d5`` and ``f229049b8e6e089d``, and ``make handoff RELEASE=1.2`` delivers them with the partition's release 1.1 files. The same checkout gave SIGNOFF PASS for this top with the release bars (run record *Release 1.2: EGRESS_HELD by a metal-only ECO*).
 
-Release 1.3 changes the partition alone. It is release 1.1's netlist laid out again, with the same outline, pins, pin order and timing budgets, and the top's own layout is release 1.2's. The partition's DEF and GDS have SHA-256 sums beginning ``61038261081f0451`` and ``1672e877561bbf53``. Every shape of its layout lies inside release 1.1's obstructions or on a pin, on every layer over the whole die, and its abstract has release 1.1's header, pins, pin shapes and obstructions; only the pins' antenna figures differ. Its timing models and the top's, which rest on them, are written again, and ``make handoff RELEASE=1.3`` delivers both levels from ``build/r13/handoff`` (run records *Release 1.3: the partition's setup margin recovered* and *Release 1.3 inside release 1.1's obstructions*). The figures of these notes that come from the partition's timing are release 1.1's unless this paragraph gives its own.
+Release 1.3 changes the partition alone. It is release 1.1's netlist laid out again, with the same outline, pins, pin order and timing budgets, and the top's own layout is release 1.2's. The partition's DEF and GDS have SHA-256 sums beginning ``61038261081f0451`` and ``26851a7d5e99b61a``. Every shape of its layout lies inside release 1.1's obstructions or on a pin, on every layer over the whole die, and its abstract has release 1.1's header, pins, pin shapes and obstructions; only the pins' antenna figures differ. Its timing models and the top's, which rest on them, are written again, and ``make handoff RELEASE=1.3`` delivers both levels from ``build/r13/handoff`` (run records *Release 1.3: the partition's setup margin recovered* and *Release 1.3 inside release 1.1's obstructions*). The figures of these notes that come from the partition's timing are release 1.1's unless this paragraph gives its own.
 
 Release 1.4 is the 140 MHz grade, with ``clk`` at 7.14 ns. Its top is release 1.2's layout, unchanged, and its partition is release 1.1's netlist laid out again at 7.14 ns inside release 1.1's obstructions, behind the same outline, pins and pin order. A chip places it exactly as it places the 127.5 MHz unit. What differs for integration is under *Speed grade of 140 MHz* below. Take release 1.3 for 127.5 MHz and release 1.4 for 140 MHz, each with its own hand-off, since their timing models differ.
 
@@ -504,7 +504,7 @@ Metal5   corner (1600.0, 674.2)  47.5%    33.71%       17.1%        none
 
 The table was made by ``make notch-share`` (``scripts/notch_share.py`` on the window table of ``make density-windows``) from the release 1.1 GDS of ec00ee7 (SHA-256 ``cd6ea712c9de8cf1...``) on 2026-12-26. So a notch filled to the kit's own minimum of 25% on every layer passes every shared window, and the formatter's own density may fall to 13.8 to 24.4% near these edges. The kit's window rules cover Activ and Metal1 to Metal5, the layers of the table.
 
-Measured with the fill grounded, which bounds floating fill from above, the fill costs 0.115 ns of setup at the slow corner at the top and 0.063 ns inside the partition, and flat timing over both levels keeps +0.147 ns of setup and +0.082 ns of hold (``make fill-cost``, run record *Metal fill to the kit's density rules*). The hand-off parasitics leave it out, so a chip extraction from the GDS reads more capacitance than they do: 7.8% more in all on the top's own nets and 2.9% in a partition.
+Measured with the fill grounded, which bounds floating fill from above, the fill costs 0.115 ns of setup at the slow corner at the top and 0.066 ns inside the partition, and flat timing over both levels keeps +0.147 ns of setup and +0.082 ns of hold (``make fill-cost`` on release 1.1's layouts in the release run of commit a97b761; the method is in the run record *Metal fill to the kit's density rules*). The hand-off parasitics leave it out, so a chip extraction from the GDS reads more capacitance than they do: 7.8% more in all on the top's own nets and 2.8% in a partition.
 
 Views
 -----
@@ -559,7 +559,7 @@ The top's timing models rest on the partition's, which the top reads as a macro.
 Speed grade of 140 MHz
 ----------------------
 
-Release 1.4 runs ``clk`` at 7.14 ns in ``func``, with the same uncertainty, derates and modes. ``ring_clk`` stays at 40 ns, and both clocks are 40 ns in ``shift``. ``make handoff RELEASE=1.4`` delivers it from ``build/r14/handoff``: both levels' GDS, netlists, parasitics, abstracts, timing models at three corners, stand-alone constraints per mode and corner with their check, the flat reports at 7.14 ns, and in ``budgets/grade_140`` the partition's budget set of the grade beside the 127.5 MHz sets. The partition's DEF and GDS have SHA-256 sums beginning ``5021118b389d7e8b`` and ``8fc9f6da318bd8e6``.
+Release 1.4 runs ``clk`` at 7.14 ns in ``func``, with the same uncertainty, derates and modes. ``ring_clk`` stays at 40 ns, and both clocks are 40 ns in ``shift``. ``make handoff RELEASE=1.4`` delivers it from ``build/r14/handoff``: both levels' GDS, netlists, parasitics, abstracts, timing models at three corners, stand-alone constraints per mode and corner with their check, the flat reports at 7.14 ns, and in ``budgets/grade_140`` the partition's budget set of the grade beside the 127.5 MHz sets. The partition's DEF and GDS have SHA-256 sums beginning ``5021118b389d7e8b`` and ``87397f3608d69399``.
 
 - **Port budgets.** The top's budgets are the locked limits' shares of the period: 3.213 ns (45%) on ``in_data``, ``in_valid`` and ``in_ready``, 2.856 ns (40%) on ``out_data``, ``out_valid``, ``out_ready`` and the scan ports of chains 0 to 3, and 20 ns on the ring. The neighbors must keep to these shares at 140 MHz. Where one keeps the 127.5 MHz figures instead (3.528 and 3.136 ns), the top's own paths still close, with +0.740 ns on the ingress side and +0.238 ns on the egress side (``out_ready`` into the egress entries' clock gates) at the slow corner.
 - **Clock insertion.** The top's own tree is release 1.2's, so the top's flip-flops keep the arrivals of the table above (4.136 ns mean from ``clk`` at slow, 1.706 ns at fast), and the chip balances its tree as for the 127.5 MHz unit. The grade's partitions clock their flip-flops later from their own ``clk`` pins: 2.63 ns at slow and 1.09 ns at fast, 0.54 and 0.24 ns more than release 1.3's. From the unit's ``clk`` port they come 4.057 to 4.119 ns after the edge at slow (mean) and 1.688 to 1.720 ns at fast, within 0.08 ns of the top's own, and their SRAM clock pins 3.456 to 3.518 ns at slow (``make RELEASE=1.4 clock-insertion``).

@@ -689,3 +689,14 @@ One row for each run that decided something. Setup is at the slow corner and hol
      - 22, then 0 (kit's decks)
      - \-
      - ``assembled_drc.rst``
+   * - releases 1.4, 1.1, 1.2 and 1.3 after the partition's TopMetal1 fill change: make release-1.4, make signoff and make eco in turn in one clean checkout, make release-1.3 in a second beside them, each with SIGNOFF_FLAGS=--release
+     - a97b761
+     - both
+     - SIGNOFF PASS hts_ink_140 (31), sultana_hts_140 (32), hts_ink (30), sultana_hts (31), sultana_hts_eco (32), hts_ink_r13 (31), sultana_hts_r13 (32); own checks pass, make assembled-drc on every release's top included; every DEF byte for byte as recorded, every GDS new
+     - +0.209 / +0.518
+     - 0
+     - +0.053 / +0.082
+     - 0
+     - 0
+     - 22,867 / 16,641 cells
+     - ``release_1.4.txt``

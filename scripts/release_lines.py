@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-KEEP = re.compile(r"^(signoff run |SIGNOFF |(PASS|FAIL|ERROR|OPEN|N/A)\b|MUTANTS |BENCH |Ran \d+ tests?|OK$|FAILED )")
+KEEP = re.compile(r"^(signoff run |SIGNOFF |(PASS|FAIL|ERROR|OPEN|N/A)\b|MUTANTS |BENCH |Ran \d+ tests?|OK$|FAILED |assembled-drc: )")
 WIDTH = 200
 
 

@@ -15,23 +15,31 @@ The unit comes in two speed grades with the same function, ports, outline, floor
 | 127.5 MHz | 7.84 ns | 1.3 | release 1.1's netlist laid out again inside release 1.1's obstructions | release 1.2's layout | `hts_ink_r13`, `sultana_hts_r13` | `make release-1.3` |
 | 140 MHz | 7.14 ns | 1.4 | release 1.1's netlist laid out again at 7.14 ns inside release 1.1's obstructions | release 1.2's layout | `hts_ink_140`, `sultana_hts_140` | `make release-1.4` |
 
-Releases 1.1 (`make signoff`) and 1.2 (`make eco`) are the earlier 127.5 MHz releases, which releases 1.3 and 1.4 start from and which still build byte for byte. `signoff/pending` is empty.
+Releases 1.1 (`make signoff`) and 1.2 (`make eco`) are the earlier 127.5 MHz releases, which releases 1.3 and 1.4 start from. Every release's DEF still builds byte for byte; every GDS changed with the partition's TopMetal1 fill (next section). `signoff/pending` holds one row, a `tool:` row on the top's drc, which `make assembled-drc` stands in for.
+
+## Fill where the levels meet
+
+Each partition's TopMetal1 fill keeps 10.3 um inside its outline, clear of the outer 7.2 um of each edge, where the top's router may lay TopMetal1 (run record *Fill rules on the assembled top*). With the earlier 4.0 um, the merged top GDS of every release held 22 markers of the kit's `TM1Fil.c`, between `u_ink_y`'s fill and a TopMetal1 wire of the top 1.64 um inside its east edge, 2.36 um apart against the kit's 3.0 um.
+
+- **Why sign-off passed it.** The top's sign-off takes each partition as a black box once the partition's own run has passed, and copies none of its fill into the GDS that it checks. `signoff/pending` lists this as the command's gap (`sultana_hts/assembled-drc`, a `tool:` row).
+- **What stands in.** `make assembled-drc` runs the kit's own decks on the merged GDS: the main deck's five fill tables on the whole top, and the extra rules deck on strips 15 um either side of every partition edge. Own-checks and CI run it. It failed on release 1.1's top before the fix (22 markers) and passes on every release's top after it. `make assembled-drc-clip` runs both decks on a box cut out of the merged GDS, by default round the wire.
+- **What changed.** Only the GDS. The partition's TopMetal1 density goes from 28.96% to 28.46%, and the top's over the L from 27.37% to 27.20%, against the kit's 25%. Every DEF, netlist, timing and power figure is as before. With the fill grounded, release 1.1's partition keeps +0.048 ns of setup (+0.051 ns before), and every other fill cost figure is as before (`make fill-cost` in the release runs below).
 
 ## Status: release 1.4, the 140 MHz grade
 
 Release 1.4 adds the 140 MHz grade (*Specification*, *Speed grade of 140 MHz*; run record *Release 1.4: the 140 MHz grade*). Its function is release 1.2's, with `EGRESS_HELD`, and no RTL changed. The top is release 1.2's layout with 0 changes, signed off at 7.14 ns on the grade's partition models; its own paths close as laid out, so no timing ECO was made. The partition is release 1.1's netlist laid out again at 7.14 ns, like release 1.3 inside release 1.1's obstructions and behind release 1.1's ports, pins, pin order and outline.
 
-In one clean checkout of commit 24d20a4 (2026-12-27, 8 threads, an empty HOME and the locked limits beside it), four targets ran in turn, each with `SIGNOFF_FLAGS=--release`, and each exited 0 (`runs/release_1.4.txt`):
+In clean checkouts of commit a97b761 (2026-12-27, 8 threads, an empty HOME and the locked limits beside it), four targets ran, each with `SIGNOFF_FLAGS=--release`, and each exited 0 (`runs/release_1.4.txt`). `make release-1.4`, `make signoff` and `make eco` ran in turn in one checkout, and `make release-1.3` in a second beside them, so the times are those of two runs sharing the machine:
 
-- **`make release-1.4` (47 min 18 s): SIGNOFF PASS for `hts_ink_140` (31 checks, `lock`, `frozen`, the goals and `record` included) and for `sultana_hts_140` (32 checks)**. Every own check passed. The partition's DEF has the SHA-256 sum `5021118b389d7e8b...` and its GDS `8fc9f6da318bd8e6...`; the top's GDS `b3ca91007f9e7acb...`.
-- **`make signoff` (33 min 14 s): SIGNOFF PASS for `hts_ink` (30 checks) and `sultana_hts` (31 checks)**, with release 1.1's layouts byte for byte.
-- **`make eco` (36 min 12 s): SIGNOFF PASS for `sultana_hts_eco` (32 checks)**, with release 1.2's top byte for byte.
-- **`make release-1.3` (45 min 41 s): SIGNOFF PASS for `hts_ink_r13` (31 checks) and `sultana_hts_r13` (32 checks)**, with release 1.3's layouts byte for byte.
-- Later commits change only documents and run records. The top's drc with the kit's extra rules passed on release 1.4's merged GDS (92 min; run record *Top DRC with the extra rules*).
+- **`make release-1.4` (103 min 42 s): SIGNOFF PASS for `hts_ink_140` (31 checks, `lock`, `frozen`, the goals and `record` included) and for `sultana_hts_140` (32 checks)**. Every own check passed, `make assembled-drc` included. The partition's DEF has the SHA-256 sum `5021118b389d7e8b...`, as before, and its GDS `87397f3608d69399...`; the top's GDS `9fbbe4f6a664da30...`.
+- **`make signoff` (78 min 26 s): SIGNOFF PASS for `hts_ink` (30 checks) and `sultana_hts` (31 checks)**, with release 1.1's DEFs byte for byte; partition GDS `02ad1e396ac10607...`, top GDS `cab50b823fdf6451...`.
+- **`make eco` (67 min 18 s): SIGNOFF PASS for `sultana_hts_eco` (32 checks)**, with release 1.2's top DEF byte for byte; top GDS `f229049b8e6e089d...`.
+- **`make release-1.3` (102 min 24 s): SIGNOFF PASS for `hts_ink_r13` (31 checks) and `sultana_hts_r13` (32 checks)**, with release 1.3's DEF byte for byte; partition GDS `26851a7d5e99b61a...`, top GDS `541817de906ec252...`.
+- Later commits change only documents and run records. The top's drc with the kit's extra rules, through the command, last ran on release 1.4's merged GDS before the fill change (92 min; run record *Top DRC with the extra rules*).
 
 In the working tree of commit 95862c9 (2026-12-27, 8 threads):
 
-- **SIGNOFF PASS for `hts_ink_140` (30 checks, `lock`, `frozen` and the goals included)**: setup +0.209 ns, hold +0.053 ns, power 11.187 mW and cell area 370,803 um2, against goals of at least +0.05 ns, at most 11.8 mW and 391,000 um2. 422 hold cells. DEF SHA-256 `5021118b389d7e8b...`, GDS `8fc9f6da318bd8e6...`.
+- **SIGNOFF PASS for `hts_ink_140` (30 checks, `lock`, `frozen` and the goals included)**: setup +0.209 ns, hold +0.053 ns, power 11.187 mW and cell area 370,803 um2, against goals of at least +0.05 ns, at most 11.8 mW and 391,000 um2. 422 hold cells. DEF SHA-256 `5021118b389d7e8b...`.
 - **SIGNOFF PASS for `sultana_hts_140` (31 checks)**: release 1.2's layout with 0 changes in its 19 frozen items, 0 cells added, removed or moved and 0 nets rerouted; setup +0.518 ns, hold +0.082 ns, power 51.32 mW.
 - Every own check passed (`make RELEASE=1.4 own-checks`, 12 min). Flat timing at 7.14 ns closes in all four placements: setup +0.222 ns, hold +0.082 ns, reset release +1.706 ns; the worst input path into `u_ink_k` (`in_tag[3]` into `tag_q[3]`) keeps +0.910 ns. Grounded fill leaves the partition +0.187 ns and the top +0.325 ns. `make RELEASE=1.4 pin-edge` and `compare-lef` pass against release 1.1's abstract. The slowest clock edge is 0.140 ns against 0.150 ns, and the worst partition input slew at the top 0.097 ns against 0.12 ns.
 - `make handoff RELEASE=1.4` passed (1 min 25 s): both levels' GDS, netlists, SPEF, LEF, Liberty at three corners, stand-alone SDC per mode and corner with their check, the grade's budget set beside the 127.5 MHz sets, and the flat reports.
@@ -54,7 +62,7 @@ make release-1.4-trials THREADS=8                    # the grade's trial, the ch
 
 ## Release 1.3, the 127.5 MHz grade
 
-Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. Every shape of the new partition lies inside release 1.1's obstructions or on a pin, over the whole die, and its abstract keeps release 1.1's header, pins and obstructions, so the top takes it as it took release 1.1's. The partition's sign-off setup slack goes from +0.113 ns to +0.463 ns at the slow corner, and hold from +0.083 ns to +0.120 ns, with 655 hold cells where release 1.1 held 1,037. The run records are *Release 1.3: the partition's setup margin recovered* (the fixes, and the first release 1.3 layout) and *Release 1.3 inside release 1.1's obstructions* (the layout now released). `signoff/pending` is empty.
+Release 1.3 lays out the partition again from release 1.1's synthesized netlist, under the same constraints and budgets, to recover its setup margin, and puts it under release 1.2's top, whose own layout is not touched. Every shape of the new partition lies inside release 1.1's obstructions or on a pin, over the whole die, and its abstract keeps release 1.1's header, pins and obstructions, so the top takes it as it took release 1.1's. The partition's sign-off setup slack goes from +0.113 ns to +0.463 ns at the slow corner, and hold from +0.083 ns to +0.120 ns, with 655 hold cells where release 1.1 held 1,037. The run records are *Release 1.3: the partition's setup margin recovered* (the fixes, and the first release 1.3 layout) and *Release 1.3 inside release 1.1's obstructions* (the layout now released). The GDS sums below are those of the runs that they name, before the partition's TopMetal1 fill margin changed; the current ones are under *Status*.
 
 In one clean checkout of commit a5c6da9 (2026-12-26, 8 threads, an empty HOME and the locked limits beside it), three targets ran in turn, each with `SIGNOFF_FLAGS=--release`, and each exited 0 (`runs/release_1.3.txt`):
 
@@ -109,7 +117,7 @@ Release 1.1 adds spare cells, metal fill to the kit's density rules, a transitio
 
 What changed since the first cut at ec00ee7, where the top failed `drc` on the kit's density windows:
 
-- The kit's density rules run on the partition, a filled rectangle, and not on the top. Their 800 um windows reach into the formatter's notch, which the deck counts as empty on the unit's GDS alone, so they are left to the chip. `make density-windows` stands in at the top, and the integration notes give, per layer, the notch density that the chip's fill must reach in each shared window (13.8 to 24.4%, `make notch-share`). `signoff/pending` is empty.
+- The kit's density rules run on the partition, a filled rectangle, and not on the top. Their 800 um windows reach into the formatter's notch, which the deck counts as empty on the unit's GDS alone, so they are left to the chip. `make density-windows` stands in at the top, and the integration notes give, per layer, the notch density that the chip's fill must reach in each shared window (13.8 to 24.4%, `make notch-share`).
 - The strict antenna check is withdrawn. Antennas are judged by the sign-off command, and the rewritten deck had found no marker (run record *Strict antenna check of the top*).
 - The six M5.d markers of the top's run with the kit's extra rules are Via4 pads of partition wires that the command's black box copied without their wires. Clips of the merged GDS pass M5.d there (run record *Top DRC with the extra rules*).
 - The partition's setup margin fell from +0.145 to +0.113 ns in the ECO round's hold repair, which runs in a two-corner session and repairs hold misses that neither corner alone shows. Before that round, release 1.1 was 0.243 ns ahead of release 1.0 (run record *Partition setup margin with spares and held port buffers*). It was left as it is, since no fix leaves the other figures in place.
@@ -153,10 +161,10 @@ Figures are from the whole sign-off runs with the release bars and from the own 
 | Outline | at most 7.0 mm2, L around the notch | L of 5.353 mm2, bounding box 5217.60 x 1474.20 um, partition 1625.28 x 687.96 um | the same | floorplan check, sign-off goals |
 | Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.141%, top 0.095% (1.1) | partition 0.139%, top 0.104% | sign-off, each level |
 | Clock-tree slew on the final layout | 150 ps at every tree pin, corner and mode | partition 0.136 ns (1.3), 0.140 ns (1.1), top 0.140 ns (slow) | partition 0.139 ns, top 0.140 ns (slow) | `make clock-slew` |
-| DRC, LVS | clean, no waiver | 0 markers at both levels; the kit's density rules at the partition only (next rows); the top's extra rules in separate runs (open items); LVS clean | 0 markers at both levels, LVS clean | sign-off, each level |
-| Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal2 26.2%, 1.1) | the kit's rules pass in the partition's sign-off | fill step, sign-off drc of the partition |
+| DRC, LVS | clean, no waiver | 0 markers at both levels; the kit's density rules at the partition only (next rows); the top's extra rules in separate runs (open items); LVS clean; the kit's fill rules where the levels meet: 0 markers | 0 markers at both levels, LVS clean; fill rules where the levels meet: 0 markers | sign-off, each level; `make assembled-drc` |
+| Density, global | the kit's ranges | every layer inside them at both levels (partition Metal2 35.08%, TopMetal1 28.46%, TopMetal2 26.2%, 1.1) | the kit's rules pass in the partition's sign-off | fill step, sign-off drc of the partition |
 | Density, 800 um windows | the kit's ranges | partition: the kit's rules run in its sign-off and pass; top: not run by the kit's rules, because its windows reach into the notch that only the chip fills; `make density-windows` over each window's part inside the L: Activ 29.5 to 37.5%, Metal1 to Metal5 31.4 to 62.4%, 234 windows (1.1) | partition: the kit's rules pass; top: `make density-windows` passes, 234 windows | sign-off drc of the partition, `make density-windows`, `make notch-share` |
-| Timing cost of fill | margin kept; 1.3's partition at least +0.20 ns; 1.4 at least 0 ns | grounded fill: partition +0.389 to +0.333 ns (1.3), +0.114 to +0.051 ns (1.1); top +0.937 to +0.742 ns (1.3), +0.951 to +0.836 ns (1.1) | partition +0.210 to +0.187 ns, top +0.517 to +0.325 ns | `make fill-cost` |
+| Timing cost of fill | margin kept; 1.3's partition at least +0.20 ns; 1.4 at least 0 ns | grounded fill: partition +0.389 to +0.333 ns (1.3), +0.114 to +0.048 ns (1.1); top +0.937 to +0.742 ns (1.3), +0.951 to +0.836 ns (1.1) | partition +0.210 to +0.187 ns, top +0.517 to +0.325 ns | `make fill-cost` |
 | Mutants | 26 of 30 and 14 of 20 | 27/30 and 20/20 at both levels and in 1.2's top; the 18 hand-written mutants of the ECO's lines all caught | 27/30 and 20/20 at both levels, on release 1.2's bench at 7.14 ns | sign-off, each level, `make eco-mutants` |
 | Coverage | 90% of lines and branches | 100% at both levels | passes at both levels | sign-off, each level |
 | Power, typical | none set; goals 10.77 mW (1.3) and 11.8 mW (1.4) for the partition | 48.8 mW for the unit and 10.665 mW a partition (1.3); 49.3 mW and 10.8 mW (1.1) | 51.3 mW for the unit, 11.187 mW a partition | sign-off, each level |
@@ -177,8 +185,9 @@ make eco           # release 1.2: make signoff RELEASE=1.2, with the ECO on the 
 make release-1.3   # release 1.3: releases 1.1 and 1.2 as far as needed, then release 1.3's sign-off and own checks
 make release-1.4   # release 1.4, the 140 MHz grade, the same way
 make handoff       # both levels' GDS, netlists, SPEF, SDC, LEF, Liberty, pin order, budgets, flat reports
-make own-checks    # the project's own checks on the built layouts, among them flat timing, density windows
-                   # and fill cost (about 15 minutes at 8 threads)
+make own-checks    # the project's own checks on the built layouts, among them flat timing, density windows,
+                   # fill cost and the kit's fill rules where the levels meet (about 15 minutes at 8
+                   # threads, and 4 to 6 more for the fill rules)
 ```
 
 `make ci` is the test command. The build goes to `build/`, and every stage reruns only when the content of its inputs changes. The project needs the installed `signoff` command, which is the sign-off of record; only its verdict SIGNOFF PASS counts as signed off. The tools that run each step, and their versions, are in `tools/README.rst`. The *Integration notes* in `doc/` describe the hand-off for the team that places the unit.
@@ -202,7 +211,7 @@ make own-checks    # the project's own checks on the built layouts, among them f
 
 ## Open items
 
-`signoff/pending` is empty. These stand open or were noticed and left:
+`signoff/pending` holds one row, `sultana_hts/assembled-drc`: the top's sign-off takes each partition as a black box and applies none of the kit's fill rules to its fill, and `make assembled-drc` stands in (*Fill where the levels meet*). These also stand open or were noticed and left:
 
 - Release 1.3's abstract carries release 1.1's obstructions, which cover more than its own routing (on Metal5, 611,044 um2 of obstructions where the abstract that the flow writes from its own routing lists 507,576 um2, all of it inside release 1.1's). A later top would therefore route around release 1.1's partition. The router counts no fault against a routing blockage and leaves wires over one in place, so `make RELEASE=1.3 pin-edge` is what shows the layout inside the obstructions; the release's route left nothing outside, and four of the trials did (run record *Release 1.3 inside release 1.1's obstructions*).
 - Release 1.3's clock chain sizing widened the spread of the partition's register clock arrivals in the flow's report from 0.264 to 0.405 ns at the slow corner. Release 1.4's spread report traced the same effect at 7.14 ns (0.288 against 0.510 ns, by branch), and release 1.4 leaves the sizing out; release 1.3 keeps it, since it closes with it and its power goal needs it.
@@ -216,7 +225,7 @@ make own-checks    # the project's own checks on the built layouts, among them f
 - The router puts the hold cells where it chooses, sometimes far from their endpoints, and the last round repairs the slow nets that this leaves. Two runs that placed them at their endpoints lost setup and were not kept.
 - The kit's density rules are not run on the top. Windows that reach into the notch pass once the chip fills it to the kit's 25%, and the integration notes give the notch density each shared window needs.
 - In releases 1.1 and 1.2 the partitions' `ring_in_data[3]` and `[4]` carry 42 to 48 fF in the timing views, because the partition's hold repair put a delay cell on their port nets. The top's drivers give them 0.117 ns, inside the budget's 0.12 ns. In release 1.3 the worst partition input is at 0.082 ns.
-- The timing cost of fill was measured with the fill grounded, an upper bound for floating fill: 0.063 ns inside the partition and 0.115 ns at the top at the slow corner. The hand-off parasitics leave fill out.
+- The timing cost of fill was measured with the fill grounded, an upper bound for floating fill: 0.066 ns inside the partition and 0.115 ns at the top at the slow corner (release 1.1). The hand-off parasitics leave fill out.
 - Release 1.2's flag joins the existing inverse of the egress hold, which also gates the egress entries' clock gates. That path is now the top's worst, at +0.938 ns.
 - The sign-off's timer takes the transition of an arc from a tied gate input as the pin's least transition, and the project's flat timing does not. An ECO mapping with tied inputs failed the own flat correlation check by 6 ps, so the ECO ties no gate input.
 - The drop-code pins stand 0.21 um inside the notch edge, where the top's floorplan puts them.
