@@ -54,7 +54,7 @@ release 1.1 top after the fix (e97f9de)     5           5 min 53 s PASS: main de
 release 1.2 top after the fix (e97f9de)     8           4 min 28 s PASS: main deck 0; strips 0 of fill rules
 =========================================== =========== ========== ===================================================
 
-On every run the strips' report holds only width markers of fill rules at the cut edge (after the fix, release 1.2's top: 2,769, of them 942 ``TM1Fil.a`` and 120 ``TM2Fil.a``) and no marker of another rule.
+In the release runs of commit a97b761 (clean checkouts, 8 threads, ``runs/release_1.4.txt``) own-checks ran it on the merged top of each release, 1.1 to 1.4, and it passed on each with no marker. On every run the strips' report holds only width markers of fill rules at the cut edge (after the fix, release 1.2's top: 2,769, of them 942 ``TM1Fil.a`` and 120 ``TM2Fil.a``) and no marker of another rule.
 
 Both decks on a cut-out
 -----------------------
